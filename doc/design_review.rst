@@ -1,0 +1,180 @@
+Design review
+=============
+
+The block plan was reviewed before design work against the requirements,
+by working concrete cases through it. A second round of cases, also found by
+reading the plan, followed. Every finding below changed the specification
+or is covered by a named bench run or flow run. Bench runs are the
+``+case=`` names of the top-level testbench.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR1
+     - A prefetch entry freed at the slot decision but read one stage later
+       was refilled while ``lane_ready`` stayed low, and the lane bus carried
+       bytes from 128 B further on.
+     - serious
+     - An entry returns for refill only when the FIFO-read stage has captured
+       its last four bytes.
+     - ``stalls``: ``lane_ready`` low for 1 to 40 cycles from each slot of an
+       entry, against the model.
+   * - DR2
+     - Secondary data read from the west macros took about 6 cycles from
+       decision to lane bus, against the limit of 4.
+     - serious
+     - A four-word secondary-data prefetch buffer per stream at the east end,
+       refilled like the video FIFO.
+     - ``secondary``: secondary data on all four streams while one stream
+       owns consecutive slots, cycle-exact against the model.
+   * - DR3
+     - A 256-byte secondary-data packet in back-to-back beats delivered 16 B
+       a cycle into a macro that takes 8 B a cycle.
+     - serious
+     - Secondary-data beats are written in two halves, and ``ingress_ready``
+       falls on alternate cycles during such a packet.
+     - ``secondary``: back-to-back 256-byte packets, acceptance cycle of every
+       beat checked.
+   * - DR4
+     - The throughput figure could not fail, and the bench drained slots at
+       1000 M/s while X.Y assumed the 810 M link.
+     - serious
+     - The workload drains the lane bus on 810 of 1000 cycles. The figure
+       counts slots per 1000 ready cycles, and the run fails on underflow
+       after start-up or on any byte that differs from the model.
+     - ``workload``, and the mutant runs of sign-off.
+   * - DR5
+     - A second ring access during a pending handshake was dropped or
+       corrupted the held address and data.
+     - serious
+     - The node holds one access, answers a request for a busy node with
+       ``retry``, and returns read data in a later empty ring slot.
+     - ``ring`` and ``ring_phase``: the whole pending table and ACT in
+       back-to-back ring words, read back, at two ``ring_clk`` phases.
+   * - DR6
+     - A core reset during a pending ring write repeated or lost the write,
+       and a ring reset alone gave the core a phantom write.
+     - serious
+     - Each domain's reset state is synchronized into the other, a core
+       reset withdraws a held access with ``retry``, and the core takes a
+       new request only after it has seen the request low.
+     - ``core_reset`` and ``ring_reset``: each reset alone during a pending
+       read and write with video running, then an access in the first cycle
+       after the reset.
+   * - DR7
+     - Clock-gated registers with a synchronous reset saw no edge during
+       reset and kept power-up values.
+     - serious
+     - Every clock gate's enable includes its unit's reset.
+     - The four-state reset simulation and gate-level simulation from random
+       and all-ones starts.
+   * - DR8
+     - Pending-table writes between an ACT write and the swap went live with
+       that ACT, and a second ACT was lost or lengthened the sequence.
+     - serious
+     - While a change is armed, pending-table and ACT writes are refused with
+       an error and counted.
+     - ``act``: pending-table writes in every ACT MTP and at the swap, and a
+       double ACT, with the active table read back.
+   * - DR9
+     - A stream without slots filled its buffers and then held
+       ``ingress_ready`` low for good, starving the other streams.
+     - serious
+     - A packet that does not fit, or whose stream owns no slot, is dropped
+       whole and counted. A stream that loses its last slot is flushed.
+     - ``noslot``: 4 KB to a stream without slots amid traffic, no underflow
+       on the others, ``DROP_COUNT`` read back.
+   * - DR10
+     - The macro Liberty's placeholder clock energies would have added about
+       66 mW on top of the 32 mW of macro estimates.
+     - serious
+     - The flow and sign-off read a copy of each macro Liberty with internal
+       power removed.
+     - ``signoff run --only power,ir`` on the routed database.
+   * - DR11
+     - Three macros can't face one channel, and stacking the third needs
+       61.6 um of a 106 um die.
+     - minor
+     - Video pairs are mirrored to face one channel and the secondary-data
+       macro faces a second one, with the pin edge kept vertical.
+     - ``scripts/check_floorplan.py`` in CI, and global placement with no
+       illegal macro.
+   * - DR12
+     - The timing budget gave 830 ps where the arithmetic gives about 905 ps.
+     - minor
+     - The budget reads about 905 ps, or about 830 ps of logic.
+     - None needed.
+   * - DR13
+     - Setting ``PREFETCH_DEPTH`` for the planned cell count adds flops that
+       change nothing at the ports.
+     - not taken
+     - The requirements name it as the size parameter with its range, and
+       state that throughput does not change with it.
+     - ``scripts/depth_trace.sh``: depths 4 and 12 give the depth-8 lane
+       trace on the workload.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R2.1
+     - Both copies of the block on the ring had the same address, so the
+       first node took every word meant for the second.
+     - serious
+     - Nodes are addressed by hop count, which each node decrements, and
+       responses carry a count that each later node increments.
+     - ``ring``: requests with non-zero hop counts pass the node, and
+       responses from further nodes gain one hop.
+   * - R2.2
+     - X.Y from Mvid alone could not follow a link clock 100 ppm off the
+       router's time base, so the video buffer drifted into drops or
+       underflow.
+     - serious
+     - X.Y takes a first-order correction from the stream's fill level.
+     - ``clock_recovery``: a source rate change and a rate offset, with no
+       drop or underflow after start-up.
+   * - R2.3
+     - Secondary data took due video slots, so the video buffer filled.
+     - serious
+     - Secondary data goes only in owned slots that are not due, and the
+       allocation must cover X.Y plus the secondary-data rate.
+     - ``secondary``, against the model.
+   * - R2.4
+     - A flush at the swap left the rest of an accepted packet and refill
+       data in flight in the emptied buffers.
+     - serious
+     - The flush discards the current packet's rest, the residual bytes and
+       refill data in flight, and restores the credits.
+     - ``flush``: a stream loses its last slot mid-packet and later gets
+       slots again; its output starts with the first new packet.
+   * - R2.5
+     - A refused pending-table write could be overtaken by the ACT write, so
+       a partial table went live.
+     - serious
+     - Every access gets a response, writes included, and the master sends a
+       node its next access only after the previous one has completed.
+     - ``ring``: the eager master's retries, checked against the model.
+   * - R2.6
+     - A registered ``lane_ready`` controlling the lane register lost a slot
+       at each stall.
+     - serious
+     - The unregistered ``lane_ready`` pops the output queue, and the
+       registered copy stalls the earlier stages.
+     - ``stalls`` and ``workload``: every transfer checked cycle by cycle.

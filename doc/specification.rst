@@ -1,0 +1,633 @@
+Monoceros-MST specification
+===========================
+
+Monoceros-MST is the multistream transport (MST) stage of a DisplayPort OUT
+tunnel adapter in a USB4 dock controller. It takes tunneled DisplayPort
+packets from the router on a 128-bit valid/ready bus, sorts them into four
+streams, buffers each stream in its own SRAMs, regenerates each stream's
+clock ratio, and sends the streams as 64-slot multistream transport packets
+(MTPs) on a four-lane symbol bus to the link layer. The block is hardened
+once, flat, in ASAP7 at 1.0 GHz, and the dock controller places two copies
+on one register ring.
+
+Ports, registers and symbol formats are given in the interface
+specification (Monoceros-MST interface). This document gives the function,
+the pipeline cycle by cycle, the clocks and resets, the floorplan and the
+main budgets. The cycle-accurate reference model in ``model/`` follows it.
+
+Conventions
+-----------
+
+Edge *e* is the *e*-th rising edge of ``core_clk``. Cycle *e* is the
+interval after edge *e*. A register "loaded at edge *e*" holds its new
+value in cycle *e*. A transfer on a valid/ready port happens at the edge
+that ends a cycle in which both are high. Times on the ring side count
+``ring_clk`` edges in the same way. Bytes are numbered from bit 0, so byte
+*i* of a 128-bit beat is ``ingress_data[8i+7:8i]``.
+
+Units and data flow
+-------------------
+
+=====================  ========================  =====================================================
+Unit                   Module                    Function
+=====================  ========================  =====================================================
+ingress parser         ``mst_ingress``           input FIFO, header decode, admission, byte realignment
+reassembly (x4)        ``mst_stream``            video and secondary-data buffers, refill control
+clock recovery (x4)    ``mst_clock_recovery``    Mvid loop, X.Y per MTP with fill correction
+prefetch FIFOs (x4)    ``mst_prefetch_fifo``     video prefetch entries, secondary-data prefetch words
+slot allocator         ``mst_slot_allocator``    slot tables, ACT, slot counter, slot decision
+MTP framer             ``mst_framer``            FIFO read, symbol insertion, output queue
+register ring node     ``mst_ring_node``         ring words, clock-domain handshake, register bus
+wrappers               ``mst_sram_video``,       SRAM macros, ICG cells, two-flop synchronizers,
+                       ``mst_sram_secondary``,   reset synchronizers
+                       ``mst_clock_gate``,
+                       ``mst_sync``,
+                       ``mst_reset_sync``
+=====================  ========================  =====================================================
+
+Data flows west to east. The ingress writes a shared bus to all four
+streams. Each stream reads its video buffer into its prefetch FIFO and its
+secondary-data buffer into its secondary-data prefetch buffer. The slot
+allocator and the framer drain the prefetch buffers to the lane bus. Only
+refill data and entry returns cross the die, and both are registered at
+each end.
+
+Tunnel packets
+--------------
+
+Every packet starts with the four-byte tunnel header of the interface
+specification (type, stream, length) in bytes 0 to 3 of its first beat.
+
+A packet has ``ceil((4 + length) / 16)`` beats, and ``ingress_empty`` on
+its last beat counts the unused bytes of that beat. The sender must keep
+the length, ``ingress_eop`` and ``ingress_empty`` consistent. A packet
+whose type is not 1 to 3, or whose length is 0 or above 252, is malformed.
+It is dropped whole and counted in ``MALFORMED_COUNT``. A beat with
+``ingress_sop`` high always starts a new packet.
+
+The payload bytes of a beat are bytes 4 to 15 of a first beat and bytes 0
+to 15 of a later beat, up to ``16 - ingress_empty`` on the last beat.
+
+Ingress parser
+--------------
+
+Input FIFO
+~~~~~~~~~~
+
+Accepted beats enter a two-entry input FIFO whose entries are the port
+registers. ``ingress_ready`` is a register. Like every register, it takes
+its reset value (0) at an edge that ends a cycle in which its unit is in
+reset. At any other edge it is loaded with 1 when, after that edge, the
+FIFO holds at most one beat, and with 0 otherwise.
+
+Stage P0: header and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser takes the head beat into stage P1 at every edge at which P1 is
+free. P1 is busy only while it holds the first half of a secondary-data
+beat (see below). The cycle that ends with the edge at which a beat enters
+P1 is its P0 cycle, called *a* below. A first beat is decoded in P0. The
+packet is admitted or dropped in P0, and the decision holds for all its
+beats.
+
+========================  =====================================================
+Type                      Dropped whole and counted in ``DROP_COUNT`` of the stream when
+========================  =====================================================
+video                     the stream owns no slot in the active table, its flush is in
+                          progress, or ``length`` exceeds ``2048 - occupancy``
+secondary data            the stream owns no slot, its flush is in progress, or
+                          ``ceil((4 + length) / 8)`` exceeds ``64 - secondary occupancy``
+clock sync                never (a malformed packet is still dropped)
+========================  =====================================================
+
+Ownership, the flush and the occupancy are judged as they stand in cycle
+*a*. ``occupancy`` is the stream's video buffer occupancy in bytes. It grows by ``length`` at the edge at which an admitted video
+header enters P1 and shrinks by 16 at the edge after the stream's refill
+read enable register is set (see Reassembly). The secondary occupancy is
+kept in 64-bit words in the same way, growing by ``ceil((4 + length) / 8)``
+and shrinking by one for each secondary refill read. A dropped or
+malformed packet's beats pass P1 in one cycle each and are discarded, so
+one stream never stalls another.
+
+Stage P1: realignment and write bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has a residual register of up to 15 bytes and its count
+``r``. For an admitted video beat with ``n`` payload bytes in P1 in cycle
+*a* + 1, the payload is rotated so that its first byte lands after the
+residual bytes. If ``r + n >= 16`` the first 16 bytes form a video word,
+which is loaded into the write bus register at edge *a* + 2, and the other
+``r + n - 16`` bytes become the new residual. Otherwise all ``r + n`` bytes
+stay as residual. Byte *j* of the stream's sequence is byte ``j mod 16``
+of its video word. One 16-byte rotator serves all streams.
+
+A secondary-data beat is written unaligned, eight bytes at a time,
+including its tunnel header. Its bytes 0 to 7 are loaded into the
+secondary write bus register at edge *a* + 2. If the beat holds more than
+eight bytes of the packet, P1 stays busy for one more cycle and bytes 8 to
+15 are loaded at edge *a* + 3. A secondary-data packet of ``length`` bytes
+therefore takes ``ceil((4 + length) / 8)`` words, its first word holding
+the tunnel header and payload bytes 0 to 3. Because P1 is busy every other
+cycle, ``ingress_ready`` falls on alternate cycles while such a packet
+streams in.
+
+A clock-sync beat passes its payload bytes 0 to 3 (the source's
+stream-clock count ``S``, little endian) and the timestamp register's value
+``T`` in cycle *a* to the stream's clock recovery, registered there at edge
+*a* + 2. The timestamp register takes ``timestamp_value`` at every edge that
+ends a cycle with ``timestamp_valid`` high.
+
+Reassembly
+----------
+
+Each stream writes its video words into a ring buffer of 128 words of 128
+bits, made of two ``fakeregfile_128x64`` macros (the low and high 64 bits),
+and its secondary-data words into one ``fakeregfile_64x64`` of 64 words of
+64 bits. A word on the write bus at edge *w* is loaded into the macro's
+write registers at edge *w* + 1, which also advances the write pointer, and
+is written by the macro at edge *w* + 2.
+
+Refill control
+~~~~~~~~~~~~~~
+
+The stream holds one credit for each free prefetch FIFO entry
+(``PREFETCH_DEPTH`` after reset) and one for each free secondary prefetch
+word (four after reset). In any cycle *c* in which the stream holds a credit
+and its video buffer holds a word (write pointer ahead of read pointer), it
+issues a refill read. At edge *c* + 1 the read address and enable registers
+are loaded, the read pointer advances and a credit is spent. The macro
+captures the address at edge *c* + 2, its read data is registered next to
+the macro at edge *c* + 3, and the prefetch FIFO writes it into its next
+entry at edge *c* + 4. The entry counts as four available slots in cycle
+*c* + 4.
+
+Secondary refill reads work in the same way on the secondary buffer, but a
+word becomes readable only once the last word of its packet has been loaded
+into the write registers, so only whole packets reach the east end.
+
+An entry goes back for refill only when the framer's FIFO-read stage has
+captured its last four bytes, never at the slot decision, so a stalled read
+can never see a refilled entry. The return is registered at the edge at
+which the FIFO-read stage captures those bytes, and the stream can spend
+the credit in the cycle after that edge. A video slot decided in cycle *d*
+that empties an entry therefore lets a new entry arrive in cycle *d* + 6. A
+secondary word returns in the same way when the slot that releases it is
+captured.
+
+Clock recovery
+--------------
+
+The timestamp bus gives the router's local time in periods of the link
+symbol clock, which is also the rate at which the link layer takes slots.
+The stream clock relates to it by ``Mvid / Nvid`` with ``Nvid = 32768``.
+
+Measurement
+~~~~~~~~~~~
+
+A clock-sync event ``(S, T)`` registered at edge *E* is compared, at edge
+*E* + 1, with the previous event of the stream: ``dS = S - S_last`` and
+``dT = T - T_last`` modulo 2^32. The event then becomes the previous one.
+If there was a previous event and ``dT`` is not zero, the pair ``(dS, dT)``
+becomes the pending measurement, replacing any older pending one.
+
+A divider loads the pending measurement at an edge at which it is idle,
+and it is busy for the 17 edges that follow. At the 17th it has
+``M = min(floor(dS * 32768 / dT), 65535)`` and updates Mvid:
+
+- if Mvid has never been set since reset, ``Mvid = M``,
+- otherwise ``Mvid = Mvid + floor((M - Mvid) / 4)``, with the difference
+  signed.
+
+A write to the ``MVID`` register sets Mvid and marks it as set. At an edge
+at which both happen, the register write wins.
+
+X.Y and the fill correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X.Y is the number of data slots per MTP that the stream needs, in unsigned
+fixed point with 6 integer and 12 fraction bits. One slot carries four bytes
+and ``Mvid / 32768`` stream clocks carry ``bpp / 8`` bytes each, so
+
+``xy_base = floor(Mvid * bpp / 4)``
+
+in units of 2^-12 slots, where ``bpp`` is the stream's ``BPP`` register.
+
+The link layer's clock and the router's time base differ by up to a few
+hundred ppm, plus spread spectrum. X.Y from Mvid alone would then leave
+the video buffer drifting until it drops packets or underflows. A first-order
+correction from the stream's fill level ties the output rate to the input
+rate:
+
+``F = video bytes admitted - 4 * video slots sent``
+
+counted from reset. A header counts at the edge after its admission edge
+(the edge at which it enters P1), and a video slot counts at the edge after
+its decision edge. Then
+
+``xy = clamp(xy_base + 4 * (F - 1024), 0, 2^18 - 1)``.
+
+A fill error of 1024 bytes changes X.Y by one slot per MTP, which covers a
+0.5% rate error at any X.Y up to 63. The loop's time constant is 256 MTPs.
+``F`` does not depend on ``PREFETCH_DEPTH``, so neither does the lane
+trace.
+
+Timing: in the first cycle of MTP *m* (see Slot decision), clock recovery
+samples Mvid, ``bpp`` and ``F`` as they are in that cycle. It computes the
+new X.Y over registered steps, and the slot allocator takes it at the
+boundary edge that starts MTP *m* + 1. X.Y therefore changes only at an MTP
+boundary, and no multicycle path is needed.
+
+Slot decision
+-------------
+
+One slot is sent in each cycle in which the link layer is ready, 64 slots
+make an MTP, and slot 0 is the MTP header. The allocator keeps the slot
+counter ``slot``, the owner ``owner`` of that slot read from the active
+table one cycle ahead, and for each stream *k*:
+
+- ``acc[k]``, 18 bits, in units of 2^-12 slots,
+- ``xy[k]`` and ``alloc[k]``, the number of slots 1 to 63 that *k* owns,
+- ``avail[k]``, the video slots ready in its prefetch FIFO,
+- ``words[k]``, the secondary words ready in its prefetch buffer, and its
+  secondary-data state.
+
+The output pipeline advances in cycles in which ``advance`` is high, where
+``advance`` is ``lane_ready`` registered at the port (its value in the
+previous cycle). In a cycle with ``advance`` high, the slot ``slot`` is
+decided as follows, and the state is updated at the edge that ends the cycle.
+
+1. ``slot == 0``: the MTP header.
+2. ``owner`` not valid: an unowned slot.
+3. owned by *k*: ``sum = acc[k] + xy[k]``. The slot is due when
+   ``sum >= alloc[k] * 4096``, and ``acc[k]`` becomes ``sum - alloc[k] *
+   4096`` if it is due and ``sum`` if not.
+
+   a. due and ``avail[k] > 0``: a video slot, which takes the next four
+      bytes of the FIFO.
+   b. due and ``avail[k] == 0``: stuffing, and ``UNDERFLOW_COUNT`` of *k*
+      grows by one.
+   c. not due: the next secondary-data slot of *k* if one can be sent,
+      otherwise stuffing.
+
+Over an MTP the stream then sends X.Y video slots on average, spread
+evenly. Secondary data goes only in owned slots that are not due for
+video, so it never takes bandwidth that X.Y reserves. Software must
+therefore allocate each stream at least X.Y plus its secondary-data rate in
+slots, counting two framing slots per secondary-data packet.
+
+Secondary-data slots
+~~~~~~~~~~~~~~~~~~~~
+
+A secondary-data packet of ``length`` bytes is sent as an SS slot, then
+``ceil(length / 4)`` payload slots, then an SE slot. In a not-due slot:
+
+- with no packet open and ``words[k] > 0``: SS. The length is read from
+  the tunnel header in the first word, and the packet opens.
+- with a packet open, payload bytes left, and ``words[k] > 0``: the next
+  payload slot. The first payload slot carries bytes 4 to 7 of the first
+  word, and later slots carry the low and then the high half of each later
+  word. A slot that uses the high half of a word, or carries the last
+  payload bytes, releases that word. Unused bytes of the last slot are 0.
+- with a packet open and payload bytes left, but ``words[k] == 0``:
+  stuffing.
+- with a packet open and no payload bytes left: SE, and the packet closes.
+
+The slot loop
+~~~~~~~~~~~~~
+
+The decision is a one-cycle loop, because consecutive slots often have the
+same owner. All its state sits in ``mst_slot_allocator``, beside the four
+prefetch FIFOs. ``avail[k]`` grows by four in the cycle in which a refill
+entry is written (see Refill control), and a video slot decided in that
+cycle still sees the older count.
+
+MTP boundary
+~~~~~~~~~~~~
+
+The boundary edge of MTP *m* is the advancing edge at which ``slot`` wraps
+from 63 to 0. The first cycle of MTP *m* is the cycle after it. ``xy[k]``
+takes its new value at every boundary edge, and ``alloc[k]``, ``acc[k]``
+and the active table change only at a boundary edge.
+
+ACT and the slot table
+----------------------
+
+The slot table has 64 entries of a valid bit and a 2-bit stream, held twice
+in flops: the active table and the pending table. Entry 0 is ignored,
+because slot 0 is always the header. Ring writes go to the pending table
+only.
+
+A write to ``ACT`` arms a change and sets the change-pending bit in
+``STATUS``. Each MTP header decided while the change is armed and fewer than
+four ACT headers have been sent is an ACT header. At the boundary edge at
+which the change is armed and four ACT headers have been sent, the active
+table takes the pending table, ``alloc[k]`` is recounted from it, every
+``acc[k]`` is cleared, and the change-pending bit clears. A change armed in
+slot 1 of MTP *n* therefore goes live in slot 1 of MTP *n* + 5, 319 slots
+later.
+
+While a change is armed, a write to the pending table or to ``ACT`` is
+refused with an error response and counted in ``REFUSED_COUNT``. The
+active table therefore always equals the pending table as it stood when the
+change was armed.
+
+Flush
+~~~~~
+
+A stream that owns slots before a swap and none after it is flushed at the
+swap. The rest of its current packet in the parser and its residual bytes
+are discarded, its video and secondary buffers are emptied, refill data in
+flight is discarded, its prefetch FIFO and secondary state are cleared and
+its credits are restored. ``F`` of the stream is cleared too. A
+secondary-data packet whose SS slot has gone out is not closed. The flush
+starts at the swap edge and ends within 8 cycles. Because the stream owns no
+slot from the swap on, its packets are dropped during the flush anyway, and
+the exact cycles are not visible at the ports. When software gives the
+stream slots again, which takes at least four MTPs of ACT, its first data
+is the first byte of the first packet admitted after the swap.
+
+Output pipeline and lane bus
+----------------------------
+
+A slot decided in cycle *t* passes four registers: the decision register
+(edge *t* + 1), the FIFO-read register, which selects the four bytes from
+the prefetch FIFO or secondary buffer (edge *t* + 2), the symbol register,
+which forms the four symbols (edge *t* + 3), and the output queue. All
+advance together with ``advance``.
+
+The output queue holds up to three slots, and its head is the lane
+register that drives ``lane_valid`` and ``lane_data``. At an advancing edge
+the symbol register's slot is pushed, and at every edge at which
+``lane_valid`` and ``lane_ready`` are high the head is popped. A slot pushed
+into an empty queue, or into a queue whose head is popped at the same edge,
+appears on the lane bus in the cycle after the push. Without stalls, a slot
+decided in cycle *t* is on the lane bus in cycle *t* + 4.
+
+The unregistered ``lane_ready`` controls only the pop. The registered copy
+stalls the earlier stages, so at most one slot more than the link layer
+took is pushed, and the queue can't overflow. A slot stays on the lane bus
+until it is taken, and the MTP keeps its 64 slots across a stall.
+
+Register ring node
+------------------
+
+The ring is a daisy chain of 32-bit nodes on ``ring_clk``. A node takes a
+request whose hop count is zero. It forwards a request with a non-zero hop
+count after decrementing it, and a response after incrementing its hop
+count (held at 15), so that the master addresses each copy of the block by
+its position and learns the source of each response. Ring word formats are
+in the interface specification.
+
+Ring side
+~~~~~~~~~
+
+The node registers ``ring_in`` at every ``ring_clk`` edge and drives
+``ring_out`` from a register, so a word leaves the node two ring cycles
+after it arrives. For the word registered in ring cycle *n*:
+
+======================================================  ===============================================
+Word in cycle *n*                                        Word out in cycle *n* + 1
+======================================================  ===============================================
+request, hop 0, node free and core up                    empty, and the access is taken
+request, hop 0, node busy or core not up                 response ``retry``, hop 0, address and data echoed
+request, hop above 0                                     the request, hop count less one
+response                                                 the response, hop count plus one (held at 15)
+empty or idle word, response waiting                     the waiting response
+empty or idle word, no response waiting                  the input word unchanged
+reserved kind                                            the input word unchanged
+======================================================  ===============================================
+
+"Node free" means no access held and no response waiting. A taken access is
+held in ring-side registers (operation, address, data) and the request
+line rises at the same edge. When the synchronized acknowledge is high, the
+node captures the core's result, drops the request and holds the response
+until an empty slot passes. It takes the next access only once the
+synchronized acknowledge has fallen and the response has gone. If the
+synchronized acknowledge is high in a cycle in which the synchronized
+core-up flag is low, the acknowledge wins and the access is answered
+normally.
+
+Core side
+~~~~~~~~~
+
+The request passes a two-flop synchronizer into ``core_clk``. In a cycle
+*i* in which the core side is idle, the synchronized request is high and
+the synchronized ring-up state is high, the core side starts the access: at
+edge *i* + 1 the register bus registers are loaded, at edge *i* + 2 the
+addressed register is written or read and its unit registers the read data
+and status, and at edge *i* + 3 the node captures the result and raises the
+acknowledge. It drops the acknowledge at the edge after the synchronized
+request is seen low.
+
+The held operation, address and data are stable from the edge at which the
+request rises until the acknowledge is seen, so they cross qualified by the
+request synchronizer. The result crosses the same way, qualified by the
+acknowledge synchronizer.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously at the pins.
+Each passes a two-flop reset synchronizer in its own domain and is then
+registered once more in each unit, to keep its fanout local. A unit is in
+reset in every cycle in which its registered reset is low, and the clock
+must run during reset. If a pin is sampled low at edge *e*, the units are in
+reset from cycle *e* + 2, and if it is sampled high at edge *e* and every
+edge after it, they leave reset in cycle *e* + 2. The core-up and ring-up
+flags are registers that are 0 in reset. The ring-up flag is loaded with 1
+at every edge out of reset. The core-up flag is loaded with 1 at the edge
+that ends the first cycle out of reset in which the core side sees the
+synchronized request low, and stays 1 until the next reset. Every register has a
+synchronous reset, because ASAP7's scan flops have no asynchronous one. Every
+clock gate's enable includes its unit's reset, so gated registers are reset
+too.
+
+No port accepts a transfer while the logic behind it is in reset.
+``ingress_ready`` and ``lane_valid`` are low during a core reset, and the
+ring node neither forwards nor answers words during a ring reset
+(``ring_out_valid`` low).
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's reset state reaches the other through the core-up and
+ring-up flags.
+
+- A core reset alone clears every core register and counter. While the
+  ring side sees core-up low, it answers every request for this node with
+  ``retry``. An access that it holds when core-up falls is withdrawn: the
+  request drops and the access is answered with ``retry``, so the master
+  repeats it after the reset. If the core had already done the access, the
+  reset has since cleared its effect, so the access is done once in either
+  case.
+- A ring reset alone clears the ring side and drops the request line. The
+  core side takes no new access while it sees ring-up low. An access whose
+  request reached the core before the reset may still be done, but its
+  response is lost with the ring side's state, and the master, reset with
+  the ring, does not repeat it. No access is done twice.
+
+After a core reset, a request that arrives before the ring side sees
+core-up high is answered with ``retry``. After a ring reset, a request is
+taken at once, and the core side does it once it sees ring-up high.
+
+Memories
+--------
+
+================================  =====  ======================================  =============  ============================
+Macro                             Count  Use                                     Size (um)      Pins
+================================  =====  ======================================  =============  ============================
+``fakeregfile_128x64``            8      video buffer, low and high halves       8.36 x 33.60   west edge, M4
+``fakeregfile_64x64``             4      secondary-data buffer                   8.36 x 28.00   west edge, M4
+================================  =====  ======================================  =============  ============================
+
+Both have separate read and write clocks, both tied to ``core_clk``, a
+registered read (218 ps from clock to output) and 50 ps of setup and hold on
+every input. Every macro input comes from a register placed next to the
+macro, and read data is registered next to it. Write masks are tied high.
+The design never reads a word in the cycle in which it is written. The
+macros have only a typical Liberty view, so they are timed with a 10%
+derate and every figure that rests on them is an estimate. ``sim/`` holds
+the simulation model of each macro, because the kit's models have other
+ports.
+
+Power is estimated at 3 mW for each 128x64 and 2 mW for each 64x64 macro.
+The kit's Liberty carries placeholder clock-pin energies (1.345 pJ an edge,
+about 5.4 mW a macro at 1 GHz), so the flow and sign-off read a run-time
+copy of each macro's Liberty with its internal power removed and its timing
+unchanged, made by ``flow/strip_macro_power.py``.
+
+Clocks, modes and crossings
+---------------------------
+
+=============  ==========  =========================  ==========================
+Clock          Period      Domain                     Uncertainty (setup, hold)
+=============  ==========  =========================  ==========================
+``core_clk``   1.0 ns      everything but the ring    30 ps, 8 ps
+                           side of the ring node
+``ring_clk``   10.0 ns     ring side of the ring      300 ps, 8 ps
+                           node
+=============  ==========  =========================  ==========================
+
+The clocks are asynchronous. The only crossings are the ring node's
+request and acknowledge (two-flop synchronizers), the held access and
+result qualified by them, the core-up and ring-up flags (two-flop
+synchronizers), and the two reset synchronizers. The constraints bound each
+crossing with ``set_max_delay -ignore_clock_latency`` and a false hold
+path, never with clock groups.
+
+The ``func`` mode has ``scan_en`` at 0 and both clocks at speed. The
+``shift`` mode has ``scan_en`` at 1 and both clocks at 10.0 ns. Capture is
+timed in ``func``.
+
+Clock gating uses ``ICGx2_ASAP7_75t_L`` behind ``mst_clock_gate``, with
+the test enable on ``scan_en``. The prefetch FIFO entries, the video write
+registers, the configuration registers and the stream units of streams
+that own no slot are gated.
+
+Scan
+~~~~
+
+Every flop is in one of 16 chains. Chains 0 to 14 are on ``core_clk`` and
+chain 15 on ``ring_clk``, so no chain mixes clocks and no lockup latch is
+needed. No chain ends on a synchronizer's first stage. ASAP7's ``SDFH``
+flops have only QN, so each stage inverts. The flow swaps flops for scan
+flops after the floorplan and stitches the chains by location after global
+placement. ``scan_out`` is tied low in the RTL until then.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a ``core_clk`` path has 1000 ps,
+less 30 ps of setup uncertainty, about 45 ps of 5% data-path derate and
+about 20 ps of clock derate on unshared tree branches. That leaves about
+905 ps for clock to output, logic and setup, or about 830 ps of logic. Hold
+is met at the fast corner with 8 ps of uncertainty. Paths through a macro
+lose a further 10% of the macro's own delay.
+
+Every port is registered next to its pin. An ingress input, with 400 ps of
+input delay, has about 570 ps inside the block, and a lane output, with 550
+ps of output delay, about 420 ps. Both count from the mean clock arrival at
+the block's registers, and the port registers must sit within 30 ps of it.
+The ring ports have 4.0 ns of input and output delay against a 10.0 ns
+period. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output drives
+3 fF, because the router's adapter path abuts the block on the west and the
+link layer's FIFO sits at the die edge on the east.
+
+The slot loop has the longest path by design: the owner's state, an 18-bit
+add and compare, the FIFO check and the write-back of ``acc``, ``avail``
+and the read pointer. It keeps at least 40 ps of setup slack after routing,
+because the underflow-hysteresis ECO adds a flag flop per stream inside it.
+
+Throughput
+----------
+
+The block decides one slot in every cycle in which the link layer was
+ready, so it sends 1000 slots per 1000 ready cycles, against the 810 M
+slots/s that HBR3 needs at 1.0 G slots/s. ``PREFETCH_DEPTH`` does not
+change this. A video slot that empties an entry gets its next entry six
+cycles later, and a stream that owns every slot uses an entry in four, so
+four entries keep any stream fed. The planned depth is 8, and the legal
+range 4 to 12.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1, wider east to west, sized for 52%
+utilization (standard cells and macros over the core area) of the
+synthesized netlist. It is fixed at RTL freeze, and the measured size is
+recorded in the run records.
+
+The twelve macros stand in two bands, flush with the north and south core
+edges, streams 0 and 1 in the north band and streams 2 and 3 in the south,
+stream 0 and 2 to the west. Each stream's two video macros are mirrored to
+face one logic channel of at least 10 um, where the stream's context sits,
+and its secondary-data macro faces a second channel. Only orientations that
+keep the pin edge vertical are used (R0 and MX face west, MY and R180 face
+east). The centre band carries the ingress write bus from west to east. The
+prefetch FIFOs, the slot allocator and the framer fill the east end, so the
+slot loop is local and the lane registers sit at the east edge, and the
+ring node sits near the north edge. Soft placement blockages keep logic out
+of the mouths of the macro channels.
+
+============================  ======
+Port group                    Edge
+============================  ======
+ingress, timestamp            west
+``core_clk``, ``core_rst_n``  west
+lane bus                      east
+ring, ``ring_clk``,           north
+``ring_rst_n``
+scan                          south
+============================  ======
+
+Signals route on M2 to M7. One M7 track in three, evenly spaced, is blocked
+over the whole block for the router-to-PHY buses that cross it. M8 and M9
+carry only power. The grid runs from the M1 rails to M9 straps, and the
+block is fed from its M9 pins. The static IR drop limit is 3% on each rail.
+
+ECO readiness
+-------------
+
+The underflow-hysteresis ECO adds one flag flop per stream inside the slot
+loop. The base design keeps room for it: the slot decision paths keep 40 ps
+of setup slack after routing, the slot allocator's region is placed at
+lower density, and the ECO script finds its cells and nets by query on the
+routed database.
+
+Verification
+------------
+
+The reference model in ``model/`` is cycle accurate on both clocks and
+gives the lane bus, ``ingress_ready`` and ``ring_out`` for any input trace.
+``tests/cases/`` holds the stimulus and expected traces of every bench run,
+generated by ``model/generate_cases.py``. The bench compares every slot
+taken from the lane bus, every beat's acceptance cycle and every ring word
+with the model.
+
+The sustained workload runs four streams whose rates fill the link at
+HBR3, with ``lane_ready`` high on 810 of every 1000 cycles as the link
+layer drains 810 M slots/s. X.Y is relative to the link's slot rate, so the
+streams' byte rates and the MTP agree. The run prints ``FIGURE
+lane_slots_per_ready_kcycle N``, the slots taken per 1000 cycles with
+``lane_ready`` high, whose target is 1000. It fails on any underflow after
+the start-up fill and on any byte that differs from the model.

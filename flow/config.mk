@@ -1,0 +1,74 @@
+# Monoceros-MST flow settings
+
+MST_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MST_BUILD ?= $(MST_ROOT)/build/orfs
+MST_RTL_DIR ?= $(MST_ROOT)/rtl
+
+export DESIGN_NAME = mst_top
+export DESIGN_NICKNAME = mst
+export PLATFORM = asap7
+
+# Design sources
+export VERILOG_FILES = $(sort $(wildcard $(MST_RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export PREFETCH_DEPTH ?= 8
+export VERILOG_TOP_PARAMS = PREFETCH_DEPTH $(PREFETCH_DEPTH)
+
+# Constraints
+# ORFS drops SDC_FILE after the first stages, so the hooks that source the
+# constraints again after the clock tree read MST_SDC.
+export MST_SDC = $(MST_ROOT)/constraints/mst_func.sdc
+export SDC_FILE = $(MST_SDC)
+export MST_SCAN_FREE = 1
+
+# SRAM views
+# The Liberty copies have no internal power (flow/strip_macro_power.py).
+MST_MACROS = fakeregfile_128x64 fakeregfile_64x64
+export MST_MACRO_LIBS = $(foreach macro,$(MST_MACROS),$(MST_BUILD)/macro_lib/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MST_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MST_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MST_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MST_MACRO_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) and the area-first ABC pass leave the
+# slot loop and the clock-recovery arithmetic too slow for 1 ns at SS.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# flow/floorplan.py sizes the die from 1_synth and writes DIE_AREA and
+# CORE_AREA here, with the geometry that the hooks read.
+export MST_FLOORPLAN_DIR = $(MST_BUILD)/floorplan
+-include $(MST_FLOORPLAN_DIR)/floorplan.mk
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_FLOORPLAN_TCL = $(MST_ROOT)/flow/floorplan_hook.tcl
+export MACRO_PLACEMENT_TCL = $(MST_FLOORPLAN_DIR)/macro_placement.tcl
+export PDN_TCL = $(MST_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(MST_ROOT)/flow/layer_rc.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MST_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(MST_ROOT)/flow/pin_place.tcl
+export PLACE_DENSITY = 0.62
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MST_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(MST_ROOT)/flow/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(MST_ROOT)/flow/layer_rc.tcl

@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+"""Monoceros-MST floorplan"""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+UTILIZATION = 0.52
+ASPECT = 1.6
+CORE_MARGIN = 2.16
+VIDEO_CHANNEL = 14.0
+SECONDARY_CHANNEL = 12.0
+MOUTH_DEPTH = 4.0
+
+# Stream k sits in band (north, south) and column (west, east)
+STREAM_BAND = {0: "north", 1: "north", 2: "south", 3: "south"}
+STREAM_COLUMN = {0: 0, 1: 1, 2: 0, 3: 1}
+
+# Orientation per band and pin side: R0 and MX face west, MY and R180 east
+ORIENT = {
+    ("north", "east"): "MY",
+    ("north", "west"): "R0",
+    ("south", "east"): "R180",
+    ("south", "west"): "MX",
+}
+
+ROLE_PATTERN = re.compile(r"gen_stream\[(\d+)\]\.u_stream\.(u_video_low|u_video_high|u_secondary)\.u_macro$")
+
+
+def snap_up(value, grid):
+    return math.ceil(round(value / grid, 6)) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(round(value / grid, 6)) * grid
+
+
+def measure(block):
+    """Standard-cell and macro area of the synthesized netlist, in um2."""
+    units = block.getDbUnitsPerMicron()
+    cell_area = 0.0
+    macro_area = 0.0
+    macros = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / units / units
+        if master.isBlock():
+            macro_area += area
+            match = ROLE_PATTERN.search(inst.getName())
+            if not match:
+                sys.exit(f"floorplan: macro {inst.getName()} is outside the stream hierarchy")
+            macros[(int(match.group(1)), match.group(2))] = inst
+        else:
+            cell_area += area
+    return cell_area, macro_area, macros
+
+
+def find_site(database):
+    for library in database.getLibs():
+        for site in library.getSites():
+            if site.getName() == "asap7sc7p5t":
+                return site
+    sys.exit("floorplan: site asap7sc7p5t not found")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--synth", required=True, help="1_synth.odb")
+    parser.add_argument("--out", required=True, help="folder for floorplan.mk and macro_placement.tcl")
+    arguments = parser.parse_args()
+    output = Path(arguments.out)
+    output.mkdir(parents=True, exist_ok=True)
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.synth)
+    block = database.getChip().getBlock()
+    units = block.getDbUnitsPerMicron()
+    site = find_site(database)
+    site_width = site.getWidth() / units
+    row_height = site.getHeight() / units
+
+    # Size the core from the synthesized area
+    cell_area, macro_area, macros = measure(block)
+    if len(macros) != 12:
+        sys.exit(f"floorplan: found {len(macros)} stream macros, expected 12")
+    core_area = (cell_area + macro_area) / UTILIZATION
+    core_width = snap_up(math.sqrt(core_area * ASPECT), site_width)
+    core_height = snap_up(core_width / ASPECT, row_height)
+    print(f"floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_width:.3f} x {core_height:.3f} um")
+
+    core_left = CORE_MARGIN
+    core_bottom = snap_up(CORE_MARGIN, row_height)
+    core_right = core_left + core_width
+    core_top = core_bottom + core_height
+    die_right = snap_up(core_right + CORE_MARGIN, site_width)
+    die_top = snap_up(core_top + CORE_MARGIN, row_height)
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    print(f"floorplan: die 0 0 {die_right:.3f} {die_top:.3f}, utilization {100 * utilization:.1f}%")
+
+    # Lay out the bands from the west core edge
+    placements = []
+    channels = []
+    band_right = {}
+    for stream in range(4):
+        band = STREAM_BAND[stream]
+        low = macros[(stream, "u_video_low")].getMaster()
+        secondary = macros[(stream, "u_secondary")].getMaster()
+        video_width = low.getWidth() / units
+        video_height = low.getHeight() / units
+        secondary_width = secondary.getWidth() / units
+        secondary_height = secondary.getHeight() / units
+        stream_width = (snap_up(video_width, site_width) * 2 + snap_up(secondary_width, site_width)
+                        + snap_up(VIDEO_CHANNEL, site_width) + snap_up(SECONDARY_CHANNEL, site_width))
+        x = core_left + STREAM_COLUMN[stream] * stream_width
+
+        def bottom_of(height):
+            # Flush with the core edge, lower edge on a row boundary
+            if band == "south":
+                return core_bottom
+            return core_bottom + snap_down(core_height - height, row_height)
+
+        # Video macros face each other across the stream's channel
+        placements.append((stream, "u_video_low", x, bottom_of(video_height), ORIENT[(band, "east")]))
+        channel_left = snap_up(x + video_width, site_width)
+        x = channel_left + snap_up(VIDEO_CHANNEL, site_width)
+        channels.append((stream, "video", channel_left, x, band, video_height))
+        placements.append((stream, "u_video_high", x, bottom_of(video_height), ORIENT[(band, "west")]))
+
+        # The secondary-data macro faces its own channel
+        channel_left = snap_up(x + video_width, site_width)
+        x = channel_left + snap_up(SECONDARY_CHANNEL, site_width)
+        channels.append((stream, "secondary", channel_left, x, band, secondary_height))
+        placements.append((stream, "u_secondary", x, bottom_of(secondary_height), ORIENT[(band, "west")]))
+        band_right[band] = max(band_right.get(band, 0.0), x + secondary_width)
+
+    if max(band_right.values()) > core_right - 20.0:
+        sys.exit(f"floorplan: the macro bands end at {max(band_right.values()):.1f} um, too close to the east core edge")
+
+    # Write the sizes for the flow
+    (output / "floorplan.mk").write_text(
+        "# Generated by flow/floorplan.py from 1_synth.odb\n"
+        f"export DIE_AREA = 0 0 {die_right:.3f} {die_top:.3f}\n"
+        f"export CORE_AREA = {core_left:.3f} {core_bottom:.3f} {core_right:.3f} {core_top:.3f}\n"
+        f"export MST_SYNTH_AREA = {cell_area + macro_area:.1f}\n"
+    )
+
+    # Write the macro placement, channel mouths and keep-outs
+    lines = [
+        "# Generated by flow/floorplan.py from 1_synth.odb",
+        "set block [ord::get_db_block]",
+        "",
+        "# Place the SRAMs",
+    ]
+    for stream, role, x, y, orient in placements:
+        name = macros[(stream, role)].getName()
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}")
+        lines.append(f"[$block findInst {{{name}}}] setPlacementStatus FIRM")
+    lines += ["", "# Keep logic out of the channel mouths"]
+    for stream, kind, left, right, band, height in channels:
+        if band == "north":
+            mouth_bottom = core_top - height - MOUTH_DEPTH
+            mouth_top = core_top - height + MOUTH_DEPTH
+        else:
+            mouth_bottom = core_bottom + height - MOUTH_DEPTH
+            mouth_top = core_bottom + height + MOUTH_DEPTH
+        lines.append(
+            f"set mouth [odb::dbBlockage_create $block [expr {{int({left:.3f} * {units})}}] "
+            f"[expr {{int({mouth_bottom:.3f} * {units})}}] [expr {{int({right:.3f} * {units})}}] "
+            f"[expr {{int({mouth_top:.3f} * {units})}}]]"
+        )
+        lines.append("$mouth setSoft")
+    (output / "macro_placement.tcl").write_text("\n".join(lines) + "\n")
+
+    # Write the channels for the floorplan check
+    channel_lines = ["# Generated by flow/floorplan.py: stream kind left right band"]
+    for stream, kind, left, right, band, height in channels:
+        channel_lines.append(f"{stream} {kind} {left:.3f} {right:.3f} {band}")
+    (output / "channels.txt").write_text("\n".join(channel_lines) + "\n")
+    print(f"floorplan: wrote {output / 'floorplan.mk'} and {output / 'macro_placement.tcl'}")
+
+
+if __name__ == "__main__":
+    main()

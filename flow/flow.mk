@@ -1,0 +1,80 @@
+# Monoceros-MST physical design targets
+#
+# Run from the repository root: make -f flow/flow.mk place
+
+FLOW_HOME ?= /opt/orfs/flow
+MST_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PREFETCH_DEPTH ?= 8
+
+# Runs repeat exactly only at a fixed thread count
+NUM_CORES = 8
+
+ORFS_WORK = $(MST_ROOT)/build/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/mst/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/mst/base
+ORFS_LOGS = $(ORFS_WORK)/logs/asap7/mst/base
+MACRO_LIB_DIR = $(ORFS_WORK)/macro_lib
+FLOORPLAN_DIR = $(ORFS_WORK)/floorplan
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin and must stay out of the netlist.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(MST_ROOT)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) \
+	MST_BUILD=$(ORFS_WORK) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) \
+	PREFETCH_DEPTH=$(PREFETCH_DEPTH) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+MACRO_LIBS = $(MACRO_LIB_DIR)/fakeregfile_128x64.lib $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
+OPENROAD = openroad -no_init -no_splash -exit
+
+.PHONY: macro-libs synth floorplan place ci-place check-floorplan check-floorplan-selftest flow-clean
+
+# Strip internal power from the SRAM Liberty
+macro-libs: $(MACRO_LIBS)
+
+$(MACRO_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(MST_ROOT)/flow/strip_macro_power.py
+	python3 $(MST_ROOT)/flow/strip_macro_power.py $< $@
+
+# Synthesize
+synth: $(MACRO_LIBS)
+	$(ORFS) synth
+
+# Size the die from the synthesized netlist, then build the floorplan
+$(FLOORPLAN_DIR)/floorplan.mk: $(ORFS_RESULTS)/1_synth.odb $(MST_ROOT)/flow/floorplan.py
+	mkdir -p $(FLOORPLAN_DIR)
+	$(OPENROAD) -python $(MST_ROOT)/flow/floorplan.py \
+	  --synth $(ORFS_RESULTS)/1_synth.odb --out $(FLOORPLAN_DIR)
+
+$(ORFS_RESULTS)/1_synth.odb:
+	$(MAKE) -f $(MST_ROOT)/flow/flow.mk synth
+
+floorplan: $(MACRO_LIBS) $(FLOORPLAN_DIR)/floorplan.mk
+	$(ORFS) floorplan
+
+# Place and report
+place: floorplan
+	$(ORFS) place
+	$(OPENROAD) $(MST_ROOT)/flow/report_place.tcl 2>&1 | tee $(ORFS_REPORTS)/mst_place_timing.rpt
+
+# CI: synthesis through global placement, then the flow's own checks
+ci-place: floorplan
+	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(OPENROAD) $(MST_ROOT)/flow/ci_check.tcl
+	$(OPENROAD) -python $(MST_ROOT)/scripts/check_floorplan.py $(ORFS_RESULTS)/3_3_place_gp.odb
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	$(OPENROAD) -python $(MST_ROOT)/scripts/check_floorplan.py $(ORFS_RESULTS)/3_5_place_dp.odb
+
+# The check must fail on a database with one SRAM turned to face its macro
+check-floorplan-selftest:
+	$(OPENROAD) -python $(MST_ROOT)/scripts/check_floorplan.py --selftest $(ORFS_RESULTS)/3_3_place_gp.odb
+
+flow-clean:
+	rm -rf $(ORFS_WORK)
