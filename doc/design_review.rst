@@ -176,5 +176,7 @@ Second round
        at each stall.
      - serious
      - The unregistered ``lane_ready`` pops the output queue, and the
-       registered copy stalls the earlier stages.
+       registered copy stalls the earlier stages. Each stall then adds at
+       most one slot, so the planned two-entry skid buffer shrinks to one
+       entry behind the lane register.
      - ``stalls`` and ``workload``: every transfer checked cycle by cycle.

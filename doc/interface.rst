@@ -161,8 +161,8 @@ Offset   Name                    Access  Content
 =======  ======================  ======  ========================================================
 0        ``BPP``                 RW      bits per pixel, bits 5:0
 1        ``MVID``                RW      Mvid; a write also marks it as set
-2        ``XY_INT``              R       X.Y in use, integer part, bits 5:0
-3        ``XY_FRAC``             R       X.Y in use, fraction, bits 11:0
+2        ``XY_INT``              R       X.Y from clock recovery for the next MTP, integer part, bits 5:0
+3        ``XY_FRAC``             R       X.Y from clock recovery for the next MTP, fraction, bits 11:0
 4        ``ALLOC``               R       slots owned in the active table, bits 5:0
 5        ``UNDERFLOW_COUNT``     R, WC   due slots sent as stuffing, held at 0xFFFF
 6        ``DROP_COUNT``          R, WC   dropped packets, held at 0xFFFF

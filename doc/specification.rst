@@ -63,7 +63,8 @@ its last beat counts the unused bytes of that beat. The sender must keep
 the length, ``ingress_eop`` and ``ingress_empty`` consistent. A packet
 whose type is not 1 to 3, or whose length is 0 or above 252, is malformed.
 It is dropped whole and counted in ``MALFORMED_COUNT``. A beat with
-``ingress_sop`` high always starts a new packet.
+``ingress_sop`` high always starts a new packet, and a later beat with no
+packet open is discarded without being counted.
 
 The payload bytes of a beat are bytes 4 to 15 of a first beat and bytes 0
 to 15 of a later beat, up to ``16 - ingress_empty`` on the last beat.
@@ -75,10 +76,9 @@ Input FIFO
 ~~~~~~~~~~
 
 Accepted beats enter a two-entry input FIFO whose entries are the port
-registers. ``ingress_ready`` is a register. Like every register, it takes
-its reset value (0) at an edge that ends a cycle in which its unit is in
-reset. At any other edge it is loaded with 1 when, after that edge, the
-FIFO holds at most one beat, and with 0 otherwise.
+registers. ``ingress_ready`` is a register. It is loaded with 1 at an edge
+after which the ingress is out of reset and the FIFO holds at most one
+beat, and with 0 otherwise (see Resets).
 
 Stage P0: header and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,7 +131,7 @@ the tunnel header and payload bytes 0 to 3. Because P1 is busy every other
 cycle, ``ingress_ready`` falls on alternate cycles while such a packet
 streams in.
 
-A clock-sync beat passes its payload bytes 0 to 3 (the source's
+The first beat of a clock-sync packet passes its payload bytes 0 to 3 (the source's
 stream-clock count ``S``, little endian) and the timestamp register's value
 ``T`` in cycle *a* to the stream's clock recovery, registered there at edge
 *a* + 2. The timestamp register takes ``timestamp_value`` at every edge that
@@ -228,13 +228,15 @@ its decision edge. Then
 
 A fill error of 1024 bytes changes X.Y by one slot per MTP, which covers a
 0.5% rate error at any X.Y up to 63. The loop's time constant is 256 MTPs.
-``F`` does not depend on ``PREFETCH_DEPTH``, so neither does the lane
-trace.
+``F`` does not depend on ``PREFETCH_DEPTH``, so neither does the lane trace
+while no packet is dropped for want of space. The admission check counts
+only the macro buffer, which a deeper FIFO empties sooner.
 
-Timing: in the first cycle of MTP *m* (see Slot decision), clock recovery
-samples Mvid, ``bpp`` and ``F`` as they are in that cycle. It computes the
-new X.Y over registered steps, and the slot allocator takes it at the
-boundary edge that starts MTP *m* + 1. X.Y therefore changes only at an MTP
+Timing: in the first cycle *b* of MTP *m* (see Slot decision), clock
+recovery samples Mvid, ``bpp`` and ``F`` as they are in that cycle. It
+computes the new X.Y over three registered steps, so the result is held
+from edge *b* + 3, and the slot allocator takes it at the boundary edge
+that starts MTP *m* + 1. X.Y therefore changes only at an MTP
 boundary, and no multicycle path is needed.
 
 Slot decision
@@ -297,9 +299,9 @@ The slot loop
 
 The decision is a one-cycle loop, because consecutive slots often have the
 same owner. All its state sits in ``mst_slot_allocator``, beside the four
-prefetch FIFOs. ``avail[k]`` grows by four in the cycle in which a refill
-entry is written (see Refill control), and a video slot decided in that
-cycle still sees the older count.
+prefetch FIFOs. ``avail[k]`` grows by four at the edge at which a refill
+entry is written (*c* + 4 in Refill control), so the decision in cycle *c*
++ 4 is the first to see it.
 
 MTP boundary
 ~~~~~~~~~~~~
@@ -307,7 +309,12 @@ MTP boundary
 The boundary edge of MTP *m* is the advancing edge at which ``slot`` wraps
 from 63 to 0. The first cycle of MTP *m* is the cycle after it. ``xy[k]``
 takes its new value at every boundary edge, and ``alloc[k]``, ``acc[k]``
-and the active table change only at a boundary edge.
+and the active table change only at a boundary edge. The allocator holds
+``xy[k]`` at most ``alloc[k] * 4096``: at each boundary edge it takes the
+smaller of clock recovery's X.Y and ``alloc[k] * 4096``, with the
+``alloc[k]`` that holds after the edge. A stream whose X.Y reaches its
+allocation is then due in every owned slot, and ``acc[k]`` stays below
+``alloc[k] * 4096``.
 
 ACT and the slot table
 ----------------------
@@ -322,9 +329,10 @@ A write to ``ACT`` arms a change and sets the change-pending bit in
 four ACT headers have been sent is an ACT header. At the boundary edge at
 which the change is armed and four ACT headers have been sent, the active
 table takes the pending table, ``alloc[k]`` is recounted from it, every
-``acc[k]`` is cleared, and the change-pending bit clears. A change armed in
-slot 1 of MTP *n* therefore goes live in slot 1 of MTP *n* + 5, 319 slots
-later.
+``acc[k]`` is cleared, and the change-pending bit clears. A change first
+seen armed by the decision of slot 2 of MTP *n* therefore goes live with
+slot 1 of MTP *n* + 5, 319 slots later, and one first seen by a header
+goes live 257 slots later.
 
 While a change is armed, a write to the pending table or to ``ACT`` is
 refused with an error response and counted in ``REFUSED_COUNT``. The
@@ -338,9 +346,14 @@ A stream that owns slots before a swap and none after it is flushed at the
 swap. The rest of its current packet in the parser and its residual bytes
 are discarded, its video and secondary buffers are emptied, refill data in
 flight is discarded, its prefetch FIFO and secondary state are cleared and
-its credits are restored. ``F`` of the stream is cleared too. A
-secondary-data packet whose SS slot has gone out is not closed. The flush
-starts at the swap edge and ends within 8 cycles. Because the stream owns no
+its credits are restored. ``F`` of the stream is cleared too. Entry and
+word returns of slots decided before the swap are discarded, because the
+restored credits already count them. A secondary-data packet whose SS slot
+has gone out is not closed. The flush signal is high in cycles *b* to *b* +
+7 after swap edge *b*. The parser discards the open packet's beats from
+cycle *b*, no refill read is issued in those cycles, and the stream's state
+is cleared at edge *b* + 1. ``F`` as sampled in cycle *b* is still the old
+value. Because the stream owns no
 slot from the swap on, its packets are dropped during the flush anyway, and
 the exact cycles are not visible at the ports. When software gives the
 stream slots again, which takes at least four MTPs of ACT, its first data
@@ -355,8 +368,8 @@ the prefetch FIFO or secondary buffer (edge *t* + 2), the symbol register,
 which forms the four symbols (edge *t* + 3), and the output queue. All
 advance together with ``advance``.
 
-The output queue holds up to three slots, and its head is the lane
-register that drives ``lane_valid`` and ``lane_data``. At an advancing edge
+The output queue holds up to two slots, the lane register that drives
+``lane_valid`` and ``lane_data`` and one skid entry behind it. At an advancing edge
 the symbol register's slot is pushed, and at every edge at which
 ``lane_valid`` and ``lane_ready`` are high the head is popped. A slot pushed
 into an empty queue, or into a queue whose head is popped at the same edge,
@@ -364,8 +377,11 @@ appears on the lane bus in the cycle after the push. Without stalls, a slot
 decided in cycle *t* is on the lane bus in cycle *t* + 4.
 
 The unregistered ``lane_ready`` controls only the pop. The registered copy
-stalls the earlier stages, so at most one slot more than the link layer
-took is pushed, and the queue can't overflow. A slot stays on the lane bus
+stalls the earlier stages. A push without a pop needs ``lane_ready`` high in
+the previous cycle and low in this one, so each stall adds at most one slot,
+and the first cycle after a stall pops without a push. The queue therefore
+holds one slot while the link layer takes one every cycle and two during a
+stall, and it can't overflow. A slot stays on the lane bus
 until it is taken, and the MTP keeps its 64 slots across a stall.
 
 Register ring node
@@ -403,16 +419,17 @@ line rises at the same edge. When the synchronized acknowledge is high, the
 node captures the core's result, drops the request and holds the response
 until an empty slot passes. It takes the next access only once the
 synchronized acknowledge has fallen and the response has gone. If the
-synchronized acknowledge is high in a cycle in which the synchronized
-core-up flag is low, the acknowledge wins and the access is answered
-normally.
+synchronized core-up flag is low in a cycle in which the synchronized
+acknowledge is high, the access is still withdrawn with ``retry``. A
+request with a reserved operation takes the normal handshake and is
+answered with ``error`` and the request's data.
 
 Core side
 ~~~~~~~~~
 
 The request passes a two-flop synchronizer into ``core_clk``. In a cycle
-*i* in which the core side is idle, the synchronized request is high and
-the synchronized ring-up state is high, the core side starts the access: at
+*i* in which the core side is idle, core-up is high, the synchronized request is high
+and the synchronized ring-up state is high, the core side starts the access: at
 edge *i* + 1 the register bus registers are loaded, at edge *i* + 2 the
 addressed register is written or read and its unit registers the read data
 and status, and at edge *i* + 3 the node captures the result and raises the
@@ -422,7 +439,10 @@ request is seen low.
 The held operation, address and data are stable from the edge at which the
 request rises until the acknowledge is seen, so they cross qualified by the
 request synchronizer. The result crosses the same way, qualified by the
-acknowledge synchronizer.
+acknowledge synchronizer. To keep both stable while the other side may
+still sample them, a ring reset clears the held access only once the
+request is low, and a core reset clears the result only at an edge at which
+the synchronized request is low.
 
 Resets
 ------
@@ -436,16 +456,22 @@ reset from cycle *e* + 2, and if it is sampled high at edge *e* and every
 edge after it, they leave reset in cycle *e* + 2. The core-up and ring-up
 flags are registers that are 0 in reset. The ring-up flag is loaded with 1
 at every edge out of reset. The core-up flag is loaded with 1 at the edge
-that ends the first cycle out of reset in which the core side sees the
-synchronized request low, and stays 1 until the next reset. Every register has a
+that ends the 40th consecutive cycle out of reset in which the core side
+sees the synchronized request low, and stays 1 until the next reset. The
+core side starts no access while core-up is 0. Core-up is therefore low for
+more than three ring periods after any core reset, so the ring side always
+sees it low and withdraws an access that it took on a stale core-up sample. Every register has a
 synchronous reset, because ASAP7's scan flops have no asynchronous one. Every
 clock gate's enable includes its unit's reset, so gated registers are reset
 too.
 
-No port accepts a transfer while the logic behind it is in reset.
-``ingress_ready`` and ``lane_valid`` are low during a core reset, and the
-ring node neither forwards nor answers words during a ring reset
-(``ring_out_valid`` low).
+No port accepts a transfer while the logic behind it is in reset. The
+registers that drive ``ingress_ready``, ``lane_valid`` and
+``ring_out_valid`` take the reset state one edge earlier than the other
+registers, from the reset synchronizer's output, so these outputs are low
+in every cycle in which their unit is in reset and can rise in its first
+cycle out of reset. The ring node neither forwards nor answers words during
+a ring reset.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,7 +545,7 @@ The ``func`` mode has ``scan_en`` at 0 and both clocks at speed. The
 ``shift`` mode has ``scan_en`` at 1 and both clocks at 10.0 ns. Capture is
 timed in ``func``.
 
-Clock gating uses ``ICGx2_ASAP7_75t_L`` behind ``mst_clock_gate``, with
+Clock gating uses ``ICGx2_ASAP7_75t_R`` behind ``mst_clock_gate``, with
 the test enable on ``scan_en``. The prefetch FIFO entries, the video write
 registers, the configuration registers and the stream units of streams
 that own no slot are gated.

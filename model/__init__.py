@@ -1,0 +1,1 @@
+# Monoceros-MST reference model package

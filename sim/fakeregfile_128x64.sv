@@ -1,0 +1,29 @@
+// Simulation model of fakeregfile_128x64
+
+module fakeregfile_128x64 (
+    input  logic        rclk,
+    input  logic        wclk,
+    input  logic        ren_in,
+    input  logic [6:0]  raddr_in,
+    output logic [63:0] rdata_out,
+    input  logic        wen_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in
+);
+
+    logic [63:0] memory [128];
+
+    // Write the masked bits
+    always_ff @(posedge wclk) begin
+        if (wen_in)
+            memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+
+    // Register the read, holding the output between reads
+    always_ff @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= memory[raddr_in];
+    end
+
+endmodule
