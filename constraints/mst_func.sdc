@@ -64,24 +64,29 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# Scan, south, only while the flow leaves scan_en free
+# Scan, south
+# The chains hold their functional budget here, so that the ports keep a
+# timed path when scan_en is free.
+for {set chain 0} {$chain < 16} {incr chain} {
+  set outside [expr {$chain < 15 ? $core_outside : $ring_outside}]
+  set budget [expr {$chain < 15 ? 400 : 4000}]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
 if {$scan_free} {
   set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set outside [expr {$chain < 15 ? $core_outside : $ring_outside}]
-    set budget [expr {$chain < 15 ? 400 : 4000}]
-    set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
-  }
 }
 
 # Resets
-# The reset pins are asynchronous and enter only through the two reset
+# Each reset pin is timed from its own clock only to give it an arrival.
+# The pins are asynchronous and enter only through the two reset
 # synchronizers, so they get a bound of one core_clk period in place of a
 # clocked budget.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Drop the hold check on the reset pins, which the synchronizers make moot.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

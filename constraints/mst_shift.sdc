@@ -69,9 +69,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Resets
-# The reset pins are asynchronous and enter only through the two reset
+# Each reset pin is timed from its own clock only to give it an arrival.
+# The pins are asynchronous and enter only through the two reset
 # synchronizers, so they keep their functional bound of 1000 ps in place of a
 # clocked budget.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Drop the hold check on the reset pins, which the synchronizers make moot.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -1,6 +1,6 @@
 # Monoceros-MST flow settings
 
-MST_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export MST_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 MST_BUILD ?= $(MST_ROOT)/build/orfs
 MST_RTL_DIR ?= $(MST_ROOT)/rtl
 
@@ -9,7 +9,8 @@ export DESIGN_NICKNAME = mst
 export PLATFORM = asap7
 
 # Design sources
-export VERILOG_FILES = $(sort $(wildcard $(MST_RTL_DIR)/*.sv))
+export MST_RTL_FILES = $(sort $(wildcard $(MST_RTL_DIR)/*.sv))
+export VERILOG_FILES = $(MST_RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export PREFETCH_DEPTH ?= 8
 export VERILOG_TOP_PARAMS = PREFETCH_DEPTH $(PREFETCH_DEPTH)
@@ -60,13 +61,16 @@ export LAYER_PARASITICS_FILE = $(MST_ROOT)/flow/layer_rc.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MST_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(MST_ROOT)/flow/pin_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
+export POST_RESIZE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MST_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MST_ROOT)/flow/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

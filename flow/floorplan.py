@@ -11,7 +11,9 @@ import odb
 
 UTILIZATION = 0.52
 ASPECT = 1.6
+# The margin is a whole number of rows and of M4 tracks
 CORE_MARGIN = 2.16
+CORE_BOTTOM = CORE_MARGIN
 VIDEO_CHANNEL = 14.0
 SECONDARY_CHANNEL = 12.0
 MOUTH_DEPTH = 4.0
@@ -20,15 +22,11 @@ MOUTH_DEPTH = 4.0
 STREAM_BAND = {0: "north", 1: "north", 2: "south", 3: "south"}
 STREAM_COLUMN = {0: 0, 1: 1, 2: 0, 3: 1}
 
-# Orientation per band and pin side: R0 and MX face west, MY and R180 east
-ORIENT = {
-    ("north", "east"): "MY",
-    ("north", "west"): "R0",
-    ("south", "east"): "R180",
-    ("south", "west"): "MX",
-}
+# Orientations by pin side: R0 and MX face west, MY and R180 face east
+FACING = {"west": ("R0", "MX"), "east": ("MY", "R180")}
 
-ROLE_PATTERN = re.compile(r"gen_stream\[(\d+)\]\.u_stream\.(u_video_low|u_video_high|u_secondary)\.u_macro$")
+# Flat names keep the generate index escaped, as gen_stream\[0\]
+ROLE_PATTERN = re.compile(r"gen_stream\\?\[(\d+)\\?\]\.u_stream\.(u_video_low|u_video_high|u_secondary)\.u_macro$")
 
 
 def snap_up(value, grid):
@@ -59,6 +57,45 @@ def measure(block):
     return cell_area, macro_area, macros
 
 
+def track_grid(path, layer):
+    """Offset and pitch of a layer's horizontal tracks, from the platform's make_tracks.tcl."""
+    pattern = re.compile(rf"make_tracks {layer} .*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)")
+    for line in Path(path).read_text().splitlines():
+        match = pattern.search(line)
+        if match:
+            return float(match.group(1)), float(match.group(2))
+    sys.exit(f"floorplan: no {layer} tracks in {path}")
+
+
+def pin_offset(master, units):
+    """Height of the lowest signal pin's centre above the macro's lower edge."""
+    centres = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() != "SIGNAL":
+            continue
+        for pin in mterm.getMPins():
+            for box in pin.getGeometry():
+                centres.append((box.yMin() + box.yMax()) / 2 / units)
+    return min(centres)
+
+
+def aligned_row(band, master, orient, core_height, row_height, tracks, units):
+    """Row index nearest the band's core edge at which the pins sit on M4 tracks."""
+    track_offset, track_pitch = tracks
+    height = master.getHeight() / units
+    centre = pin_offset(master, units)
+    flipped = orient in ("MX", "R180")
+    last_row = int(math.floor(round((core_height - height) / row_height, 6)))
+    candidates = range(0, last_row + 1) if band == "south" else range(last_row, -1, -1)
+    for distance, row in enumerate(candidates):
+        bottom = CORE_BOTTOM + row * row_height
+        pin = bottom + (height - centre if flipped else centre)
+        phase = (pin - track_offset) / track_pitch
+        if abs(phase - round(phase)) < 1e-6:
+            return distance, row
+    return None, None
+
+
 def find_site(database):
     for library in database.getLibs():
         for site in library.getSites():
@@ -71,6 +108,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="1_synth.odb")
     parser.add_argument("--out", required=True, help="folder for floorplan.mk and macro_placement.tcl")
+    parser.add_argument("--tracks", default="/opt/orfs/flow/platforms/asap7/openRoad/make_tracks.tcl")
     arguments = parser.parse_args()
     output = Path(arguments.out)
     output.mkdir(parents=True, exist_ok=True)
@@ -93,7 +131,8 @@ def main():
     print(f"floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_width:.3f} x {core_height:.3f} um")
 
     core_left = CORE_MARGIN
-    core_bottom = snap_up(CORE_MARGIN, row_height)
+    core_bottom = CORE_BOTTOM
+    tracks = track_grid(arguments.tracks, "M4")
     core_right = core_left + core_width
     core_top = core_bottom + core_height
     die_right = snap_up(core_right + CORE_MARGIN, site_width)
@@ -117,24 +156,31 @@ def main():
                         + snap_up(VIDEO_CHANNEL, site_width) + snap_up(SECONDARY_CHANNEL, site_width))
         x = core_left + STREAM_COLUMN[stream] * stream_width
 
-        def bottom_of(height):
-            # Flush with the core edge, lower edge on a row boundary
-            if band == "south":
-                return core_bottom
-            return core_bottom + snap_down(core_height - height, row_height)
+        # Flush with the core edge, on a row boundary, with the pins on M4
+        # tracks. Take the orientation that comes nearest the edge.
+        def place(master, side):
+            choices = []
+            for orient in FACING[side]:
+                distance, row = aligned_row(band, master, orient, core_height, row_height, tracks, units)
+                if row is not None:
+                    choices.append((distance, orient, row))
+            if not choices:
+                sys.exit(f"floorplan: no row puts the pins of {master.getName()} on M4 tracks")
+            distance, orient, row = min(choices)
+            return core_bottom + row * row_height, orient
 
         # Video macros face each other across the stream's channel
-        placements.append((stream, "u_video_low", x, bottom_of(video_height), ORIENT[(band, "east")]))
+        placements.append((stream, "u_video_low", x, *place(low, "east")))
         channel_left = snap_up(x + video_width, site_width)
         x = channel_left + snap_up(VIDEO_CHANNEL, site_width)
-        channels.append((stream, "video", channel_left, x, band, video_height))
-        placements.append((stream, "u_video_high", x, bottom_of(video_height), ORIENT[(band, "west")]))
+        channels.append((stream, "video", channel_left, x, band, ("u_video_low", "u_video_high")))
+        placements.append((stream, "u_video_high", x, *place(low, "west")))
 
         # The secondary-data macro faces its own channel
         channel_left = snap_up(x + video_width, site_width)
         x = channel_left + snap_up(SECONDARY_CHANNEL, site_width)
-        channels.append((stream, "secondary", channel_left, x, band, secondary_height))
-        placements.append((stream, "u_secondary", x, bottom_of(secondary_height), ORIENT[(band, "west")]))
+        channels.append((stream, "secondary", channel_left, x, band, ("u_video_high", "u_secondary")))
+        placements.append((stream, "u_secondary", x, *place(secondary, "west")))
         band_right[band] = max(band_right.get(band, 0.0), x + secondary_width)
 
     if max(band_right.values()) > core_right - 20.0:
@@ -159,25 +205,42 @@ def main():
         name = macros[(stream, role)].getName()
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}")
         lines.append(f"[$block findInst {{{name}}}] setPlacementStatus FIRM")
-    lines += ["", "# Keep logic out of the channel mouths"]
-    for stream, kind, left, right, band, height in channels:
-        if band == "north":
-            mouth_bottom = core_top - height - MOUTH_DEPTH
-            mouth_top = core_top - height + MOUTH_DEPTH
+    lines += ["", "# Keep cells out of the slivers between the SRAMs and the core edge"]
+    for stream, role, x, y, orient in placements:
+        master = macros[(stream, role)].getMaster()
+        width = master.getWidth() / units
+        height = master.getHeight() / units
+        if STREAM_BAND[stream] == "north":
+            sliver = (x, y + height, x + width, core_top)
         else:
-            mouth_bottom = core_bottom + height - MOUTH_DEPTH
-            mouth_top = core_bottom + height + MOUTH_DEPTH
+            sliver = (x, core_bottom, x + width, y)
+        if sliver[3] - sliver[1] > 0.001:
+            lines.append(
+                "odb::dbBlockage_create $block "
+                + " ".join(f"[expr {{int(round({value:.3f} * {units}))}}]" for value in sliver)
+            )
+    lines += ["", "# Keep logic out of the channel mouths"]
+    boxes = {}
+    for stream, role, x, y, orient in placements:
+        master = macros[(stream, role)].getMaster()
+        boxes[(stream, role)] = (y, y + master.getHeight() / units)
+    for stream, kind, left, right, band, roles in channels:
+        if band == "north":
+            edges = [boxes[(stream, role)][0] for role in roles]
+        else:
+            edges = [boxes[(stream, role)][1] for role in roles]
+        mouth = (left, min(edges) - MOUTH_DEPTH, right, max(edges) + MOUTH_DEPTH)
         lines.append(
-            f"set mouth [odb::dbBlockage_create $block [expr {{int({left:.3f} * {units})}}] "
-            f"[expr {{int({mouth_bottom:.3f} * {units})}}] [expr {{int({right:.3f} * {units})}}] "
-            f"[expr {{int({mouth_top:.3f} * {units})}}]]"
+            "set mouth [odb::dbBlockage_create $block "
+            + " ".join(f"[expr {{int(round({value:.3f} * {units}))}}]" for value in mouth)
+            + "]"
         )
         lines.append("$mouth setSoft")
     (output / "macro_placement.tcl").write_text("\n".join(lines) + "\n")
 
     # Write the channels for the floorplan check
     channel_lines = ["# Generated by flow/floorplan.py: stream kind left right band"]
-    for stream, kind, left, right, band, height in channels:
+    for stream, kind, left, right, band, roles in channels:
         channel_lines.append(f"{stream} {kind} {left:.3f} {right:.3f} {band}")
     (output / "channels.txt").write_text("\n".join(channel_lines) + "\n")
     print(f"floorplan: wrote {output / 'floorplan.mk'} and {output / 'macro_placement.tcl'}")

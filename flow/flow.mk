@@ -9,7 +9,7 @@ PREFETCH_DEPTH ?= 8
 # Runs repeat exactly only at a fixed thread count
 NUM_CORES = 8
 
-ORFS_WORK = $(MST_ROOT)/build/orfs
+ORFS_WORK ?= $(MST_ROOT)/build/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/mst/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/mst/base
 ORFS_LOGS = $(ORFS_WORK)/logs/asap7/mst/base
@@ -51,30 +51,31 @@ $(FLOORPLAN_DIR)/floorplan.mk: $(ORFS_RESULTS)/1_synth.odb $(MST_ROOT)/flow/floo
 	$(OPENROAD) -python $(MST_ROOT)/flow/floorplan.py \
 	  --synth $(ORFS_RESULTS)/1_synth.odb --out $(FLOORPLAN_DIR)
 
-$(ORFS_RESULTS)/1_synth.odb:
-	$(MAKE) -f $(MST_ROOT)/flow/flow.mk synth
-
-floorplan: $(MACRO_LIBS) $(FLOORPLAN_DIR)/floorplan.mk
+# Synthesis runs first, so that the die is sized from the current netlist
+floorplan: synth
+	$(MAKE) --no-print-directory -f $(MST_ROOT)/flow/flow.mk $(FLOORPLAN_DIR)/floorplan.mk
 	$(ORFS) floorplan
 
 # Place and report
 place: floorplan
 	$(ORFS) place
-	$(OPENROAD) $(MST_ROOT)/flow/report_place.tcl 2>&1 | tee $(ORFS_REPORTS)/mst_place_timing.rpt
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=mst_place_report
 
 # CI: synthesis through global placement, then the flow's own checks
 ci-place: floorplan
 	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
-	$(OPENROAD) $(MST_ROOT)/flow/ci_check.tcl
-	$(OPENROAD) -python $(MST_ROOT)/scripts/check_floorplan.py $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/ci_check.tcl MST_MODE=func MST_CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=mst_ci_func
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/ci_check.tcl MST_MODE=shift MST_CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=mst_ci_shift
+	! grep -hE "WARNING STA-[0-9]+\] (port|pin|net|instance|cell|clock|lib cell) .*not found" $(ORFS_LOGS)/mst_ci_func.log $(ORFS_LOGS)/mst_ci_shift.log
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/scripts/check_floorplan.py MST_CHECK_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb RUN_LOG_NAME_STEM=mst_ci_floorplan
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
-	$(OPENROAD) -python $(MST_ROOT)/scripts/check_floorplan.py $(ORFS_RESULTS)/3_5_place_dp.odb
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/scripts/check_floorplan.py MST_CHECK_ODB=$(ORFS_RESULTS)/3_5_place_dp.odb RUN_LOG_NAME_STEM=mst_check_floorplan
 
-# The check must fail on a database with one SRAM turned to face its macro
+# The check must fail on a database with one SRAM turned to face the back of its neighbour
 check-floorplan-selftest:
-	$(OPENROAD) -python $(MST_ROOT)/scripts/check_floorplan.py --selftest $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/scripts/check_floorplan.py MST_CHECK_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb MST_SELFTEST=1 MST_SELFTEST_DIR=$(MST_ROOT)/build/flowtest RUN_LOG_NAME_STEM=mst_check_floorplan_selftest
 
 flow-clean:
 	rm -rf $(ORFS_WORK)

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
     lappend plain "[$inst getName] ([$master getName])"
   }
 }
