@@ -73,6 +73,8 @@ module mst_top #(
   logic [2:0]         decision_bytes;
   logic               decision_entry_last;
   logic               decision_word_release;
+  logic               decision_epoch;
+  logic [3:0]         stream_epoch;
   logic [3:0][1:0]    secondary_head_word;
   logic [3:0]         stream_owned;
   logic [3:0]         flush;
@@ -251,6 +253,8 @@ module mst_top #(
     .decision_bytes         (decision_bytes),
     .decision_entry_last    (decision_entry_last),
     .decision_word_release  (decision_word_release),
+    .decision_epoch         (decision_epoch),
+    .stream_epoch           (stream_epoch),
     .secondary_head_word    (secondary_head_word),
     .stream_owned           (stream_owned),
     .flush                  (flush),
@@ -272,6 +276,8 @@ module mst_top #(
     .decision_bytes        (decision_bytes),
     .decision_entry_last   (decision_entry_last),
     .decision_word_release (decision_word_release),
+    .decision_epoch        (decision_epoch),
+    .stream_epoch          (stream_epoch),
     .read_data             (read_data),
     .secondary_read_data   (secondary_read_data),
     .video_entry_return    (video_entry_return),
