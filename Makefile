@@ -4,12 +4,18 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/mst.toml
 JOBS ?= 8
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include flow/flow.mk
 
-.PHONY: ci model-test cases bench function early check-floorplan signoff views clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff clean
 
-# Reference model
+# RTL lint, every warning fatal
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mst_top \
+	  sim/icg_model.sv sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv $(RTL_FILES)
+
+# Reference model and the generated cases
 model-test:
 	$(PYTHON) model/test_mst_model.py
 
@@ -21,16 +27,34 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
-# Constraints and taps on the placed database
-early: $(PLACED_ODB)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+# Four-state reset check in Icarus, and its check on a copy with one reset removed
+xcheck:
+	scripts/xcheck.sh rtl
 
-check-floorplan: $(PLACED_ODB)
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
+xcheck-selftest:
+	rm -rf build/xcheck_bad && mkdir -p build/xcheck_bad
+	cp -r rtl build/xcheck_bad/rtl
+	sed -i '/advance <= 1.b0;/d' build/xcheck_bad/rtl/mst_framer.sv
+	! scripts/xcheck.sh build/xcheck_bad/rtl
 
-ci: model-test function ci-place early check-floorplan
+# Lane trace against the recorded one, and its independence of PREFETCH_DEPTH
+trace-compare:
+	$(PYTHON) scripts/compare_trace.py
+
+depth-trace:
+	scripts/depth_trace.sh
+
+# Constraints and taps on the globally placed database
+early:
+	$(SIGNOFF) run $(CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# Every check of the sign-off command on the routed block
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/mst
+
+ci: lint model-test xcheck xcheck-selftest function ci-place early
 
 clean:
 	rm -rf build/*

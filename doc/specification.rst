@@ -465,6 +465,10 @@ synchronous reset, because ASAP7's scan flops have no asynchronous one. Every
 clock gate's enable includes its unit's reset, so gated registers are reset
 too.
 
+Each reset pin must stay low for at least four cycles of its own clock. At
+power-up both pins must stay low until both clocks have run four cycles, so
+that neither side acts on the other's flags before they have been reset.
+
 No port accepts a transfer while the logic behind it is in reset. The
 registers that drive ``ingress_ready``, ``lane_valid`` and
 ``ring_out_valid`` take the reset state one edge earlier than the other
