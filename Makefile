@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 include flow/flow.mk
 
-.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff scan scan-selftest clean
 
 # RTL lint, every warning fatal
 lint:
@@ -58,3 +58,15 @@ ci: lint model-test xcheck xcheck-selftest function ci-place early
 
 clean:
 	rm -rf build/*
+
+# Scan shift through every chain of the final netlist, and its check on a broken chain
+SCAN_REPORT = $(ORFS_REPORTS)/scan_chains.txt
+
+scan:
+	$(PYTHON) scripts/scan_shift.py $(ORFS_RESULTS)/6_final.odb $(SCAN_REPORT) --build build/scan
+
+scan-selftest:
+	mkdir -p build/scan_bad
+	$(PYTHON) scripts/scan_shift.py $(ORFS_RESULTS)/3_3_place_gp.odb $(SCAN_REPORT) --build build/scan_bad
+	sed -i '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' build/scan_bad/netlist.v
+	! $(PYTHON) scripts/scan_shift.py build/scan_bad/netlist.v $(SCAN_REPORT) --build build/scan_bad
