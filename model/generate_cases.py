@@ -124,7 +124,7 @@ def core_cycle_at(time_ps):
 
 # tunnel packets
 
-def packet_beats(ptype, stream, payload, length=None):
+def packet_beats(ptype, stream, payload, length=None, filler=b""):
     if length is None:
         length = len(payload)
     raw = bytes([ptype, stream & 0xFF, length & 0xFF, (length >> 8) & 0xFF]) + bytes(payload)
@@ -134,6 +134,7 @@ def packet_beats(ptype, stream, payload, length=None):
         chunk = raw[16 * index:16 * index + 16]
         last = index == count - 1
         empty = 16 - len(chunk) if last else 0
+        chunk += bytes(filler[:empty])
         beats.append((int(index == 0), int(last), empty, int.from_bytes(chunk.ljust(16, b"\0"), "little")))
     return beats
 
@@ -141,13 +142,17 @@ def packet_beats(ptype, stream, payload, length=None):
 class Traffic:
     """Packets on the ingress bus, kept in bus order."""
 
-    def __init__(self):
+    def __init__(self, seed=0):
         self.packets = []
+        self.filler = random.Random(seed)
 
     def add(self, earliest, ptype, stream, payload, length=None, note=""):
         packet = {"earliest": int(earliest), "type": ptype, "stream": stream, "payload": bytes(payload),
                   "length": len(payload) if length is None else length, "note": note}
-        packet["beats"] = packet_beats(ptype, stream, payload, length)
+
+        # fill the unused bytes of the last beat, which the block must ignore
+        filler = nonzero_bytes(self.filler, 15)
+        packet["beats"] = packet_beats(ptype, stream, payload, length, filler)
         self.packets.append(packet)
         return packet
 
@@ -167,22 +172,39 @@ def nonzero_bytes(rng, count):
     return bytes(rng.randrange(1, 256) for _ in range(count))
 
 
-def add_video(traffic, rng, stream, start, end, rate, length=252, lead=1, rate_at=None):
-    """Send packets of one stream so that the source leads its byte rate by `lead` packets."""
+def add_video(traffic, rng, stream, start, end, rate, length=252, lead=1, rate_at=None, lengths=None):
+    """Send packets of one stream so that the source leads its byte rate by `lead` packets.
+
+    With `lengths` (a low, high pair) every packet's length is drawn at random,
+    so that the residual count of the stream's realignment walks through every value.
+    """
     packets = []
+    totals = [0]
     produced = 0.0
     cycle = start
-    index = 0
     while True:
-        due = (index + 1 - lead) * length
+        size = length if lengths is None else rng.randint(*lengths)
+        due = totals[max(0, len(packets) + 1 - lead)]
         while produced < due and cycle < end:
             produced += rate_at(cycle) if rate_at else rate
             cycle += 1
         if cycle >= end:
             break
-        packets.append(traffic.add(cycle, VIDEO, stream, nonzero_bytes(rng, length), note="video"))
-        index += 1
+        packets.append(traffic.add(cycle, VIDEO, stream, nonzero_bytes(rng, size), note="video"))
+        totals.append(totals[-1] + size)
     return packets
+
+
+def residual_counts(packets):
+    """Residual counts that one stream's video beats leave, when every packet is admitted."""
+    counts = set()
+    residual = 0
+    for packet in packets:
+        for sop, eop, empty, data in packet["beats"]:
+            payload = (16 - empty) - (4 if sop else 0)
+            residual = (residual + payload) % 16
+            counts.add(residual)
+    return counts
 
 
 def add_clock_sync(traffic, stream, cycles, count_at):
@@ -461,6 +483,31 @@ def configure(owners, streams, tag="config"):
 
 # model runs and case files
 
+class ProbedModel(MstModel):
+    """Reference model that also keeps the slot state that the checks below ask about."""
+
+    def __init__(self, prefetch_depth, probe_cycles=()):
+        super().__init__(prefetch_depth=prefetch_depth)
+        self.probe_cycles = set(probe_cycles)
+        self.probes = {}
+        self.decisions = []
+
+    def _core_step(self, cycle):
+        # record the secondary-data state of each stream
+        if cycle in self.probe_cycles:
+            self.probes[cycle] = [{"open": st.open, "left": st.left, "words": len(st.prefetch_words)}
+                                  for st in self.streams]
+        super()._core_step(cycle)
+
+    def _advance(self, cycle):
+        # record the operands of every owned slot's due test
+        owner = self.active[self.slot] if self.slot else 0
+        if owner & 8:
+            st = self.streams[owner & 3]
+            self.decisions.append((cycle, st.index, st.acc, st.xy, st.alloc))
+        super()._advance(cycle)
+
+
 class Case:
     def __init__(self, name, phase, cycles):
         self.name = name
@@ -475,6 +522,7 @@ class Case:
         self.figure = None
         self.core_resets = []
         self.ring_resets = []
+        self.probe_cycles = []
 
     def stimulus(self):
         self.beats = self.traffic.beats()
@@ -488,7 +536,8 @@ class Case:
         if cycles is not None:
             stimulus["cycles"] = cycles
         started = time.time()
-        self.result = MstModel(prefetch_depth=depth).run(stimulus, ring_master=self.master)
+        self.model = ProbedModel(depth, self.probe_cycles)
+        self.result = self.model.run(stimulus, ring_master=self.master)
         print(f"  {self.name}: model ran {stimulus['cycles']} cycles in {time.time() - started:.1f} s", flush=True)
         return self.result
 
@@ -587,10 +636,10 @@ class Case:
     def drops_of(self, stream):
         return [cycle for cycle, owner in self.result["drops"] if owner == stream]
 
-    def check_no_late_underflow(self, stream, packets):
+    def check_no_late_underflow(self, stream, packets, before=None):
         start = self.first_video(packets[0])
         self.expect(start is not None, f"stream {stream} sends no video")
-        late = [cycle for cycle in self.underflows_of(stream) if cycle >= start - 4]
+        late = [cycle for cycle in self.underflows_of(stream) if cycle >= start - 4 and (before is None or cycle < before)]
         self.expect(not late, f"stream {stream} underflows after its first video slot in cycle {start}: {late[:5]}")
         return start
 
@@ -614,7 +663,8 @@ def scenario_workload(depth=8):
     packets = {}
     for stream, (bpp, mvid) in streams.items():
         rate = byte_rate(mvid, bpp)
-        packets[stream] = add_video(case.traffic, rng, stream, video_start + 40 * stream, case.cycles - 300, rate, lead=2)
+        packets[stream] = add_video(case.traffic, rng, stream, video_start + 40 * stream, case.cycles - 300, rate, lead=2,
+                                    lengths=(120, 252))
         count_base = 0x1234567 * (stream + 1)
         add_clock_sync(case.traffic, stream, range(video_start + 500 + 370 * stream, case.cycles - 300, 1700),
                        lambda cycle, mvid=mvid, base=count_base: base + cycle * LINK_RATE * mvid / 32768)
@@ -631,6 +681,8 @@ def scenario_workload(depth=8):
     case.expect(done < video_start, f"configuration ends in cycle {done}, after video starts")
     case.expect(not case.result["drops"], f"drops {case.result['drops'][:5]}")
     for stream in range(4):
+        missing = set(range(16)) - residual_counts(packets[stream])
+        case.expect(not missing, f"stream {stream} never leaves residual counts {sorted(missing)}")
         case.check_no_late_underflow(stream, packets[stream])
         read = case.master.result(f"underflow{stream}")
         count = len([cycle for cycle in case.underflows_of(stream) if cycle < core_cycle_at(ring_drive_ps(read["answered"], case.phase))])
@@ -864,10 +916,20 @@ def reset_run(name, phase, domain, depth):
     case.lane_ready = even_ready(0, case.cycles)
     for stream, (bpp, mvid) in streams.items():
         add_video(case.traffic, rng, stream, 2300, case.cycles - 300, byte_rate(mvid, bpp), lead=2)
+
+    # send a long secondary packet to stream 2 ahead of each core reset, so that some resets meet one open
+    if domain == RESET_CORE:
+        for start, end in case.core_resets:
+            case.traffic.add(start - 450, SECONDARY, 2, nonzero_bytes(rng, 252), note="secondary")
+        case.probe_cycles = [start for start, end in case.core_resets]
     case.run(depth)
 
     case.check_master_idle()
     log = case.master.log
+    if domain == RESET_CORE:
+        caught = [start for start in case.probe_cycles if case.model.probes[start][2]["open"] and case.model.probes[start][2]["left"]]
+        case.expect(len(caught) >= 3, f"only {len(caught)} core resets meet an open secondary packet")
+        print(f"  {name}: {len(caught)} core resets meet an open secondary packet of stream 2", flush=True)
     for index, (kind, delay) in enumerate(events):
         event = case.master.result(f"event{index}")
         case.expect(event["sent"] == first + index * period, f"event {index} access sent in ring cycle {event['sent']}")
@@ -1053,6 +1115,10 @@ def scenario_flush(depth=8):
         video[stream] = add_video(case.traffic, rng, stream, 2400 + 30 * stream, case.cycles - 300, byte_rate(mvid, bpp), lead=2)
     case.traffic.add(5400, SECONDARY, 1, nonzero_bytes(rng, 252), note="secondary")
 
+    # send new secondary data once stream 1 owns slots again
+    for cycle, length in ((10200, 61), (10900, 5), (11500, 252), (12600, 30)):
+        case.traffic.add(cycle, SECONDARY, 1, nonzero_bytes(rng, length), note="secondary after")
+
     # take every slot from stream 1, then give them back
     drop_values = table_registers(alone)
     case.ops += [wait_core(5200)] + [wr(PENDING_TABLE + index, drop_values[index], tag=f"drop_table{index}") for index in range(5, 11)]
@@ -1063,10 +1129,19 @@ def scenario_flush(depth=8):
     case.ops += [wait_core(case.cycles - 700), rd(stream_reg(1, DROP_COUNT), tag="drop1"), rd(stream_reg(1, ALLOC), tag="alloc1")]
     case.run(depth)
 
+    # run again to see the secondary-data state at the flush, whose edge does not depend on the traffic
+    case.probe_cycles = case.result["swaps"][1:2]
+    case.run(depth)
+
     case.check_master_idle()
     swaps = case.result["swaps"]
     case.expect(len(swaps) == 3, f"swaps {swaps}")
     flush_edge, back_edge = swaps[1], swaps[2]
+    state = case.model.probes[flush_edge][1]
+    case.expect(state["open"] and state["left"], f"stream 1 has no secondary packet open at the flush: {state}")
+    closed = [cycle for cycle, slot, data in case.lane_slots()
+                 if cycle > back_edge and slot is not None and 21 <= slot <= 40 and data == lane_word(K_SE)]
+    case.expect(len(closed) == 4, f"stream 1 closes {len(closed)} secondary packets after it owns slots again")
     drops = case.drops_of(1)
     case.expect(drops and min(drops) >= flush_edge - 1, f"stream 1 drops before its flush: {drops[:3]}")
     accept = case.result["accept"]
@@ -1078,30 +1153,131 @@ def scenario_flush(depth=8):
     stream1_slots = [cycle for cycle, slot, data in case.lane_slots()
                      if cycle > back_edge and slot is not None and 21 <= slot <= 40 and is_data_slot(data) and data]
     case.expect(stream1_slots and stream1_slots[0] == start, f"stream 1 sends other bytes first: {stream1_slots[:2]} against {start}")
-    print(f"  flush: swap edges {swaps}, stream 1 dropped {len(drops)} packets, restarts in cycle {start}", flush=True)
+    print(f"  flush: swap edges {swaps}, stream 1 dropped {len(drops)} packets, restarts in cycle {start}, "
+          f"secondary packet open at the flush with {state['left']} bytes left", flush=True)
     case.check_no_late_underflow(0, video[0])
     return case
 
 
+SWEEP_ALLOCS = (1, 3, 7, 13, 29)
+SWEEP_MARGINS = (0.03, 0.2, 0.55, 1.3, 0.08)
+SWEEP_PERIOD = 2400
+
+
+def sweep_configs():
+    """Allocations and X.Y targets of the slot sweep.
+
+    Every stream takes each allocation of SWEEP_ALLOCS once, with X.Y a
+    little below it, then stream 1 takes all 63 slots.
+    """
+    configs = []
+    for rotation in range(len(SWEEP_ALLOCS)):
+        allocs = {stream: SWEEP_ALLOCS[(rotation + stream) % len(SWEEP_ALLOCS)] for stream in range(4)}
+        targets = {}
+        for stream, alloc in allocs.items():
+            margin = SWEEP_MARGINS[(2 * rotation + stream) % len(SWEEP_MARGINS)]
+            targets[stream] = alloc - margin if margin < alloc else 0.45 * alloc
+        if rotation % 2:
+            order = sorted(((index + 0.5) / count, stream) for stream, count in allocs.items() for index in range(count))
+            owners = {slot: stream for slot, (position, stream) in enumerate(order, start=1)}
+        else:
+            owners = {}
+            first = 1
+            for stream, count in allocs.items():
+                owners.update(owners_from_ranges([(stream, first, first + count - 1)]))
+                first += count
+        configs.append((owners, targets))
+    configs.append((owners_from_ranges([(1, 1, 63)]), {1: 62.9}))
+    return configs
+
+
+def table_count(owners, stream):
+    return sum(1 for owner in owners.values() if owner == stream)
+
+
+def due_coverage(decisions, streams):
+    """Owned-slot decisions of each stream, by fraction carry, outcome and distance from the allocation."""
+    coverage = {stream: {"carry_due": 0, "carry_not_due": 0, "due": 0, "not_due": 0, "clamped": 0, "allocs": set()}
+                for stream in streams}
+    for cycle, stream, acc, xy, alloc in decisions:
+        if stream not in coverage:
+            continue
+        limit = alloc << 12
+        total = acc + xy
+        carry = ((acc & 0xFFF) + (xy & 0xFFF)) >> 12
+        entry = coverage[stream]
+        entry["allocs"].add(alloc)
+        entry["clamped"] += xy == limit
+        if abs(total - limit) < 4096:
+            key = "due" if total >= limit else "not_due"
+            entry[("carry_" + key) if carry else key] += 1
+    return coverage
+
+
 def scenario_underflow(depth=8):
-    case = Case("underflow", 8170, 12000)
-    rng = random.Random(13)
+    sweep_start = 12000
+    configs = sweep_configs()
+    case = Case("underflow", 8170, sweep_start + len(configs) * SWEEP_PERIOD + 300)
     owners = owners_from_ranges([(0, 1, 16), (2, 17, 40), (3, 41, 50)])
     streams = {0: (24, mvid_for(14.0, 24)), 2: (24, mvid_for(20.0, 24)), 3: (24, mvid_for(9.9, 24))}
     case.ops = configure(owners, streams)
     case.lane_ready = even_ready(0, case.cycles)
-    video = {0: add_video(case.traffic, rng, 0, 2400, case.cycles - 300, byte_rate(streams[0][1], 24), lead=2),
-             2: add_video(case.traffic, rng, 2, 2450, case.cycles - 300, byte_rate(streams[2][1], 24) / 2, lead=1)}
     for index in range(12):
         case.ops += [wait_core(3500 + 600 * index), rd(stream_reg(2, UNDERFLOW_COUNT), tag=f"read2_{index}"),
                      rd(stream_reg(3, UNDERFLOW_COUNT), tag=f"read3_{index}"), wr(stream_reg(3, UNDERFLOW_COUNT), 0, tag=f"clear3_{index}")]
         if index % 3 == 2:
             case.ops.append(wr(stream_reg(2, UNDERFLOW_COUNT), 0, tag=f"clear2_{index}"))
     case.ops += [rd(stream_reg(0, UNDERFLOW_COUNT), tag="read0")]
+
+    # sweep the allocations with X.Y just below them, and write MVID while each change is armed
+    case.ops += [wr(stream_reg(1, BPP), 24, tag="sweep_bpp1")]
+    for index, (table, targets) in enumerate(configs):
+        case.ops += [wait_core(sweep_start + index * SWEEP_PERIOD)]
+        case.ops += [wr(PENDING_TABLE + register, value, tag=f"sweep{index}_table{register}")
+                     for register, value in enumerate(table_registers(table))]
+        case.ops += [wr(ACT, 1, tag=f"sweep{index}_act")]
+        case.ops += [wr(stream_reg(stream, MVID), mvid_for(target, 24), tag=f"sweep{index}_mvid{stream}")
+                     for stream, target in targets.items()]
+        case.ops += [poll(STATUS, 1, 0, tag=f"sweep{index}_poll")]
+
+        # lift X.Y more than a slot above the allocation for a few MTPs, then bring it back without a swap
+        start = sweep_start + index * SWEEP_PERIOD
+        case.ops += [wait_core(start + 1700)]
+        case.ops += [wr(stream_reg(stream, MVID), mvid_for(min(table_count(table, stream) + 2.5, 90.0), 24),
+                        tag=f"sweep{index}_lift{stream}") for stream in targets]
+        case.ops += [wait_core(start + 2050)]
+        case.ops += [wr(stream_reg(stream, MVID), mvid_for(target, 24), tag=f"sweep{index}_back{stream}")
+                     for stream, target in targets.items()]
+
+    def build(sweep_swaps):
+        case.traffic = Traffic()
+        rng = random.Random(13)
+        first = sweep_swaps[0] if sweep_swaps else case.cycles - 300
+        video = {0: add_video(case.traffic, rng, 0, 2400, first, byte_rate(streams[0][1], 24), lead=2),
+                 2: add_video(case.traffic, rng, 2, 2450, first, byte_rate(streams[2][1], 24) / 2, lead=1)}
+        if not sweep_swaps:
+            return video
+
+        # follow the X.Y target of the table in force
+        sweep_rng = random.Random(14)
+        for stream in range(4):
+            def rate_at(cycle, stream=stream):
+                index = bisect.bisect_right(sweep_swaps, cycle) - 1
+                target = configs[index][1].get(stream)
+                return byte_rate(mvid_for(target, 24), 24) if target else 0.0
+            add_video(case.traffic, sweep_rng, stream, first, case.cycles - 300, 0, lead=2, rate_at=rate_at, lengths=(40, 252))
+        return video
+
+    build([])
     case.run(depth)
+    sweep_swaps = case.result["swaps"][1:]
+    case.expect(len(sweep_swaps) == len(configs), f"sweep swaps {sweep_swaps}")
+    video = build(sweep_swaps)
+    case.run(depth)
+    case.expect(case.result["swaps"][1:] == sweep_swaps, "the sweep's swap edges move with the traffic")
 
     case.check_master_idle()
-    case.check_no_late_underflow(0, video[0])
+    case.check_no_late_underflow(0, video[0], before=sweep_swaps[0])
     start = case.first_video(video[2][0])
     late = [cycle for cycle in case.underflows_of(2) if start and cycle > start]
     case.expect(late, "stream 2 does not underflow")
@@ -1112,6 +1288,18 @@ def scenario_underflow(depth=8):
     reads = [case.ring_done(f"read3_{index}") for index in range(12)]
     print(f"  underflow: stream 2 {len(case.underflows_of(2))}, stream 3 {len(case.underflows_of(3))} underflows, "
           f"stream 3 reads {reads}, {len(coincide)} of {len(clears)} clears meet a count", flush=True)
+
+    # check that every stream meets the due test within one slot of its allocation, with and without a fraction carry
+    decisions = [entry for entry in case.model.decisions if entry[0] >= sweep_swaps[0]]
+    coverage = due_coverage(decisions, range(4))
+    for stream, entry in coverage.items():
+        print(f"  underflow: sweep, stream {stream}: allocations {sorted(entry['allocs'])}, within one slot of the allocation "
+              f"{entry['carry_due']} due and {entry['carry_not_due']} not due with a carry, {entry['due']} due and "
+              f"{entry['not_due']} not due without, {entry['clamped']} decisions at clamped X.Y", flush=True)
+        case.expect(set(SWEEP_ALLOCS) <= entry["allocs"], f"stream {stream} misses allocations in the sweep")
+        for key in ("carry_due", "carry_not_due", "due", "not_due"):
+            case.expect(entry[key], f"stream {stream}: no {key} decision near its allocation")
+    case.expect(all(entry["clamped"] for entry in coverage.values()), "a stream never meets X.Y clamped to its allocation")
     return case
 
 

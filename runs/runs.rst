@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+for setup and at the fast corner for hold, in ps. Area is the standard-cell
+area without taps and SRAMs. A dash means that the stage was not reached or
+the figure was not measured.
+
+=====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
+Run    Commit     Stage reached           WNS     TNS     Hold    Overflow  DRC    Area (um2)  Cells    Record
+=====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
+B1     e303c6c    RTL bench, mutants      --      --      --      --        --     --          --       ``b1_bench_and_mutants.rst``
+P1     e303c6c*   detailed placement      +45.1   0       -13.0   3.27%     --     7,415       44,856   ``p1_first_placement.rst``
+=====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
+
+\* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
+ring node and the clock gate were being made, so it does not match any one
+commit exactly. Its overflow is the global placement estimate, and its hold
+figure is from before the clock tree.
