@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 include flow/flow.mk
 
-.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff scan scan-selftest clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff scan scan-selftest views clean
 
 # RTL lint, every warning fatal
 lint:
@@ -70,3 +70,16 @@ scan-selftest:
 	$(PYTHON) scripts/scan_shift.py $(ORFS_RESULTS)/3_3_place_gp.odb $(SCAN_REPORT) --build build/scan_bad
 	sed -i '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' build/scan_bad/netlist.v
 	! $(PYTHON) scripts/scan_shift.py build/scan_bad/netlist.v $(SCAN_REPORT) --build build/scan_bad
+
+# Hand-off views of the routed block: GDS, LEF, Liberty and SPEF by corner, netlist, SDC
+VIEWS = build/views
+
+views:
+	mkdir -p $(VIEWS)
+	for corner in slow typical fast; do \
+	  MST_VIEW_CORNER=$$corner MST_VIEW_OUT=$(abspath $(VIEWS)) MST_ROOT=$(CURDIR) \
+	  MST_VIEW_ODB=$(ORFS_RESULTS)/6_final.odb MST_MACRO_LIB_DIR=$(MACRO_LIB_DIR) \
+	  openroad -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(ORFS_RESULTS)/6_final.gds $(VIEWS)/mst.gds
+	cp constraints/mst_func.sdc constraints/mst_shift.sdc $(VIEWS)/
