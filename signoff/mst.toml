@@ -75,3 +75,25 @@ input_ns = [0.0, 4.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# Clock-domain crossings, all in the ring node and the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin passes the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_up", "u_ring_node.ring_up"]
+reason = "the handshake and each domain's reset state cross through a two-flop mst_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_operation", "u_ring_node.held_address", "u_ring_node.held_data"]
+reason = "the held access is stable while the request is high and is loaded only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.result_data", "u_ring_node.result_error"]
+reason = "the result is stable while the acknowledge is high and is captured only on the synchronized acknowledge"
