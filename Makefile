@@ -54,7 +54,7 @@ early:
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/mst
 
-ci: lint model-test xcheck xcheck-selftest function ci-place early
+ci: lint model-test xcheck xcheck-selftest trace-compare depth-trace function ci-place early
 
 clean:
 	rm -rf build/*
