@@ -14,7 +14,24 @@ LAYOUT_PICTURE
 Figures come from commit COMMIT unless a row names another run.
 The runs are listed in [runs/runs.rst](runs/runs.rst).
 
-RESULTS_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| `core_clk` setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +10.0 ps after the clock tree, +20.2 ps at global route | P2 (flow report, not sign-off) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +12.4 ps after the clock tree | P2 (flow report) |
+| port registers against the mean clock arrival | within 30 ps | 25.6 ps at SS, 12.4 ps at FF | P2 (flow report) |
+| port budgets: ingress, timestamp, lane, ring | 400, 400, 550, 4000 ps | in both SDC files; `signoff --early` sdc passes | CI placement |
+| SLVT share of cells | at most 32% | 5.6% | P2 |
+| outline | 1.6:1, 52% utilization | 178.74 x 113.40 um die, 52.0% at the floorplan | P2 |
+| pins by edge, macro channels, M7 reservation | as planned | `scripts/check_floorplan.py` passes; 932 of 2,797 M7 tracks blocked | P2 |
+| placed cells | about 50,000 | 57,286 after the clock tree, 9,855 of them hold buffers | P2 |
+| global route overflow | none | 0 | P2 |
+| static IR drop per rail | at most 3% | not measured yet | |
+| throughput, sustained workload | 1000 slots per 1000 ready cycles | 1000 | B1, `signoff --only bench` |
+| decision to lane bus | at most 4 cycles | 4, checked against the model in every run | B1 |
+| `PREFETCH_DEPTH` 4 and 12 | same lane trace | equal to the recorded trace, 25,984 cycles | `make depth-trace` |
+| coverage | 90% of lines and branches | 99.8% and 99.5% | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants` |
+
 
 ## Status
 
