@@ -20,7 +20,10 @@ if {$tree_built} {
 
 # Functional mode
 # The flow sets MST_SCAN_FREE to leave scan_en free, so that placement and
-# hold repair also see the shift paths, at speed.
+# hold repair also see the shift paths, at speed. A free scan_en gets no
+# input delay, so no path from it is timed. It is a constant in both
+# sign-off modes, and a budget from the mean clock arrival would hold its
+# tree of 11,000 enable pins to one core_clk cycle.
 set scan_free [expr {[info exists ::env(MST_SCAN_FREE)] && $::env(MST_SCAN_FREE)}]
 if {!$scan_free} {
   # Hold scan_en low, which selects the functional data input of every flop
@@ -74,10 +77,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
-}
-if {$scan_free} {
-  set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
 
 # Resets

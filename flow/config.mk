@@ -72,7 +72,12 @@ export PRE_CTS_TCL = $(MST_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MST_ROOT)/flow/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Repair setup to 20 ps over the target, because extracted wires differ
+# from the estimate and the slot loop must keep room for the ECO
+export SETUP_SLACK_MARGIN = 20
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(MST_ROOT)/flow/layer_rc.tcl

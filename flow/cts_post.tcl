@@ -1,46 +1,94 @@
 # Timing repair after the clock tree
 
-# Hang each SRAM clock pin on the leaf net of the nearest ungated register
+# Clock each SRAM from its own buffer, fed from the tree ahead of the
+# nearest clock gate. The SRAM is then clocked before the gated write and
+# address registers around it, which covers its 50 ps of input hold. On a
+# register leaf it was clocked after them and missed hold by 100 ps at the
+# fast corner, and sharing a gate's net with other SRAMs gave 117 ps of wire.
 set block [ord::get_db_block]
-set leaves {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set gated 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gated 1
-    }
-  }
-  if {!$gated} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list $x $y $net]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clock [$inst findITerm CLK]
+    set box [$clock getBBox]
+    lappend gates [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$clock getNet]]
   }
 }
+
+# Step up through the delay buffers that balance the gate's branch
+proc tree_source {net} {
+  for {set step 0} {$step < 16} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match delaybuf* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set sram_pins {}
 foreach iterm $::mst_sram_clock_pins {
-  lassign [[$iterm getInst] getLocation] macro_x macro_y
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set units [$block getDbUnitsPerMicron]
+set index 0
+dict for {name iterms} $sram_pins {
+  set macro [[lindex $iterms 0] getInst]
+  set pin [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+  foreach gate $gates {
+    lassign $gate x y net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  $iterm connect $best
+
+  # Place the buffer in the channel that the pins face
+  set box [$macro getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - 2 * $units}]
+  } else {
+    set buffer_x [expr {[$box xMax] + 1 * $units}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block "sram_clock_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [tree_source $best]
+  [$buffer findITerm Y] connect $clock_net
+  foreach iterm $iterms {
+    $iterm connect $clock_net
+  }
+  incr index
 }
-utl::info FLW 941 "Hung [llength $::mst_sram_clock_pins] SRAM clock pins on register leaf nets."
+utl::info FLW 941 "Clocked $index SRAMs from own buffers ahead of the nearest clock gates."
 
 # Read the constraints again with the tree built, so that port budgets
 # count from the mean clock arrival at the registers
 set ::clock_tree_built 1
 source $::env(MST_SDC)
 estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
 
+# Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Connect the supplies of the tree and repair buffers
+source $::env(MST_ROOT)/flow/connect_supplies.tcl

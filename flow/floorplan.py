@@ -205,6 +205,8 @@ def main():
         name = macros[(stream, role)].getName()
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}")
         lines.append(f"[$block findInst {{{name}}}] setPlacementStatus FIRM")
+    # Make the slivers soft. A sliver taller than the halo keeps a row, and
+    # the end caps that the tap step puts in it fail a hard one (DPL-0004).
     lines += ["", "# Keep cells out of the slivers between the SRAMs and the core edge"]
     for stream, role, x, y, orient in placements:
         master = macros[(stream, role)].getMaster()
@@ -216,9 +218,11 @@ def main():
             sliver = (x, core_bottom, x + width, y)
         if sliver[3] - sliver[1] > 0.001:
             lines.append(
-                "odb::dbBlockage_create $block "
+                "set sliver [odb::dbBlockage_create $block "
                 + " ".join(f"[expr {{int(round({value:.3f} * {units}))}}]" for value in sliver)
+                + "]"
             )
+            lines.append("$sliver setSoft")
     lines += ["", "# Keep logic out of the channel mouths"]
     boxes = {}
     for stream, role, x, y, orient in placements:

@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(MACRO_LIB_DIR)/fakeregfile_128x64.lib $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: macro-libs synth floorplan place ci-place check-floorplan check-floorplan-selftest flow-clean
+.PHONY: macro-libs synth floorplan place cts grt route finish report-cts report-final layout-image ci-place check-floorplan check-floorplan-selftest flow-clean
 
 # Strip internal power from the SRAM Liberty
 macro-libs: $(MACRO_LIBS)
@@ -61,12 +61,34 @@ place: floorplan
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=mst_place_report
 
+# Clock tree, routing and the final views
+cts: floorplan
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
 # CI: synthesis through global placement, then the flow's own checks
+# Global placement runs without timing and routability passes, and no stage
+# writes metrics, which keeps the target near ten minutes on eight threads.
+# The checks need only legal macros, supplies and constraints, and the
+# placement of the full flow is judged in its own run.
+ci-place: export SKIP_REPORT_METRICS = 1
 ci-place: floorplan
-	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(ORFS) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(ORFS_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/ci_check.tcl MST_MODE=func MST_CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=mst_ci_func
 	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/ci_check.tcl MST_MODE=shift MST_CHECK_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=mst_ci_shift
-	! grep -hE "WARNING STA-[0-9]+\] (port|pin|net|instance|cell|clock|lib cell) .*not found" $(ORFS_LOGS)/mst_ci_func.log $(ORFS_LOGS)/mst_ci_shift.log
+	# Fail on any name in the SDC that matches nothing. Only the lines after
+	# each log's "Reading" line are searched, because the Liberty warnings
+	# before it also say "not found".
+	! awk 'FNR == 1 {on = 0} /^Reading .*\.sdc$$/ {on = 1} on' $(ORFS_LOGS)/mst_ci_func.log $(ORFS_LOGS)/mst_ci_shift.log | \
+	  grep -E "WARNING STA-[0-9]+\] ((port|pin|net|instance|cell|clock|lib cell) .*not found|no valid objects)"
 	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/scripts/check_floorplan.py MST_CHECK_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb RUN_LOG_NAME_STEM=mst_ci_floorplan
 
 # Floorplan and scan targets on the placed design
@@ -79,3 +101,14 @@ check-floorplan-selftest:
 
 flow-clean:
 	rm -rf $(ORFS_WORK)
+
+# Counts and timing after the clock tree and after routing
+report-cts:
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/report_stage.tcl MST_REPORT_ODB=4_1_cts.odb RUN_LOG_NAME_STEM=mst_report_cts
+
+report-final:
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/report_stage.tcl MST_REPORT_ODB=6_final.odb RUN_LOG_NAME_STEM=mst_report_final
+
+# Picture of the routed block
+layout-image:
+	klayout -zz -r $(MST_ROOT)/flow/layout_image.py -rd gds=$(ORFS_RESULTS)/6_final.gds -rd png=$(ORFS_WORK)/layout.png
