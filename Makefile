@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 include flow/flow.mk
 
-.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff scan scan-selftest views clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff scan scan-selftest views picture clean
 
 # RTL lint, every warning fatal
 lint:
@@ -83,3 +83,13 @@ views:
 	done
 	cp $(ORFS_RESULTS)/6_final.gds $(VIEWS)/mst.gds
 	cp constraints/mst_func.sdc constraints/mst_shift.sdc $(VIEWS)/
+
+# Small layout picture of a stage's database for the README
+PICTURE_ODB ?= $(ORFS_RESULTS)/4_1_cts.odb
+PICTURE ?= build/picture/layout.png
+
+picture:
+	mkdir -p build/picture
+	printf 'read_db $(PICTURE_ODB)\nwrite_def build/picture/layout.def\nexit\n' > build/picture/def.tcl
+	openroad -no_init -no_splash -exit build/picture/def.tcl > build/picture/def.log
+	klayout -zz -rd src=build/picture/layout.def -rd out=$(PICTURE) -r scripts/layout_picture.py

@@ -7,7 +7,7 @@ twelve SRAM macros, regenerates each stream's clock ratio, and sends the
 streams as 64-slot MTPs on a four-lane symbol bus to the link layer, one
 time slot per cycle at 1.0 GHz. It is implemented flat in ASAP7.
 
-LAYOUT_PICTURE
+![Block after the clock tree, run P2: SRAM bands on the north and south edges, logic in the centre band and at the east end](runs/p2_after_clock_tree.png)
 
 ## Targets and results
 
@@ -35,7 +35,41 @@ The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-STATUS
+The block is **not signed off**. No full `signoff run` has completed yet.
+
+Closed:
+
+- The specification, the interface and the review table, with every
+  review finding covered by a bench run or a flow check.
+- The RTL of all four streams and twelve macros, and a cycle-accurate
+  Python model written from the specification. The twelve bench runs pass
+  under `signoff --only lock,design,bench,coverage,mutants`.
+- The flow through global routing at full size. Setup and hold are met in
+  the flow's own reports after the clock tree, and global routing has no
+  overflow.
+- The project's own checks: RTL lint, the four-state reset check in Icarus,
+  the floorplan and scan check, the scan shift simulation, and the lane
+  trace against the recorded one at depths 4, 8 and 12. Each has been
+  seen to fail on a bad input.
+
+Open:
+
+- Detailed routing, the GDS and a full sign-off run. Run P2 reached
+  detailed routing, whose first pass left 20,049 violations, most of them
+  on M2. Global routing had put 44% of M2 in use and 0.5% of M7.
+- About 9,900 hold buffers, mostly on scan paths stitched before the clock
+  tree, put the block at 57,286 cells against the planned 50,000. The
+  chains will be reordered by clock leaf after the tree before
+  `PREFETCH_DEPTH` is confirmed and the RTL is frozen.
+- Static IR drop, power, DRC and LVS have not been run.
+- Three mutants survive the bench: a saturating drop counter that would
+  need 65,536 drops, a reset value of the secondary byte count that the SS
+  slot reloads before any use, and a borrow bit of the split compare in
+  the slot loop that is used only with a fraction carry, which can't occur
+  once X.Y is held at the allocation. The last two look unobservable, but
+  no proof has been run.
+
+The block is one flat level, so no timing across a hierarchy is needed.
 
 ## Using the repository
 
