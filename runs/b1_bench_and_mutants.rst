@@ -51,3 +51,21 @@ missing pins.
 
 Fix: the epochs are connected in ``mst_top``, and ``make lint`` (every
 warning fatal) runs in CI.
+
+B2: better tests for the survivors
+----------------------------------
+
+The first complete mutant run caught 27 of 30 drawn mutants and 18 of 20
+control mutants, with five survivors. The generator now puts filler in the
+unused bytes of every last beat, walks every residual count, opens a
+secondary-data packet across the flush and the core resets, and sweeps
+allocations of 1 to 63 slots with X.Y just under and over them. On commit
+``bafd13c`` the run catches 29 of 30 and 18 of 20, with 99.8% of lines and
+99.5% of branches covered.
+
+Three survivors remain, each listed in the README: the saturation of a
+16-bit drop counter, which needs 65,536 drops; the reset value of the
+secondary byte count, which the SS slot reloads before any use; and the
+borrow bit of the slot loop's split compare, which is used only with a
+fraction carry, and that can't occur once X.Y is held at the allocation.
+No proof was run for the last two.
