@@ -77,6 +77,7 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = $(MST_ROOT)/flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
 
 # Final report

@@ -132,7 +132,7 @@ def check_keepouts(check, block, units):
     print("Keep-outs")
     soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
     hard = [blockage for blockage in block.getBlockages() if not blockage.isSoft()]
-    check.expect(len(soft) >= 8, f"{len(soft)} soft blockages over channel mouths (at least 8)")
+    check.expect(len(soft) >= 8, f"{len(soft)} soft blockages over channel mouths and slivers (at least the 8 mouths)")
     macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
     halo = int(HALO * units)
 
