@@ -17,7 +17,7 @@ The runs are listed in [runs/runs.rst](runs/runs.rst).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | `core_clk` setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +10.0 ps after the clock tree, +20.2 ps at global route | P2 (flow report, not sign-off) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +12.4 ps after the clock tree | P2 (flow report) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +12.4 ps after the clock tree, +14.8 ps at global route | P2 (flow report) |
 | port registers against the mean clock arrival | within 30 ps | 25.6 ps at SS, 12.4 ps at FF | P2 (flow report) |
 | port budgets: ingress, timestamp, lane, ring | 400, 400, 550, 4000 ps | in both SDC files; `signoff --early` sdc passes | CI placement |
 | SLVT share of cells | at most 32% | 5.6% | P2 |
@@ -25,6 +25,8 @@ The runs are listed in [runs/runs.rst](runs/runs.rst).
 | pins by edge, macro channels, M7 reservation | as planned | `scripts/check_floorplan.py` passes; 932 of 2,797 M7 tracks blocked | P2 |
 | placed cells | about 50,000 | 57,286 after the clock tree, 9,855 of them hold buffers | P2 |
 | global route overflow | none | 0 | P2 |
+| detailed routing | no violation | 2,188 after the second pass, run ended | P2 |
+| placement, macros, grid, structure, size | `signoff` items | all pass on the global-routed database | P2 |
 | static IR drop per rail | at most 3% | not measured yet | |
 | throughput, sustained workload | 1000 slots per 1000 ready cycles | 1000 | B1, `signoff --only bench` |
 | decision to lane bus | at most 4 cycles | 4, checked against the model in every run | B1 |
@@ -54,9 +56,11 @@ Closed:
 
 Open:
 
-- Detailed routing, the GDS and a full sign-off run. Run P2 reached
-  detailed routing, whose first pass left 20,049 violations, most of them
-  on M2. Global routing had put 44% of M2 in use and 0.5% of M7.
+- Detailed routing, the GDS and a full sign-off run. Run P2 reached the
+  third pass of detailed routing, with 20,049 violations after the first
+  pass and 2,188 after the second, most of them on M2, and ended there.
+  The next run moves global-route demand off M2 and M3 (a trial on P2's
+  database cut M2's demand by a third with no overflow).
 - About 9,900 hold buffers, mostly on scan paths stitched before the clock
   tree, put the block at 57,286 cells against the planned 50,000. The
   chains will be reordered by clock leaf after the tree before
