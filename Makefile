@@ -50,9 +50,12 @@ depth-trace:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# Every check of the sign-off command on the routed block
+# The block from a clean checkout to GDS, every check of the sign-off
+# command, and the project's own checks on the final netlist
 signoff:
+	$(MAKE) -f flow/flow.mk finish
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/mst
+	$(MAKE) xcheck scan trace-compare depth-trace
 
 ci: lint model-test xcheck xcheck-selftest trace-compare depth-trace function ci-place early
 

@@ -11,8 +11,9 @@ time slot per cycle at 1.0 GHz. It is implemented flat in ASAP7.
 
 ## Targets and results
 
-Figures come from commit COMMIT unless a row names another run.
-The runs are listed in [runs/runs.rst](runs/runs.rst).
+Each figure names its run. The bench, coverage and mutant figures come
+from commit `bafd13c`, the flow figures from run P2 on commit `3ec73e2`,
+and [runs/runs.rst](runs/runs.rst) gives every run's commit and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -86,7 +87,7 @@ Icarus Verilog and Python 3.11. `build/` holds every generated file.
 | `make ci` | the test command: lint, model tests, four-state reset check, `signoff` bench, coverage and mutants, the flow through global placement with its own checks, and `signoff --early` on the placed database |
 | `make cases` | regenerates the bench's stimulus and expected traces from the reference model |
 | `make -f flow/flow.mk place` | synthesis, floorplan and placement in `build/orfs` |
-| `make signoff` | every check of `signoff run signoff/mst.toml` on the routed block |
+| `make signoff` | the block from synthesis to GDS in `build/orfs`, every check of `signoff run signoff/mst.toml`, and the project's own checks on the final netlist |
 
 The documents are in `doc/`: the specification, the interface, the design
 review and the integration notes.
