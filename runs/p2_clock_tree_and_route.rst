@@ -105,3 +105,19 @@ M7     1,087             3,471
 
 The next run takes these adjustments and the scan reorder after the tree,
 which also removes most of the buffers that crowd M2.
+
+Gate-level simulation
+---------------------
+
+``signoff --only gatesim`` on the synthesized netlist and on the netlist
+of the global-routed database first failed in every run started from all
+ones::
+
+    fail synth/case=workload: fails from ones: BENCH FAIL cycle 1: lane
+    transfer 0 got fffffffff, expected de6f379bc in cycle 25
+
+The bench judged the lane bus and the ring from cycle 0, while the resets,
+low from time 0, reach the port registers only after their synchronizers.
+The bench now judges outputs from the third cycle of each clock, and
+gatesim passes 24 of 24 items, from three random starts and from all ones
+on both netlists.
