@@ -561,8 +561,10 @@ Every flop is in one of 16 chains. Chains 0 to 14 are on ``core_clk`` and
 chain 15 on ``ring_clk``, so no chain mixes clocks and no lockup latch is
 needed. No chain ends on a synchronizer's first stage. ASAP7's ``SDFH``
 flops have only QN, so each stage inverts. The flow swaps flops for scan
-flops after the floorplan and stitches the chains by location after global
-placement. ``scan_out`` is tied low in the RTL until then.
+flops after the floorplan and stitches the chains after global placement,
+in columns from west to east. Within a column the flops of each clock
+branch are kept together, so that a chain seldom passes between branches
+whose clocks arrive apart. ``scan_out`` is tied low in the RTL until then.
 
 Timing budget
 -------------

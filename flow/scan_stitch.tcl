@@ -61,9 +61,10 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set port [clock_port $clock_net]
   lassign [$inst getLocation] x y
-  set entry [list $x $y $inst [is_synchronizer [$inst getName] $synchronizers]]
+  set entry [list $x $y $inst [is_synchronizer [$inst getName] $synchronizers] [$clock_net getName]]
   switch -- $port {
     core_clk { lappend core_flops $entry }
     ring_clk { lappend ring_flops $entry }
@@ -71,14 +72,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order one column of flops up its west half and back down its east half,
-# so that both ends lie near the south edge
-proc column_order {entries} {
+# Order a group of flops up its west half and back down its east half
+proc serpentine {entries} {
   set entries [lsort -integer -index 0 $entries]
   set half [expr {[llength $entries] / 2}]
   set west [lsort -integer -increasing -index 1 [lrange $entries 0 [expr {$half - 1}]]]
   set east [lsort -integer -decreasing -index 1 [lrange $entries $half end]]
   return [concat $west $east]
+}
+
+# Order one column of flops by clock net, then by location
+# Neighbours in a chain on different clock-gate branches arrive up to 80 ps
+# apart after the tree, and P2 needed 5,725 hold buffers on such scan
+# inputs. Keeping each branch's flops together crosses branches a few times
+# per chain instead.
+proc column_order {entries} {
+  set groups [dict create]
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 4] $entry
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    set order [concat $order [serpentine [lindex $item 1]]]
+  }
+  return $order
 }
 
 # Keep a synchronizer flop off the end of a chain

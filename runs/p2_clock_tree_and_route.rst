@@ -121,3 +121,11 @@ low from time 0, reach the port registers only after their synchronizers.
 The bench now judges outputs from the third cycle of each clock, and
 gatesim passes 24 of 24 items, from three random starts and from all ones
 on both netlists.
+
+Equivalence
+-----------
+
+On the netlist of the global-routed database, ``signoff --only
+equiv,rtl,crossings`` passes: equiv 6 of 6 items in 70 s against the
+synthesized netlist, rtl 6 of 6 in 659 s against the RTL, both with
+``scan_en`` at 0 and the scan outputs left out, and crossings 6 of 6.

@@ -29,6 +29,7 @@ and [runs/runs.rst](runs/runs.rst) gives every run's commit and record.
 | detailed routing | no violation | 2,188 after the second pass, run ended | P2 |
 | placement, macros, grid, structure, size | `signoff` items | all pass on the global-routed database | P2 |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 on the synthesized and the global-routed netlist | P2, `signoff --only gatesim` |
+| equivalence, crossings | `signoff` items | equiv, rtl and crossings pass on the global-routed netlist | P2 |
 | static IR drop per rail | at most 3% | not measured yet | |
 | throughput, sustained workload | 1000 slots per 1000 ready cycles | 1000 | B1, `signoff --only bench` |
 | decision to lane bus | at most 4 cycles | 4, checked against the model in every run | B1 |
