@@ -7,25 +7,28 @@ twelve SRAM macros, regenerates each stream's clock ratio, and sends the
 streams as 64-slot MTPs on a four-lane symbol bus to the link layer, one
 time slot per cycle at 1.0 GHz. It is implemented flat in ASAP7.
 
-![Block after the clock tree, run P2: SRAM bands on the north and south edges, logic in the centre band and at the east end](runs/p2_after_clock_tree.png)
+![Block after the clock tree, run P3: SRAM bands on the north and south edges, logic in the centre band and at the east end](runs/p3_after_clock_tree.png)
 
 ## Targets and results
 
 Each figure names its run. The bench, coverage and mutant figures come
-from commit `bafd13c`, the flow figures from run P2 on commit `3ec73e2`,
-and [runs/runs.rst](runs/runs.rst) gives every run's commit and record.
+from commit `bafd13c`, the flow figures from runs P2 (commit `3ec73e2`)
+and P3 (the commit that records it), and [runs/runs.rst](runs/runs.rst)
+gives every run's commit and record. Flow figures are the flow's own
+reports, not sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +10.0 ps after the clock tree, +20.2 ps at global route | P2 (flow report, not sign-off) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +12.4 ps after the clock tree, +14.8 ps at global route | P2 (flow report) |
-| port registers against the mean clock arrival | within 30 ps | 25.6 ps at SS, 12.4 ps at FF | P2 (flow report) |
+| `core_clk` setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +21.3 ps after the clock tree | P3 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +14.9 ps after the clock tree | P3 |
+| slot decision paths, for the ECO | 40 ps of setup slack after routing | +83.0 ps after the clock tree | P3 |
+| port registers against the mean clock arrival | within 30 ps | 11.0 ps at SS, 7.0 ps at FF | P3 |
 | port budgets: ingress, timestamp, lane, ring | 400, 400, 550, 4000 ps | in both SDC files; `signoff --early` sdc passes | CI placement |
-| SLVT share of cells | at most 32% | 5.6% | P2 |
+| SLVT share of cells | at most 32% | 6.6% | P3 |
 | outline | 1.6:1, 52% utilization | 178.74 x 113.40 um die, 52.0% at the floorplan | P2 |
 | pins by edge, macro channels, M7 reservation | as planned | `scripts/check_floorplan.py` passes; 932 of 2,797 M7 tracks blocked | P2 |
-| placed cells | about 50,000 | 57,286 after the clock tree, 9,855 of them hold buffers | P2 |
-| global route overflow | none | 0 | P2 |
+| placed cells | about 50,000 | 50,325 after the clock tree, 3,191 of them hold buffers | P3 |
+| global route overflow | none | 0, +20.2 ps setup and +14.8 ps hold at global route | P2 |
 | detailed routing | no violation | 2,188 after the second pass, run ended | P2 |
 | placement, macros, grid, structure, size | `signoff` items | all pass on the global-routed database | P2 |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 on the synthesized and the global-routed netlist | P2, `signoff --only gatesim` |
@@ -64,10 +67,11 @@ Open:
   pass and 2,188 after the second, most of them on M2, and ended there.
   The next run moves global-route demand off M2 and M3 (a trial on P2's
   database cut M2's demand by a third with no overflow).
-- About 9,900 hold buffers, mostly on scan paths stitched before the clock
-  tree, put the block at 57,286 cells against the planned 50,000. The
-  chains will be reordered by clock leaf after the tree before
-  `PREFETCH_DEPTH` is confirmed and the RTL is frozen.
+- RTL freeze is not declared yet. Run P3 keeps each clock branch's flops
+  together in the scan chains, which cut the hold buffers from 9,855 to
+  3,191 and put the block at 50,325 cells after the tree, so
+  `PREFETCH_DEPTH` 8 is the depth nearest the planned 50,000. The freeze
+  waits for a routed run with these settings.
 - Static IR drop, power, DRC and LVS have not been run.
 - Three mutants survive the bench: a saturating drop counter that would
   need 65,536 drops, a reset value of the secondary byte count that the SS
