@@ -52,3 +52,26 @@ Depth
 With the hold buffers back near the plan, the block has 50,325 cells after
 the tree at ``PREFETCH_DEPTH`` 8. One step of depth moves it by about
 1,100 cells, so 8 stays the depth nearest the planned 50,000.
+
+Result at global route
+----------------------
+
+P3 stopped after global routing, where the layer adjustments of
+``flow/grt_layers.tcl`` were first used in the flow. The make took 42.5
+minutes from synthesis.
+
+=====  ================  ================
+Layer  Demand, P2        Demand, P3
+=====  ================  ================
+M2     181,406           117,567
+M3     233,506           176,418
+M4     128,610           167,201
+M5     50,285            97,223
+M6     83,154            103,075
+M7     1,087             8,056
+=====  ================  ================
+
+Overflow is 0 on every layer. The repair at global route found 48 setup
+and 332 hold endpoints and left a worst setup slack of +20.8 ps (TNS 0)
+and a worst hold slack of +9.4 ps, with one more hold buffer. Detailed
+routing was not started in this session.

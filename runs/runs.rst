@@ -13,7 +13,7 @@ B1     e303c6c    RTL bench, mutants      --      --      --      --        --  
 P1     e303c6c*   detailed placement      +45.1   0       -13.0   3.27%     --     7,415       44,856   ``p1_first_placement.rst``
 B2     bafd13c    RTL bench, mutants      --      --      --      --        --     --          --       ``b1_bench_and_mutants.rst``
 P2     3ec73e2*   detailed route, pass 3  +20.2   0       +14.8   0         2,188  8,599       57,286   ``p2_clock_tree_and_route.rst``
-P3     (this)     clock tree              +21.3   0       +14.9   --        --     8,071       50,325   ``p3_scan_order.rst``
+P3     (this)     global route            +20.8   0       +9.4    0         --     8,071       50,325   ``p3_scan_order.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -22,5 +22,5 @@ commit exactly. Its overflow is the global placement estimate, and its hold
 figure is from before the clock tree. P2 is not a clean make (see its record). Its slack
 is at global route, its area and cell count after the clock tree, and its
 DRC figure is the router's count after its second pass, where the run
-ended. P3's figures are after the clock tree, from the report that
-sources the SDC again after the tree, on the commit that adds its record.
+ended. P3's slack is at global route, its area and cell count after the clock
+tree, on the commit that adds its record.

@@ -28,7 +28,7 @@ reports, not sign-off.
 | outline | 1.6:1, 52% utilization | 178.74 x 113.40 um die, 52.0% at the floorplan | P2 |
 | pins by edge, macro channels, M7 reservation | as planned | `scripts/check_floorplan.py` passes; 932 of 2,797 M7 tracks blocked | P2 |
 | placed cells | about 50,000 | 50,325 after the clock tree, 3,191 of them hold buffers | P3 |
-| global route overflow | none | 0, +20.2 ps setup and +14.8 ps hold at global route | P2 |
+| global route overflow | none | 0, with +20.8 ps setup and +9.4 ps hold at global route | P3 |
 | detailed routing | no violation | 2,188 after the second pass, run ended | P2 |
 | placement, macros, grid, structure, size | `signoff` items | all pass on the global-routed database | P2 |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 on the synthesized and the global-routed netlist | P2, `signoff --only gatesim` |
@@ -65,8 +65,8 @@ Open:
 - Detailed routing, the GDS and a full sign-off run. Run P2 reached the
   third pass of detailed routing, with 20,049 violations after the first
   pass and 2,188 after the second, most of them on M2, and ended there.
-  The next run moves global-route demand off M2 and M3 (a trial on P2's
-  database cut M2's demand by a third with no overflow).
+  Run P3 moved global-route demand off M2 and M3 (117,567 on M2 against
+  181,406 in P2, no overflow) but was not routed in detail.
 - RTL freeze is not declared yet. Run P3 keeps each clock branch's flops
   together in the scan chains, which cut the hold buffers from 9,855 to
   3,191 and put the block at 50,325 cells after the tree, so
