@@ -95,6 +95,15 @@ foreach cell [get_fanout -from [get_ports {ingress_* timestamp_* lane_ready}] -e
 foreach cell [get_fanin -to [get_ports {ingress_ready lane_valid lane_data*}] -startpoints_only -only_cells -flat] {
   dict set port_registers [get_full_name $cell] 1
 }
+set scan_registers {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  foreach cell [get_fanout -from [get_ports "scan_in\\\[$chain\\\]"] -endpoints_only -only_cells -flat] {
+    dict set scan_registers [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [get_ports "scan_out\\\[$chain\\\]"] -startpoints_only -only_cells -flat] {
+    dict set scan_registers [get_full_name $cell] 1
+  }
+}
 foreach {property corner} {arrival_max_rise slow arrival_min_rise fast} {
   set sum 0.0
   set low 1e9
@@ -106,21 +115,25 @@ foreach {property corner} {arrival_max_rise slow arrival_min_rise fast} {
     set high [expr {max($high, $arrival)}]
   }
   set mean [expr {$sum / [llength $clock_pins]}]
-  set worst 0.0
-  set worst_name ""
-  foreach name [dict keys $port_registers] {
-    set pin [get_pins -quiet "$name/CLK"]
-    if {$pin eq ""} {
-      continue
+  set line [format "core_clk arrival at %s: %d registers, mean %.1f ps, range %.1f to %.1f ps" \
+    $corner [llength $clock_pins] $mean $low $high]
+  foreach {label registers} [list "port registers" $port_registers "scan chain ends" $scan_registers] {
+    set worst 0.0
+    set worst_name ""
+    foreach name [dict keys $registers] {
+      set pin [get_pins -quiet "$name/CLK"]
+      if {$pin eq ""} {
+        continue
+      }
+      set offset [expr {[get_property $pin $property] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
     }
-    set offset [expr {[get_property $pin $property] - $mean}]
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
-      set worst_name $name
-    }
+    append line [format "; %d %s, worst %+.1f ps (%s)" [dict size $registers] $label $worst $worst_name]
   }
-  puts [format "core_clk arrival at %s: %d registers, mean %.1f ps, range %.1f to %.1f ps; %d port registers, worst %+.1f ps (%s)" \
-    $corner [llength $clock_pins] $mean $low $high [dict size $port_registers] $worst $worst_name]
+  puts $line
 }
 
 # Clock-pin slew at the slow corner, which bounds the typical one

@@ -64,7 +64,8 @@ foreach inst [$block getInsts] {
   set clock_net [[$inst findITerm CLK] getNet]
   set port [clock_port $clock_net]
   lassign [$inst getLocation] x y
-  set entry [list $x $y $inst [is_synchronizer [$inst getName] $synchronizers] [$clock_net getName]]
+  set ungated [expr {[llength [$clock_net getBTerms]] > 0}]
+  set entry [list $x $y $inst [is_synchronizer [$inst getName] $synchronizers] [$clock_net getName] $ungated]
   switch -- $port {
     core_clk { lappend core_flops $entry }
     ring_clk { lappend ring_flops $entry }
@@ -106,16 +107,36 @@ proc column_order {entries} {
   return $order
 }
 
-# Keep a synchronizer flop off the end of a chain
-proc safe_end {order} {
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![lindex $order $index 3]} {
-      set entry [lindex $order $index]
-      return [concat [lreplace $order $index $index] [list $entry]]
+# Put ungated flops at both ends of a chain
+# The scan ports budget from the mean clock arrival, and gated branches
+# settle up to 44 ps from it after routing (run R1), against the 30 ps
+# allowed at port registers. Ungated leaves track the functional port
+# registers, so each chain starts and ends on the two ungated flops
+# nearest the south edge, where the scan pins are. Neither end is a
+# synchronizer flop.
+proc ungated_ends {order} {
+  set candidates {}
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set entry [lindex $order $index]
+    if {[lindex $entry 5] && ![lindex $entry 3]} {
+      lappend candidates [list [lindex $entry 1] $index]
     }
   }
-  utl::error FLW 932 "a scan chain holds only synchronizer flops"
+  if {[llength $candidates] < 2} {
+    utl::error FLW 935 "a scan chain has fewer than two ungated flops for its ends"
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  set head_index [lindex $candidates 0 1]
+  set tail_index [lindex $candidates 1 1]
+  set head [lindex $order $head_index]
+  set tail [lindex $order $tail_index]
+  set middle {}
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    if {$index != $head_index && $index != $tail_index} {
+      lappend middle [lindex $order $index]
+    }
+  }
+  return [concat [list $head] $middle [list $tail]]
 }
 
 # Split the core_clk flops into columns from west to east
@@ -125,9 +146,9 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [safe_end [column_order [lrange $core_flops $first $last]]]
+  lappend chains [ungated_ends [column_order [lrange $core_flops $first $last]]]
 }
-lappend chains [safe_end [column_order $ring_flops]]
+lappend chains [ungated_ends [column_order $ring_flops]]
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
