@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 include flow/flow.mk
 
-.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest views picture unit-map clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest views picture unit-map slot-margin eco-room clean
 
 # RTL lint, every warning fatal
 lint:
@@ -64,7 +64,7 @@ signoff:
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-compare trace-netlist depth-trace
+own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-compare trace-netlist depth-trace slot-margin eco-room
 
 # Lane trace of the final netlist against the recorded one
 trace-netlist:
@@ -106,6 +106,28 @@ UNIT_MAP ?= build/picture/unit_map.png
 unit-map:
 	mkdir -p build/picture
 	openroad -python -no_splash -exit scripts/unit_map.py $(ORFS_RESULTS)/6_final.odb $(UNIT_MAP)
+
+# Setup slack of the slot loop at SS on sign-off's parasitics, and the
+# block's ten worst endpoints by unit
+SLOT_ODB ?= $(ORFS_RESULTS)/6_final.odb
+SLOT_SPEF_DIR ?= build/signoff/mst/parasitics
+SLOT_OUT ?= build/slot_margin
+SLOT_LIMIT_PS ?= 40
+STA_THREADS ?= 4
+
+slot-margin:
+	mkdir -p $(SLOT_OUT)
+	MST_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MST_MACRO_LIB_DIR=$(MACRO_LIB_DIR) \
+	  MST_SLOT_ODB=$(abspath $(SLOT_ODB)) MST_SLOT_SPEF=$(abspath $(SLOT_SPEF_DIR))/SS.spef \
+	  MST_SLOT_OUT=$(abspath $(SLOT_OUT)) MST_SLOT_LIMIT_PS=$(SLOT_LIMIT_PS) \
+	  openroad -no_init -no_splash -threads $(STA_THREADS) -exit scripts/slot_margin.tcl
+
+# Free room for the underflow-hysteresis ECO beside the slot loop's state registers
+ECO_ROOM_ODB ?= $(ORFS_RESULTS)/6_final.odb
+ECO_ROOM_MARGIN_UM ?= 5
+
+eco-room:
+	openroad -python -no_splash -exit scripts/eco_room.py $(ECO_ROOM_ODB) --margin $(ECO_ROOM_MARGIN_UM)
 
 # Small layout picture of a stage's database for the README
 PICTURE_ODB ?= $(ORFS_RESULTS)/4_1_cts.odb

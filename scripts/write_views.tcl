@@ -15,7 +15,7 @@ puts "views: corner $corner ($tag) from $::env(MST_VIEW_ODB)"
 # Read the routed block and the corner's Liberty
 read_db $::env(MST_VIEW_ODB)
 foreach vt {LVT RVT SLVT} {
-  foreach path [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*] {
+  foreach path [lsearch -all -inline -not [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*] *FAKE*] {
     read_liberty $path
   }
 }
