@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 include flow/flow.mk
 
-.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest views picture unit-map slot-margin eco-room clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin eco-room clean
 
 # RTL lint, every warning fatal
 lint:
@@ -42,6 +42,36 @@ xcheck-selftest:
 	sed -i "/queue_valid <= '0;/d" build/xcheck_bad/rtl/mst_framer.sv
 	! scripts/xcheck.sh build/xcheck_bad/rtl
 
+# Proofs that two surviving mutants of the slot allocator change no output
+# after a reset. Each mutant is a renamed copy of the allocator with one edit,
+# and a grep stops the proof when the edit no longer applies.
+PROOFS ?= build/mutant_proofs
+RENAME_ALLOCATOR = s/^module mst_slot_allocator /module mst_slot_allocator_mutant /
+
+mutant-proofs:
+	mkdir -p $(PROOFS)
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)rest_less\[k\] = rest\[k\] - 7'd1;/&\n\1if (k == 1) rest_less[k][6] = 1'b0;/" \
+	  rtl/mst_slot_allocator.sv > $(PROOFS)/borrow_mutant.sv
+	grep -q "rest_less\[k\]\[6\] = 1'b0;" $(PROOFS)/borrow_mutant.sv
+	MST_MUTANT=$(PROOFS)/borrow_mutant.sv sby -f -d $(PROOFS)/borrow formal/allocator_borrow.sby
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)bytes_left\[k\] <= '0;/\1bytes_left[k] <= k == 3 ? 8'd4 : 8'd0;/" \
+	  rtl/mst_slot_allocator.sv > $(PROOFS)/bytes_mutant.sv
+	grep -q "bytes_left\[k\] <= k == 3 ? 8'd4" $(PROOFS)/bytes_mutant.sv
+	MST_MUTANT=$(PROOFS)/bytes_mutant.sv sby -f -d $(PROOFS)/bytes formal/secondary_bytes.sby
+
+# The same proofs on mutants that change an output right after reset must
+# end with a counterexample
+mutant-proofs-selftest:
+	mkdir -p $(PROOFS)
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)decision_valid <= 1'b0;/\1decision_valid <= 1'b1;/" \
+	  rtl/mst_slot_allocator.sv > $(PROOFS)/borrow_bad.sv
+	MST_MUTANT=$(PROOFS)/borrow_bad.sv sby -f -d $(PROOFS)/borrow_bad formal/allocator_borrow.sby || true
+	grep -q '^FAIL' $(PROOFS)/borrow_bad/status
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)secondary_head_word\[k\] <= '0;/\1secondary_head_word[k] <= k == 3 ? 2'd1 : 2'd0;/" \
+	  rtl/mst_slot_allocator.sv > $(PROOFS)/bytes_bad.sv
+	MST_MUTANT=$(PROOFS)/bytes_bad.sv sby -f -d $(PROOFS)/bytes_bad formal/secondary_bytes.sby || true
+	grep -q '^FAIL' $(PROOFS)/bytes_bad/status
+
 # Lane trace against the recorded one, and its independence of PREFETCH_DEPTH
 trace-compare:
 	$(PYTHON) scripts/compare_trace.py
@@ -70,7 +100,7 @@ own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-com
 trace-netlist:
 	$(PYTHON) scripts/compare_trace.py --netlist $(ORFS_RESULTS)/6_final.v --build-dir build/trace/final
 
-ci: lint model-test xcheck xcheck-selftest trace-compare depth-trace function ci-place early
+ci: lint model-test xcheck xcheck-selftest trace-compare depth-trace mutant-proofs mutant-proofs-selftest function ci-place early
 
 clean:
 	rm -rf build/*

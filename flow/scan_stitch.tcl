@@ -114,7 +114,7 @@ proc column_order {entries} {
 # registers, so each chain starts and ends on the two ungated flops
 # nearest the south edge, where the scan pins are. Neither end is a
 # synchronizer flop.
-proc ungated_ends {order} {
+proc end_candidates {order} {
   set candidates {}
   for {set index 0} {$index < [llength $order]} {incr index} {
     set entry [lindex $order $index]
@@ -122,10 +122,14 @@ proc ungated_ends {order} {
       lappend candidates [list [lindex $entry 1] $index]
     }
   }
+  return [lsort -integer -index 0 $candidates]
+}
+
+proc ungated_ends {order} {
+  set candidates [end_candidates $order]
   if {[llength $candidates] < 2} {
     utl::error FLW 935 "a scan chain has fewer than two ungated flops for its ends"
   }
-  set candidates [lsort -integer -index 0 $candidates]
   set head_index [lindex $candidates 0 1]
   set tail_index [lindex $candidates 1 1]
   set head [lindex $order $head_index]
@@ -140,13 +144,48 @@ proc ungated_ends {order} {
 }
 
 # Split the core_clk flops into columns from west to east
-set chains {}
+set orders {}
 set core_flops [lsort -integer -index 0 $core_flops]
 set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [ungated_ends [column_order [lrange $core_flops $first $last]]]
+  lappend orders [column_order [lrange $core_flops $first $last]]
+}
+
+# Lend ungated flops to columns that hold too few, nearest column first
+# A column of grouped FIFO entries can be gated throughout.
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set need [expr {2 - [llength [end_candidates [lindex $orders $chain]]]}]
+  set donors {}
+  for {set donor 0} {$donor < $core_chains} {incr donor} {
+    if {$donor != $chain} {
+      lappend donors [list [expr {abs($donor - $chain)}] $donor]
+    }
+  }
+  foreach item [lsort -integer -index 0 $donors] {
+    if {$need <= 0} {
+      break
+    }
+    set donor [lindex $item 1]
+    set donor_order [lindex $orders $donor]
+    set spare [lrange [end_candidates $donor_order] 2 end]
+    set taken [lrange $spare 0 [expr {$need - 1}]]
+    foreach index [lsort -integer -decreasing [lmap candidate $taken {lindex $candidate 1}]] {
+      lset orders $chain [concat [lindex $orders $chain] [list [lindex $donor_order $index]]]
+      set donor_order [lreplace $donor_order $index $index]
+      incr need -1
+    }
+    lset orders $donor $donor_order
+    if {[llength $taken] > 0} {
+      utl::info FLW 936 "Chain $chain takes [llength $taken] ungated flops from chain $donor for its ends."
+    }
+  }
+}
+
+set chains {}
+foreach order $orders {
+  lappend chains [ungated_ends $order]
 }
 lappend chains [ungated_ends [column_order $ring_flops]]
 

@@ -1055,14 +1055,30 @@ def scenario_act(depth=8):
     return case
 
 
+# A 16-bit count that wraps instead of holding would read 64 after the burst
+DROP_BURST = 0x10000 + 64
+
+
 def scenario_noslot(depth=8):
-    case = Case("noslot", 4270, 14000)
+    case = Case("noslot", 4270, 0)
     rng = random.Random(9)
+
+    # saturate DROP_COUNT of stream 0 before any table is in force, with the lane stalled
+    burst_start = 100
+    for index in range(DROP_BURST):
+        case.traffic.add(burst_start + index, VIDEO, 0, nonzero_bytes(rng, 12), note="drop burst")
+    burst_end = burst_start + DROP_BURST
+    case.ops = [wait_core(burst_end + 20), rd(stream_reg(0, DROP_COUNT), tag="drop0_full"),
+                wr(stream_reg(0, DROP_COUNT), 0, tag="drop0_clear"), rd(stream_reg(0, DROP_COUNT), tag="drop0_cleared")]
+
+    # the rest of the run starts once the counter is read back and cleared
+    start = burst_end + 500
+    case.cycles = start + 14000
     owners = owners_from_ranges([(0, 1, 21), (1, 22, 42), (2, 43, 63)])
     streams = {0: (24, mvid_for(18.0, 24)), 1: (30, mvid_for(17.5, 30)), 2: (18, mvid_for(19.0, 18))}
-    case.ops = configure(owners, streams)
-    case.lane_ready = even_ready(0, case.cycles)
-    video_start = 2400
+    case.ops += [wait_core(start)] + configure(owners, streams)
+    case.lane_ready = [(0, 0)] + even_ready(start, case.cycles)
+    video_start = start + 2400
     video = {}
     for stream, (bpp, mvid) in streams.items():
         video[stream] = add_video(case.traffic, rng, stream, video_start + 20 * stream, case.cycles - 500, byte_rate(mvid, bpp), lead=2)
@@ -1091,14 +1107,22 @@ def scenario_noslot(depth=8):
     case.run(depth)
 
     case.check_master_idle()
+    burst_drops = case.drops_of(0)
+    case.expect(len(burst_drops) == DROP_BURST and burst_drops[-1] < start,
+                f"stream 0 dropped {len(burst_drops)} packets, the last in cycle {burst_drops[-1] if burst_drops else None}")
+    case.expect(case.ring_done("drop0_full") == 0xFFFF, f"DROP_COUNT of stream 0 reads {case.ring_done('drop0_full'):#x} after the burst")
+    case.expect(case.ring_done("drop0_cleared") == 0, "DROP_COUNT of stream 0 after its clear")
     dropped = case.drops_of(3)
     case.expect(len(dropped) == 19, f"stream 3 dropped {len(dropped)} packets")
     case.expect(case.ring_done("drop3") == 19, "DROP_COUNT of stream 3")
     case.expect(case.ring_done("malformed") == 5, f"MALFORMED_COUNT reads {case.ring_done('malformed')}")
-    for stream in range(3):
+    for stream in range(1, 3):
         case.expect(not case.drops_of(stream), f"stream {stream} drops")
+    for stream in range(3):
         case.expect(case.ring_done(f"drop{stream}") == 0, f"DROP_COUNT of stream {stream}")
         case.check_no_late_underflow(stream, video[stream])
+    print(f"  noslot: {DROP_BURST} drops of stream 0 from cycle {burst_start} to {burst_drops[-1]}, "
+          f"DROP_COUNT reads {case.ring_done('drop0_full'):#06x}", flush=True)
     return case
 
 
