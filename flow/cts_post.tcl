@@ -81,6 +81,10 @@ utl::info FLW 941 "Clocked $index SRAMs from own buffers ahead of the nearest cl
 set ::clock_tree_built 1
 source $::env(MST_SDC)
 estimate_parasitics -placement
+
+# Move each scan chain's ends to flops clocked at the mean arrival
+source $::env(MST_ROOT)/flow/scan_ends.tcl
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -97,10 +97,15 @@ foreach cell [get_fanin -to [get_ports {ingress_ready lane_valid lane_data*}] -s
 }
 set scan_registers {}
 for {set chain 0} {$chain < 15} {incr chain} {
-  foreach cell [get_fanout -from [get_ports "scan_in\\\[$chain\\\]"] -endpoints_only -only_cells -flat] {
+  set scan_in [get_ports "scan_in\[$chain\]"]
+  set scan_out [get_ports "scan_out\[$chain\]"]
+  if {[llength $scan_in] != 1 || [llength $scan_out] != 1} {
+    error "scan ports of chain $chain not found"
+  }
+  foreach cell [get_fanout -from $scan_in -endpoints_only -only_cells -flat] {
     dict set scan_registers [get_full_name $cell] 1
   }
-  foreach cell [get_fanin -to [get_ports "scan_out\\\[$chain\\\]"] -startpoints_only -only_cells -flat] {
+  foreach cell [get_fanin -to $scan_out -startpoints_only -only_cells -flat] {
     dict set scan_registers [get_full_name $cell] 1
   }
 }

@@ -64,8 +64,7 @@ foreach inst [$block getInsts] {
   set clock_net [[$inst findITerm CLK] getNet]
   set port [clock_port $clock_net]
   lassign [$inst getLocation] x y
-  set ungated [expr {[llength [$clock_net getBTerms]] > 0}]
-  set entry [list $x $y $inst [is_synchronizer [$inst getName] $synchronizers] [$clock_net getName] $ungated]
+  set entry [list $x $y $inst [is_synchronizer [$inst getName] $synchronizers] [$clock_net getName]]
   switch -- $port {
     core_clk { lappend core_flops $entry }
     ring_clk { lappend ring_flops $entry }
@@ -107,87 +106,28 @@ proc column_order {entries} {
   return $order
 }
 
-# Put ungated flops at both ends of a chain
-# The scan ports budget from the mean clock arrival, and gated branches
-# settle up to 44 ps from it after routing (run R1), against the 30 ps
-# allowed at port registers. Ungated leaves track the functional port
-# registers, so each chain starts and ends on the two ungated flops
-# nearest the south edge, where the scan pins are. Neither end is a
-# synchronizer flop.
-proc end_candidates {order} {
-  set candidates {}
-  for {set index 0} {$index < [llength $order]} {incr index} {
-    set entry [lindex $order $index]
-    if {[lindex $entry 5] && ![lindex $entry 3]} {
-      lappend candidates [list [lindex $entry 1] $index]
+# Keep a synchronizer flop off the end of a chain
+proc safe_end {order} {
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![lindex $order $index 3]} {
+      set entry [lindex $order $index]
+      return [concat [lreplace $order $index $index] [list $entry]]
     }
   }
-  return [lsort -integer -index 0 $candidates]
-}
-
-proc ungated_ends {order} {
-  set candidates [end_candidates $order]
-  if {[llength $candidates] < 2} {
-    utl::error FLW 935 "a scan chain has fewer than two ungated flops for its ends"
-  }
-  set head_index [lindex $candidates 0 1]
-  set tail_index [lindex $candidates 1 1]
-  set head [lindex $order $head_index]
-  set tail [lindex $order $tail_index]
-  set middle {}
-  for {set index 0} {$index < [llength $order]} {incr index} {
-    if {$index != $head_index && $index != $tail_index} {
-      lappend middle [lindex $order $index]
-    }
-  }
-  return [concat [list $head] $middle [list $tail]]
+  utl::error FLW 932 "a scan chain holds only synchronizer flops"
 }
 
 # Split the core_clk flops into columns from west to east
-set orders {}
+set chains {}
 set core_flops [lsort -integer -index 0 $core_flops]
 set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend orders [column_order [lrange $core_flops $first $last]]
+  lappend chains [safe_end [column_order [lrange $core_flops $first $last]]]
 }
-
-# Lend ungated flops to columns that hold too few, nearest column first
-# A column of grouped FIFO entries can be gated throughout.
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set need [expr {2 - [llength [end_candidates [lindex $orders $chain]]]}]
-  set donors {}
-  for {set donor 0} {$donor < $core_chains} {incr donor} {
-    if {$donor != $chain} {
-      lappend donors [list [expr {abs($donor - $chain)}] $donor]
-    }
-  }
-  foreach item [lsort -integer -index 0 $donors] {
-    if {$need <= 0} {
-      break
-    }
-    set donor [lindex $item 1]
-    set donor_order [lindex $orders $donor]
-    set spare [lrange [end_candidates $donor_order] 2 end]
-    set taken [lrange $spare 0 [expr {$need - 1}]]
-    foreach index [lsort -integer -decreasing [lmap candidate $taken {lindex $candidate 1}]] {
-      lset orders $chain [concat [lindex $orders $chain] [list [lindex $donor_order $index]]]
-      set donor_order [lreplace $donor_order $index $index]
-      incr need -1
-    }
-    lset orders $donor $donor_order
-    if {[llength $taken] > 0} {
-      utl::info FLW 936 "Chain $chain takes [llength $taken] ungated flops from chain $donor for its ends."
-    }
-  }
-}
-
-set chains {}
-foreach order $orders {
-  lappend chains [ungated_ends $order]
-}
-lappend chains [ungated_ends [column_order $ring_flops]]
+lappend chains [safe_end [column_order $ring_flops]]
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
@@ -228,7 +168,11 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
     $input connect $previous
     set previous [output_net $block $inst]
-    puts $report "  [$inst getName]"
+    if {[lindex $entry 3]} {
+      puts $report "  [$inst getName] synchronizer"
+    } else {
+      puts $report "  [$inst getName]"
+    }
   }
 
   # Drive scan_out from the last flop and drop the RTL's tie
