@@ -3,7 +3,6 @@
 
 import argparse
 import math
-import os
 import re
 import sys
 from pathlib import Path
@@ -22,9 +21,6 @@ CORE_BOTTOM = CORE_MARGIN
 VIDEO_CHANNEL = 14.0
 SECONDARY_CHANNEL = 12.0
 MOUTH_DEPTH = 4.0
-# Optional column for the prefetch FIFO entries east of the macro bands
-FIFO_REGION_GAP = 2.0
-FIFO_REGION_WIDTH = 32.0
 
 # Stream k sits in band (north, south) and column (west, east)
 STREAM_BAND = {0: "north", 1: "north", 2: "south", 3: "south"}
@@ -251,27 +247,6 @@ def main():
         )
         lines.append("$mouth setSoft")
 
-    # Group the prefetch FIFO entries in a column east of the macro bands,
-    # between the stream channels that write them and the framer that reads them
-    if os.environ.get("MST_FIFO_REGION", "") == "east":
-        left = snap_up(max(band_right.values()) + FIFO_REGION_GAP, site_width)
-        right = left + FIFO_REGION_WIDTH
-        lines += [
-            "",
-            "# Keep the prefetch FIFO entries in a column east of the macro bands",
-            "set region [odb::dbRegion_create $block fifo_entries]",
-            "$region setRegionType INCLUSIVE",
-            "odb::dbBox_create $region "
-            + " ".join(f"[expr {{int(round({value:.3f} * {units}))}}]" for value in (left, core_bottom, right, core_top)),
-            "set group [odb::dbGroup_create $region fifo_entries]",
-            "foreach inst [$block getInsts] {",
-            "  if {[string match {gen_stream*u_prefetch.gen_entry*} [$inst getName]]} {",
-            "    $group addInst $inst",
-            "  }",
-            "}",
-            'utl::info FLW 950 "Grouped [llength [$group getInsts]] prefetch FIFO entry cells east of the macros."',
-        ]
-        print(f"floorplan: prefetch FIFO entries in {left:.3f} to {right:.3f} um")
     (output / "macro_placement.tcl").write_text("\n".join(lines) + "\n")
 
     # Write the channels for the floorplan check

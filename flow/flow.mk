@@ -6,9 +6,6 @@ FLOW_HOME ?= /opt/orfs/flow
 MST_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PREFETCH_DEPTH ?= 8
 
-# Prefetch FIFO entries in a column east of the macro bands: east, or empty
-export MST_FIFO_REGION ?=
-
 # Runs repeat exactly only at a fixed thread count
 NUM_CORES = 8
 
