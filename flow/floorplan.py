@@ -246,7 +246,6 @@ def main():
             + "]"
         )
         lines.append("$mouth setSoft")
-
     (output / "macro_placement.tcl").write_text("\n".join(lines) + "\n")
 
     # Write the channels for the floorplan check
