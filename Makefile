@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 include flow/flow.mk
 
-.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin eco-room clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin eco-room eco-rtl eco-bench clean
 
 # RTL lint, every warning fatal
 lint:
@@ -158,6 +158,33 @@ ECO_ROOM_MARGIN_UM ?= 5
 
 eco-room:
 	openroad -python -no_splash -exit scripts/eco_room.py $(ECO_ROOM_ODB) --margin $(ECO_ROOM_MARGIN_UM)
+
+# RTL of the underflow-hysteresis ECO: the patch on a copy of the frozen RTL.
+# No fuzz is allowed, so that a patch that no longer fits stops the target.
+ECO_DIR = build/eco
+ECO_PATCH = eco/underflow_hysteresis.patch
+
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch -p1 -d $(ECO_DIR) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+
+# Bench on the patched copy, with a design description and a configuration
+# made from the base ones. The base cases whose model trace the hysteresis
+# changes are left out.
+ECO_CASES ?= hysteresis noslot clock_recovery
+
+eco-bench: eco-rtl
+	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
+	  design['files'] = [name.replace('rtl/', '$(ECO_DIR)/rtl/', 1) for name in design['files']]; \
+	  design['bench']['plusargs'] = ['+case=' + name for name in sys.argv[1:]]; \
+	  json.dump(design, open('$(ECO_DIR)/design.json', 'w'), indent=2)" $(ECO_CASES)
+	sed -e 's#^include = "signoff/mst.limits.toml"#include = "signoff/mst_eco.limits.toml"#' \
+	  -e 's#^design = "design.json"#design = "$(ECO_DIR)/design.json"#' signoff/mst.toml > $(ECO_DIR)/mst_eco.toml
+	grep -q '^design = "$(ECO_DIR)/design.json"' $(ECO_DIR)/mst_eco.toml
+	grep -q '^include = "signoff/mst_eco.limits.toml"' $(ECO_DIR)/mst_eco.toml
+	$(SIGNOFF) run $(ECO_DIR)/mst_eco.toml --only design,bench -j $(JOBS) --out $(ECO_DIR)/signoff/bench
 
 # Small layout picture of a stage's database for the README
 PICTURE_ODB ?= $(ORFS_RESULTS)/4_1_cts.odb

@@ -486,11 +486,12 @@ def configure(owners, streams, tag="config"):
 class ProbedModel(MstModel):
     """Reference model that also keeps the slot state that the checks below ask about."""
 
-    def __init__(self, prefetch_depth, probe_cycles=()):
-        super().__init__(prefetch_depth=prefetch_depth)
+    def __init__(self, prefetch_depth, probe_cycles=(), underflow_hysteresis=False):
+        super().__init__(prefetch_depth=prefetch_depth, underflow_hysteresis=underflow_hysteresis)
         self.probe_cycles = set(probe_cycles)
         self.probes = {}
         self.decisions = []
+        self.owned_slots = []
 
     def _core_step(self, cycle):
         # record the secondary-data state of each stream
@@ -502,10 +503,18 @@ class ProbedModel(MstModel):
     def _advance(self, cycle):
         # record the operands of every owned slot's due test
         owner = self.active[self.slot] if self.slot else 0
-        if owner & 8:
-            st = self.streams[owner & 3]
-            self.decisions.append((cycle, st.index, st.acc, st.xy, st.alloc))
+        if not owner & 8:
+            super()._advance(cycle)
+            return
+        st = self.streams[owner & 3]
+        self.decisions.append((cycle, st.index, st.acc, st.xy, st.alloc))
+        due = st.acc + st.xy >= st.alloc << 12
+        avail = 4 * len(st.entries) - st.offset
+        held = st.held
         super()._advance(cycle)
+
+        # record the fill, the hold and the slot sent
+        self.owned_slots.append((cycle, st.index, due, avail, held, self.stage_decision[0]))
 
 
 class Case:
@@ -523,6 +532,7 @@ class Case:
         self.core_resets = []
         self.ring_resets = []
         self.probe_cycles = []
+        self.hysteresis = False
 
     def stimulus(self):
         self.beats = self.traffic.beats()
@@ -536,7 +546,7 @@ class Case:
         if cycles is not None:
             stimulus["cycles"] = cycles
         started = time.time()
-        self.model = ProbedModel(depth, self.probe_cycles)
+        self.model = ProbedModel(depth, self.probe_cycles, self.hysteresis)
         self.result = self.model.run(stimulus, ring_master=self.master)
         print(f"  {self.name}: model ran {stimulus['cycles']} cycles in {time.time() - started:.1f} s", flush=True)
         return self.result
@@ -1378,6 +1388,103 @@ def scenario_clock_recovery(depth=8):
     return case
 
 
+def scenario_hysteresis(depth=8):
+    case = Case("hysteresis", 6310, 15400)
+    case.hysteresis = True
+    rng = random.Random(19)
+    first = owners_from_ranges([(0, 1, 16), (1, 17, 32), (2, 33, 48), (3, 49, 63)])
+    second = owners_from_ranges([(0, 1, 16), (2, 33, 44), (3, 49, 63)])
+    streams = {0: (24, mvid_for(14.0, 24)), 1: (24, mvid_for(10.0, 24)), 2: (24, mvid_for(9.0, 24)), 3: (24, mvid_for(8.0, 24))}
+    case.ops = configure(first, streams)
+    case.lane_ready = even_ready(0, case.cycles)
+
+    # stream 0 follows its rate, pauses, then sends at half of it
+    video0 = add_video(case.traffic, rng, 0, 2400, 5200, byte_rate(streams[0][1], 24), lead=2)
+    add_video(case.traffic, rng, 0, 6000, 11800, byte_rate(streams[0][1], 24) / 2, lead=1)
+
+    # three entries each to streams 1, 2 and 3, which underflowed before them
+    for stream in (1, 2, 3):
+        case.traffic.add(2400 + 40 * stream, VIDEO, stream, nonzero_bytes(rng, 60), note="three entries")
+
+    # the fourth entry of stream 2, after a swap that keeps its slots
+    case.traffic.add(8000, VIDEO, 2, nonzero_bytes(rng, 16), note="fourth entry")
+
+    # secondary data of stream 3 while it is held
+    for cycle, length in ((3000, 20), (3600, 61), (4400, 8)):
+        case.traffic.add(cycle, SECONDARY, 3, nonzero_bytes(rng, length), note="secondary")
+
+    # Flush stream 1 and give its slots back. Its new Mvid of 1024 at 16 bpp
+    # gives an xy_base of 4096, which the fill correction cancels at F = 0,
+    # so it is due only once new data is admitted.
+    values = table_registers(second)
+    case.ops += [wait_core(4500)] + [wr(PENDING_TABLE + index, values[index], tag=f"drop_table{index}") for index in range(4, 12)]
+    case.ops += [wr(ACT, 1, tag="drop_act"), wr(stream_reg(1, BPP), 16, tag="slow_bpp1"), wr(stream_reg(1, MVID), 1024, tag="slow_mvid1")]
+    case.ops += [poll(STATUS, 1, 0, tag="drop_poll"), rd(stream_reg(2, UNDERFLOW_COUNT), tag="underflow2_dropped")]
+    values = table_registers(first)
+    case.ops += [wait_core(7200)] + [wr(PENDING_TABLE + index, values[index], tag=f"back_table{index}") for index in range(4, 12)]
+    case.ops += [wr(ACT, 1, tag="back_act"), poll(STATUS, 1, 0, tag="back_poll")]
+    case.traffic.add(9700, VIDEO, 1, nonzero_bytes(rng, 60), note="after the flush")
+    case.ops += [wait_core(11500)] + [rd(stream_reg(stream, UNDERFLOW_COUNT), tag=f"underflow{stream}") for stream in range(4)]
+
+    # reset the core while stream 3 is held, then give it slots in the same way
+    reset_start = 12000
+    case.add_core_reset(reset_start, 100)
+    case.ops += [wait_core(reset_start + 200)] + configure(owners_from_ranges([(3, 49, 63)]), {3: (16, 1024)}, tag="reconfig")
+    case.traffic.add(13200, VIDEO, 3, nonzero_bytes(rng, 60), note="after the reset")
+    case.run(depth)
+
+    case.check_master_idle()
+    case.expect(not case.result["drops"], f"drops {case.result['drops'][:4]}")
+    swaps = case.result["swaps"]
+    case.expect(len(swaps) == 4 and swaps[2] < 9700 - 100 and reset_start < swaps[3] < 13200 - 100, f"swaps {swaps}")
+    case.check_no_late_underflow(0, video0, before=5200)
+    slots = case.model.owned_slots
+    counted = set(case.result["underflows"])
+
+    # held due slots with data waiting carry stuffing and count no underflow
+    for stream in (0, 2, 3):
+        waiting = [(cycle, data) for cycle, owner, due, avail, held, data in slots if owner == stream and due and held and 0 < avail < 16]
+        case.expect(waiting, f"stream {stream} never holds a due slot with data waiting")
+        case.expect(all(data == lane_word(K_STUFF) and (cycle, stream) not in counted for cycle, data in waiting),
+                    f"stream {stream} sends or counts a held slot")
+
+    # a held stream resumes video once its FIFO holds four entries, stream 2 at exactly four
+    for stream in (0, 2):
+        resumed = sorted({avail for cycle, owner, due, avail, held, data in slots if owner == stream and due and held and is_data_slot(data)})
+        case.expect(resumed and resumed[0] >= 16, f"stream {stream} resumes at fills {resumed}")
+    case.expect(resumed[0] == 16, f"stream 2 resumes at fills {resumed}")
+    later = [cycle for cycle, owner, due, avail, held, data in slots if owner == 2 and due and held and 0 < avail < 16 and cycle > swaps[1]]
+    case.expect(later, "stream 2 is not held across the swap that keeps its slots")
+
+    # the flush clears the hold of stream 1, so its first due slot after the swap sends video
+    after = [(cycle, avail, held, data) for cycle, owner, due, avail, held, data in slots if owner == 1 and due and cycle > swaps[2]]
+    case.expect(after and not after[0][2] and 0 < after[0][1] < 16 and is_data_slot(after[0][3]),
+                f"stream 1 first due slot after the swap: {after[:1]}")
+    case.expect(not [cycle for cycle, owner in case.result["underflows"] if owner == 1 and cycle > swaps[2]],
+                "stream 1 underflows after the swap")
+    resumed_after_flush = after[0][0]
+
+    # the core reset clears the hold of stream 3 in the same way
+    before = [(avail, held) for cycle, owner, due, avail, held, data in slots if owner == 3 and cycle < reset_start]
+    case.expect(before[-1] == (12, True), f"stream 3 before the reset: {before[-1:]}")
+    after = [(cycle, avail, held, data) for cycle, owner, due, avail, held, data in slots if owner == 3 and due and cycle > swaps[3]]
+    case.expect(after and not after[0][2] and 0 < after[0][1] < 16 and is_data_slot(after[0][3]),
+                f"stream 3 first due slot after the reset: {after[:1]}")
+
+    # secondary data of stream 3 goes out while it is held
+    spare = [cycle for cycle, owner, due, avail, held, data in slots if owner == 3 and not due and held and data == lane_word(K_SS) and cycle < reset_start]
+    case.expect(len(spare) == 3, f"stream 3 opens {len(spare)} secondary packets while held")
+
+    # the base revision must send another trace
+    lane = case.result["lane"]
+    base = MstModel(depth).run(case.stimulus(), ring_master=RingMaster(case.phase, case.ops))
+    case.expect(base["lane"] != lane, "the base revision sends the same lane trace")
+    differ = next(cycle for (cycle, data), (_, other) in zip(lane, base["lane"]) if data != other)
+    print(f"  hysteresis: swaps {swaps}, {len(counted)} underflows, streams 1 and 3 send video after the flush and "
+          f"the reset in cycles {resumed_after_flush} and {after[0][0]}, the base revision differs from cycle {differ}", flush=True)
+    return case
+
+
 SCENARIOS = {
     "workload": scenario_workload,
     "stalls": scenario_stalls,
@@ -1391,6 +1498,7 @@ SCENARIOS = {
     "flush": scenario_flush,
     "underflow": scenario_underflow,
     "clock_recovery": scenario_clock_recovery,
+    "hysteresis": scenario_hysteresis,
 }
 
 
@@ -1420,7 +1528,9 @@ def main():
         handle.write("The case directories are generated by model/generate_cases.py from the reference model.\n"
                      "Regenerate them with 'python3 model/generate_cases.py' instead of editing them.\n"
                      "workload_trace.txt is the RTL's lane-bus trace on the workload run, recorded by\n"
-                     "scripts/record_trace.py and compared by scripts/compare_trace.py.\n")
+                     "scripts/record_trace.py and compared by scripts/compare_trace.py.\n"
+                     "hysteresis is generated with the model's underflow hysteresis on, so it passes\n"
+                     "only on the RTL with eco/underflow_hysteresis.patch applied.\n")
     for name in args.runs or list(SCENARIOS):
         print(f"generating {name}", flush=True)
         case = SCENARIOS[name](args.depth)

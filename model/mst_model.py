@@ -12,6 +12,7 @@ SECONDARY_BUFFER_WORDS = 64
 SECONDARY_PREFETCH_WORDS = 4
 DIVIDER_EDGES = 17
 FILL_TARGET = 1024
+RESUME_AVAIL = 16
 XY_MAX = (1 << 18) - 1
 CORE_UP_CYCLES = 40
 ACC_MASK = (1 << 18) - 1
@@ -75,7 +76,7 @@ class _Stream:
         "residual", "residual_count", "occupancy", "secondary_occupancy", "drop_count", "partial",
         "video_words", "secondary_words", "credits", "secondary_credits",
         "entries", "offset", "prefetch_words",
-        "acc", "xy", "alloc", "underflow_count", "open", "left", "payload_index",
+        "acc", "xy", "alloc", "underflow_count", "held", "open", "left", "payload_index",
         "fill", "mvid", "mvid_set", "bpp", "xy_next", "xy_pending", "xy_due", "last_event", "pending", "divider_done", "divider_result",
         "epoch", "flush_start",
     )
@@ -104,6 +105,7 @@ class _Stream:
         self.xy = 0
         self.alloc = 0
         self.underflow_count = 0
+        self.held = False
         self.open = False
         self.left = 0
         self.payload_index = 0
@@ -140,6 +142,7 @@ class _Stream:
         self.entries.clear()
         self.offset = 0
         self.prefetch_words.clear()
+        self.held = False
         self.open = False
         self.left = 0
         self.payload_index = 0
@@ -204,10 +207,11 @@ class RingScript:
 
 
 class MstModel:
-    def __init__(self, prefetch_depth=8):
+    def __init__(self, prefetch_depth=8, underflow_hysteresis=False):
         if not 4 <= prefetch_depth <= 12:
             raise ValueError("PREFETCH_DEPTH must be 4 to 12")
         self.prefetch_depth = prefetch_depth
+        self.underflow_hysteresis = underflow_hysteresis
 
     # core state
 
@@ -797,7 +801,11 @@ class MstModel:
                 if total >= limit:
                     st.acc = (total - limit) & ACC_MASK
                     entries = st.entries
-                    if entries:
+
+                    # release a held stream once four entries wait
+                    if st.held and 4 * len(entries) - st.offset >= RESUME_AVAIL:
+                        st.held = False
+                    if entries and not st.held:
                         offset = st.offset
                         value = (entries[0] >> (32 * offset)) & MASK32
                         offset += 1
@@ -809,10 +817,13 @@ class MstModel:
                         st.offset = offset
                         self.schedule[(cycle + 2) & 7].append((4, st, -4, st.epoch))
                         record = (lanes(value), st, last, 0, st.epoch)
+                    elif entries:
+                        record = (SLOT_STUFFING, None, 0, 0, 0)
                     else:
                         if st.underflow_count < COUNTER_MAX:
                             st.underflow_count += 1
                         self.underflows.append((cycle, st.index))
+                        st.held = self.underflow_hysteresis
                         record = (SLOT_STUFFING, None, 0, 0, 0)
                 else:
                     st.acc = total & ACC_MASK

@@ -244,6 +244,55 @@ def test_xy_partial_allocation():
     check(lane[probe] == SLOT_UNOWNED, "unowned slot %x" % lane[probe])
 
 
+def hysteresis_run(hysteresis, depth=8, cycles=2900, flush_at=None):
+    # stream 0 owns every slot and is due in each, 60 bytes at A and 16 more at A + 200
+    start = 2500
+    first = bytes((3 * i + 1) & 0xFF for i in range(60))
+    second = bytes((5 * i + 7) & 0xFF for i in range(16))
+    config = configure(lambda entry: 0, [(0, 63, 65535)])
+    if flush_at is not None:
+        config += [(operation, address, data, flush_at) for operation, address, data in table_accesses(lambda entry: None)]
+        config.append(("w", 0x02, 0))
+    beats = packet_beats(1, 0, first, earliest=start) + packet_beats(1, 0, second, earliest=start + 200)
+    model = MstModel(depth, underflow_hysteresis=hysteresis)
+    result = model.run(stimulus(cycles, beats=beats), RingScript(config, start=2))
+    return model, result, (first + second)[:64]
+
+
+def test_underflow_hysteresis():
+    # without the switch three entries go out as they arrive
+    _, base, expected = hysteresis_run(False)
+    base_slots = video_slots(base, 2500)
+    check(len(base_slots) == 16 and base_slots[0][0] == 2500 + 13, "base video slots %s" % base_slots[:1])
+    release = base_slots[12][0]
+
+    # with it the stream holds until the fourth entry, which the base sends in the same cycle
+    model, result, _ = hysteresis_run(True)
+    slots = video_slots(result, 2500)
+    data = b"".join(bytes((d >> (9 * i)) & 0xFF for i in range(4)) for _, d in slots)
+    check(data == expected, "video bytes differ")
+    check(slots[0][0] == release, "first video slot in cycle %d, expected %d" % (slots[0][0], release))
+    headers = [cycle for cycle, value in result["lane"] if value == SLOT_HEADER and release <= cycle <= slots[-1][0]]
+    check(slots[-1][0] - release == 15 + len(headers), "video slots not back to back after the release")
+
+    # held slots with entries waiting are stuffing that counts no underflow
+    waiting = [cycle for cycle, stream in result["underflows"] if base_slots[0][0] - 4 <= cycle < release - 4]
+    check(not waiting, "underflows while entries wait: %s" % waiting[:3])
+    check(result["registers"][0x45] == len(result["underflows"]), "UNDERFLOW_COUNT")
+    check(model.streams[0].held, "stream 0 not held after its FIFO runs dry again")
+
+    # the FIFO of depth 4 releases the stream when full
+    _, shallow, _ = hysteresis_run(True, depth=4)
+    check(shallow["lane"] == result["lane"], "lane trace depends on PREFETCH_DEPTH")
+
+    # a flush clears the hold
+    model, result, _ = hysteresis_run(True, cycles=3500, flush_at=230)
+    check(model.streams[0].held and result["swaps"] == [1478], "stream 0 not held before the flush")
+    model, result, _ = hysteresis_run(True, cycles=3700, flush_at=230)
+    check(result["swaps"] == [1478, 3590], "swaps %s" % result["swaps"])
+    check(not model.streams[0].held, "hold survives the flush")
+
+
 def test_act_timing():
     # ACT done at the edge that ends slot 1: slot 2 is the first armed decision, MTPs n+1..n+4 carry ACT
     # and slot 1 of MTP n+5 is the first decided from the new table, 319 slots after slot 2
