@@ -184,3 +184,64 @@ Second round
        most one slot, so the planned two-entry skid buffer shrinks to one
        entry behind the lane register.
      - ``stalls`` and ``workload``: every transfer checked cycle by cycle.
+
+Third round, from the first full sign-off run
+---------------------------------------------
+
+These cases come from run R1's sign-off reports and R2's flow reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R3.1
+     - A scan chain's end flop, a port register of ``scan_in`` or
+       ``scan_out``, was clocked 43.7 ps from the mean arrival at SS in
+       R1, against the specification's 30 ps. Choosing ungated flops at
+       stitching did not help (54.7 ps in R3).
+     - serious
+     - After the tree, ``flow/scan_ends.tcl`` swaps each chain's first and
+       last flop for the two flops of that chain clocked nearest the mean
+       at SS and FF. Chain lengths stay the same.
+     - R4: sign-off's port skew, the stage report's chain-end figure, and
+       ``make scan`` through all 16 chains.
+   * - R3.2
+     - The prefetch FIFO entries of streams 0 and 2 sit in the west macro
+       channels, not at the east end as planned.
+     - minor
+     - None. A 32 um placement region east of the macro bands (R3b) left
+       global routing with 19,914 overflow at the region's east edge,
+       where R2 and R3 had none. The west placement stays, and clock-pin
+       slew is held by the tree's 25 um leaf clusters instead.
+     - R3b record; clock-pin slew in R4's sign-off.
+   * - R3.3
+     - R1's sign-off setup slack was 19 ps below its global-route figure,
+       so margins set in the flow were not derived from measurements.
+     - minor
+     - ``make slot-margin`` reads sign-off's SS parasitics and lists the
+       ten worst endpoints with the units they cross. The drop from
+       global route to sign-off is recorded for each signed-off run.
+     - R1 and R4 records.
+   * - R3.4
+     - Three mutants survived: a drop counter that wraps instead of
+       saturating, stream 3's secondary byte count reset to 4, and the
+       borrow bit of stream 1's split compare stuck at 0.
+     - minor
+     - ``noslot`` now saturates stream 0's drop counter with 65,600 drops
+       before any slot table is in force and reads 0xFFFF back. The other
+       two change no output after reset, since the SS slot reloads the
+       byte count before a payload slot reads it, and X.Y never exceeds
+       the allocation. Proved by k-induction.
+     - ``noslot``; ``make mutant-proofs`` and its self-test, both in CI.
+   * - R3.5
+     - The M7 straps are 0.032 um wide, the layer's minimum, because each
+       sits between reserved tracks. A rail over 3% has no easy lever.
+     - minor
+     - Wider straps within the two free tracks of a triple, or more M8
+       and M9 straps, are the levers if a rail misses.
+     - R4's static drop per rail.
