@@ -585,6 +585,11 @@ flops after the floorplan and stitches the chains after global placement,
 in columns from west to east. Within a column the flops of each clock
 branch are kept together, so that a chain seldom passes between branches
 whose clocks arrive apart. ``scan_out`` is tied low in the RTL until then.
+The first and last flop of a chain are port registers of ``scan_in`` and
+``scan_out``, so after the clock tree each chain's two end flops are
+exchanged for the two flops of the same chain whose clock arrives nearest
+the mean at the slow and fast corners. This holds them within the 30 ps
+allowed at port registers.
 
 Timing budget
 -------------
