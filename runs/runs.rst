@@ -16,6 +16,9 @@ P2     3ec73e2*   detailed route, pass 3  +20.2   0       +14.8   0         2,18
 P3     b4f089a    global route            +20.8   0       +9.4    0         --     8,071       50,325   ``p3_scan_order.rst``
 R1     7ea3a04    full sign-off run       +1.5    0       +4.6    0         0      8,095       50,640   ``r1_first_full_pass.rst``
 R2     45dddae*   global route            +27.5   0       +15.0   0         --     8,044       50,659   ``r2_frozen_rtl.rst``
+R3     7b1aeb4    detailed route, pass 3  +24.1   0       +10.3   0         1,048  8,016       50,065   ``r3_scan_chain_ends.rst``
+R3b    7b1aeb4    global route            --      --      --      19,914    --     --          --       ``r3b_fifo_region.rst``
+R4     e9e1a5f    global route            +25.8   0       +13.1   0         --     8,044       50,655   ``r4_closing_run.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -33,3 +36,10 @@ drop, as its record explains. R2 ran the frozen RTL of ``45dddae`` with
 the flow of ``f68a9ce``. Its slack is at global route and its area and
 cell count after the tree; it was still in detailed routing when the
 session ended.
+
+R3 and R4 ran ``make signoff`` from clean checkouts of their commits. R3
+was stopped in detailed routing, and its slack is at global route, its
+area and cell count after the tree. R3b ran R3's commit with the FIFO
+entry region and ``ENABLE_DPO=0`` and was stopped in global routing; its
+overflow is the total after 20 extra iterations. R4's row gives global
+route until its sign-off figures are in its record.
