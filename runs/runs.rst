@@ -18,7 +18,7 @@ R1     7ea3a04    full sign-off run       +1.5    0       +4.6    0         0   
 R2     45dddae*   global route            +27.5   0       +15.0   0         --     8,044       50,659   ``r2_frozen_rtl.rst``
 R3     7b1aeb4    detailed route, pass 3  +24.1   0       +10.3   0         1,048  8,016       50,065   ``r3_scan_chain_ends.rst``
 R3b    7b1aeb4    global route            --      --      --      19,914    --     --          --       ``r3b_fifo_region.rst``
-R4     e9e1a5f    global route            +25.8   0       +13.1   0         --     8,044       50,655   ``r4_closing_run.rst``
+R4     e9e1a5f    full sign-off run       +33.6   0       -0.9    0         0      8,073       51,021   ``r4_closing_run.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -41,5 +41,6 @@ R3 and R4 ran ``make signoff`` from clean checkouts of their commits. R3
 was stopped in detailed routing, and its slack is at global route, its
 area and cell count after the tree. R3b ran R3's commit with the FIFO
 entry region and ``ENABLE_DPO=0`` and was stopped in global routing; its
-overflow is the total after 20 extra iterations. R4's row gives global
-route until its sign-off figures are in its record.
+overflow is the total after 20 extra iterations. R4's figures are
+sign-off's, from extracted parasitics; it failed on one hold endpoint
+(-0.9 ps at FF), 29 pins of data slew and 13 pins of clock slew.
