@@ -50,15 +50,15 @@ east side towards the framer, and the read multiplexers, which are not in
 the group, pile up along that edge together with the slot allocator, the
 clock recovery and the lane registers that must also fit east of it.
 
-==================================  ===========  ===========  ==============
-Figure                              R2           R3           R3b (region)
-==================================  ===========  ===========  ==============
-hold buffers after the tree         4,157        3,552        2,868
-setup after the tree, before repair --           +4.9 ps      -38.0 ps
-global-route overflow               0            0            19,914 (stopped)
-global-route wire length            456,982 um   451,853 um   --
-global-route setup slack            +27.5 ps     +24.1 ps     --
-==================================  ===========  ===========  ==============
+=====================================  ===========  ===========  ==================
+Figure                                 R2           R3           R3b (region)
+=====================================  ===========  ===========  ==================
+hold buffers after the tree            4,157        3,552        2,868
+setup after the tree, before repair    --           +4.9 ps      -38.0 ps
+global-route overflow                  0            0            19,914 (stopped)
+global-route wire length               456,982 um   451,853 um   --
+global-route setup slack               +27.5 ps     +24.1 ps     --
+=====================================  ===========  ===========  ==================
 
 Decision
 --------
