@@ -20,7 +20,7 @@ against 320 ps) and on clock-pin slew at 13 pins (62.9 ps at TT against
 it, and the record check because `runs/signoff.csv` holds R1's figures.
 The figures below are sign-off's on R4 unless the run column says
 otherwise, and [runs/runs.rst](runs/runs.rst) gives every run's commit
-and record. This README was last updated at the commit that adds it.
+and record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
