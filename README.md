@@ -122,6 +122,7 @@ holds every generated file.
 | `make slot-margin` | setup slack of the slot decision registers at SS from sign-off's SPEF (at least 40 ps), and the block's ten worst endpoints with the units they cross |
 | `make eco-room` | free rows within 5 um of the slot loop's state registers, counted in cells the size of the allocator's mean cell (at least 150) |
 | `make mutant-proofs` | k-induction proofs that two surviving mutants of the slot allocator change no output after reset; `make mutant-proofs-selftest` must find a counterexample on two observable mutants |
+| `make -f flow/flow.mk route-repair` | trial of the repair on extracted wires after routing (`flow/eco_repair.tcl`) on `5_2_route.odb`, written to `5_2_route_repair.odb`; not yet part of the flow |
 | `make eco-rtl`, `make eco-bench` | the underflow-hysteresis patch applied to a copy of the RTL, and the bench runs that the ECO revision has so far on it |
 | `make views` | GDS, LEF, netlist, SDC, and Liberty and SPEF at slow, typical and fast in `build/views` |
 | `make unit-map` | the placement map by unit of the routed block |
