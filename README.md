@@ -86,7 +86,7 @@ Closed:
   run in `doc/design_review.rst`. The FIFO entry region (R3b) congested
   global routing and was dropped.
 
-Open, each listed in `signoff/pending`:
+Open (the first two items are the rows of `signoff/pending`):
 
 - One hold endpoint (-0.9 ps at FF), 29 loads of one BUFx10 on the
   ingress rotator's select (333 ps of slew at SS) and one leaf of stream
