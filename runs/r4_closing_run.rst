@@ -97,6 +97,12 @@ and 99.5% of branches, and DRC, LVS, equivalence, crossings and routing
 passed. The record check failed, because ``runs/signoff.csv`` holds R1's
 figures.
 
+The project's own checks ran on R4's database and netlist, in a run of
+their own targets beside the sign-off run: ``make scan`` (16 chains) and
+its self-test, ``make check-final`` and its self-test, ``make
+trace-netlist`` (25,984 cycles equal to the recorded trace) and ``make
+eco-room`` passed, as did ``make slot-margin`` after sign-off.
+
 Remaining misses
 ----------------
 
