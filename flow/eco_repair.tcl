@@ -131,7 +131,18 @@ foreach name [dict keys $stale] {
 }
 utl::info FLW 970 "ECO moved or resized [llength $moved] cells and routes [dict size $stale] nets again."
 
-# Route the changed nets again
+# Route the changed nets again, and only those
+# With guides left on every net, the router took the whole block up again
+# (578,200 violations in its first pass on R4), so nets that kept their
+# wires lose their guides.
 global_route -end_incremental
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    $net clearGuides
+    incr kept
+  }
+}
+utl::info FLW 972 "Kept the wires of $kept nets."
 detailed_route {*}$::all_args
 source $::env(MST_ROOT)/flow/connect_supplies.tcl

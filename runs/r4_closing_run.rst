@@ -121,7 +121,12 @@ the same hold miss (-0.92 ps), buffered 8 nets over the slew limit less
 added 14 hold buffers, moving no placed cell. Its detailed route then
 re-routed the whole block from the guides instead of the 31 changed nets,
 and reported 578,200 violations at 30% of its first pass, so it was
-stopped. The stage is not yet part of the flow.
+stopped. In a second trial the nets that kept their wires lost their
+guides first. Track assignment then covered only the changed nets (906
+vertical and 670 horizontal wires), and the first pass had no violation
+at 10%, but it still visits the whole die at about 6 minutes for each
+tenth, and it had not finished when the session ended. The stage is not
+yet part of the flow.
 
 ECO readiness
 -------------

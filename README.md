@@ -91,8 +91,8 @@ Open (the first two items are the rows of `signoff/pending`):
 - One hold endpoint (-0.9 ps at FF), 29 loads of one BUFx10 on the
   ingress rotator's select (333 ps of slew at SS) and one leaf of stream
   2's video write clock (62.9 ps at TT). `flow/eco_repair.tcl` finds and
-  repairs all three on extracted wires, but its detailed route rerouted
-  the whole block in a trial on R4, so it is not yet in the flow.
+  repairs all three on extracted wires. Its incremental detailed route
+  has not yet finished in a trial on R4, so it is not yet in the flow.
 - `runs/signoff.csv` holds R1's figures. The run that passes records
   the block again.
 - The allocator's region is not placed at lower density, as the plan
