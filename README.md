@@ -68,7 +68,9 @@ Closed:
   model, the RTL and the bench. CI runs the bench, coverage, mutants and
   the proofs of the two mutants that survive.
 - The flow from synthesis to GDS at full size, with scan, the clock tree,
-  routing and the final views. R4 routed with no violation.
+  routing and the final views. R4 routed with no violation, and
+  `make views` wrote its GDS, LEF, netlist, SDC, and Liberty and SPEF at
+  slow, typical and fast, one corner a session.
 - On R4: 24 sign-off checks, among them setup in both modes at all three
   corners, port skew, the static drop on both rails, routing, DRC, LVS,
   equivalence, gate-level simulation, coverage and mutants.
