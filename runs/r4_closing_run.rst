@@ -97,11 +97,12 @@ and 99.5% of branches, and DRC, LVS, equivalence, crossings and routing
 passed. The record check failed, because ``runs/signoff.csv`` holds R1's
 figures.
 
-The project's own checks ran on R4's database and netlist, in a run of
-their own targets beside the sign-off run: ``make scan`` (16 chains) and
-its self-test, ``make check-final`` and its self-test, ``make
-trace-netlist`` (25,984 cycles equal to the recorded trace) and ``make
-eco-room`` passed, as did ``make slot-margin`` after sign-off.
+``make own-checks``, which ``make signoff`` runs after the command,
+passed in full on R4: the four-state reset check, scan shift through all
+16 chains and its self-test, the floorplan, Vt and M7 check and its
+self-test, the lane traces of the RTL, of the final netlist (25,984
+cycles equal) and of depths 4 and 12, the slot margin and the ECO room.
+The whole ``make signoff`` took 4 h 11 min.
 
 Remaining misses
 ----------------
@@ -123,9 +124,10 @@ re-routed the whole block from the guides instead of the 31 changed nets,
 and reported 578,200 violations at 30% of its first pass, so it was
 stopped. In a second trial the nets that kept their wires lost their
 guides first. Track assignment then covered only the changed nets (906
-vertical and 670 horizontal wires), and the first pass had no violation
-at 10%, but it still visits the whole die at about 6 minutes for each
-tenth, and it had not finished when the session ended. The stage is not
+vertical and 670 horizontal wires), but the first pass again jumped from
+0 violations at 20% to 577,338 at 30%, nearly the same count as before,
+so the cause lies in one part of the die rather than in the number of
+nets routed. It was not found before the session ended. The stage is not
 yet part of the flow.
 
 ECO readiness

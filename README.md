@@ -79,11 +79,11 @@ Closed:
   mean. The centred M7 straps brought VSS from 40.6% to 2.67%.
 - The ECO's margins: +100.2 ps on the slot decision paths from sign-off's
   parasitics, and room for 4,082 cells beside the slot state.
-- The project's own checks on R4's database and netlist: scan shift
-  through all 16 chains and its self-test, the floorplan, Vt and M7
-  check and its self-test, the lane trace of the final netlist, the slot
-  margin and the ECO room. The four-state reset check, the RTL lane
-  traces and the depth traces run in CI on the same RTL.
+- `make own-checks` passed in full in R4's `make signoff`: the
+  four-state reset check, scan shift through all 16 chains and its
+  self-test, the floorplan, Vt and M7 check and its self-test, the lane
+  traces of the RTL, the final netlist and depths 4 and 12, the slot
+  margin and the ECO room.
 - The review findings of the third round (R3.1 to R3.5), each with its
   run in `doc/design_review.rst`. The FIFO entry region (R3b) congested
   global routing and was dropped.
@@ -93,8 +93,9 @@ Open (the first two items are the rows of `signoff/pending`):
 - One hold endpoint (-0.9 ps at FF), 29 loads of one BUFx10 on the
   ingress rotator's select (333 ps of slew at SS) and one leaf of stream
   2's video write clock (62.9 ps at TT). `flow/eco_repair.tcl` finds and
-  repairs all three on extracted wires. Its incremental detailed route
-  has not yet finished in a trial on R4, so it is not yet in the flow.
+  repairs all three on extracted wires. In two trials on R4 its detailed
+  route reported about 578,000 violations a third of the way through its
+  first pass, so it is not yet in the flow.
 - `runs/signoff.csv` holds R1's figures. The run that passes records
   the block again.
 - The allocator's region is not placed at lower density, as the plan
