@@ -4,6 +4,9 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/mst.toml
 JOBS ?= 8
+# Extra arguments for the sign-off command in 'make signoff', for instance
+# --record to renew runs/signoff.csv from a closing run
+SIGNOFF_ARGS ?=
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include flow/flow.mk
@@ -90,7 +93,7 @@ early:
 signoff:
 	$(MAKE) -f flow/flow.mk finish
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/mst || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/mst || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

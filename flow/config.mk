@@ -64,6 +64,7 @@ export PRE_IO_PLACEMENT_TCL = $(MST_ROOT)/flow/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
 export POST_RESIZE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
+export PRE_RESIZE_TCL = $(MST_ROOT)/flow/max_fanout.tcl
 export PLACE_DENSITY = 0.62
 
 # Repair slew and capacitance with 20% in hand, because extracted wires
@@ -77,9 +78,19 @@ export PRE_CTS_TCL = $(MST_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MST_ROOT)/flow/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Keep leaf clusters small, because leaves 100 um wide gave 83 ps of
-# clock-pin slew at TT in run R1 against the limit of 60 ps
-export CTS_CLUSTER_DIAMETER = 25
-export HOLD_SLACK_MARGIN = 15
+# clock-pin slew at TT in run R1 against the limit of 60 ps. At 25 um, with
+# leaves of up to 30 sinks, run R4 still had 62.9 ps on one leaf of stream 2's
+# video write gate (16 sinks, 55 um of M2 and M3, 12.9 ps at the driver):
+# global routing keeps only the tree's inner nets on the clock layers (M4
+# and up), so leaves run on M2 and M3 at about twice the resistance of the
+# M5 wires that the estimate assumes, and the wire's share of the slew
+# falls with the square of the leaf's length.
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 20
+# Hold margin at both corners. In run R4 one endpoint missed hold at FF by
+# 0.9 ps after a repair with 15 ps on estimated wires; its capturing leaf
+# (30 sinks on M2 and M3) had 54.5 ps of delay in sign-off's extraction.
+export HOLD_SLACK_MARGIN = 20
 # Repair setup to 20 ps over the target, because extracted wires differ
 # from the estimate and the slot loop must keep room for the ECO
 export SETUP_SLACK_MARGIN = 20

@@ -11,3 +11,6 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M6 0.15
 set_global_routing_layer_adjustment M7 0.10
+
+# Split nets of more than 64 loads in the repair after global routing too
+source $::env(MST_ROOT)/flow/max_fanout.tcl
