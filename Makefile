@@ -120,18 +120,63 @@ scan-selftest:
 	sed -i '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' build/scan_bad/netlist.v
 	! $(PYTHON) scripts/scan_shift.py build/scan_bad/netlist.v $(SCAN_REPORT) --build build/scan_bad
 
-# Hand-off views of the routed block: GDS, LEF, Liberty and SPEF by corner, netlist, SDC
-VIEWS = build/views
+# Hand-off views of both revisions, a folder each: GDS, LEF, netlist, scan
+# chains, the SDC of each mode, and Liberty and SPEF at slow, typical and fast
+VIEWS ?= build/views
+VIEW_CORNERS = slow typical fast
+ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
+ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
+ECO_CHAINS ?= $(ECO_REPORTS)/scan_chains.txt
 
-views:
-	mkdir -p $(VIEWS)
-	for corner in slow typical fast; do \
-	  MST_VIEW_CORNER=$$corner MST_VIEW_OUT=$(abspath $(VIEWS)) MST_ROOT=$(CURDIR) \
-	  MST_VIEW_ODB=$(ORFS_RESULTS)/6_final.odb MST_MACRO_LIB_DIR=$(MACRO_LIB_DIR) \
-	  openroad -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+# $(call write-views,revision,database,netlist,GDS,scan chains)
+define write-views
+	for file in $(2) $(3) $(4) $(5); do \
+	  test -f $$file || { echo "views: the $(1) revision has no $$file; build it or name it on the command line" >&2; exit 1; }; \
 	done
-	cp $(ORFS_RESULTS)/6_final.gds $(VIEWS)/mst.gds
-	cp constraints/mst_func.sdc constraints/mst_shift.sdc $(VIEWS)/
+	rm -rf $(VIEWS)/$(1)
+	mkdir -p $(VIEWS)/$(1)
+	for corner in $(VIEW_CORNERS); do \
+	  echo "views: $(1) $$corner"; \
+	  MST_VIEW_CORNER=$$corner MST_VIEW_REVISION=$(1) MST_VIEW_OUT=$(abspath $(VIEWS))/$(1) MST_ROOT=$(CURDIR) \
+	  MST_VIEW_ODB=$(abspath $(2)) MST_MACRO_LIB_DIR=$(abspath $(MACRO_LIB_DIR)) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -threads $(STA_THREADS) -exit scripts/write_views.tcl > $(VIEWS)/$(1)/$$corner.log 2>&1 \
+	    || { echo "views: $(1) $$corner failed, see $(VIEWS)/$(1)/$$corner.log" >&2; exit 1; }; \
+	  grep -q "^views: wrote mst_$$corner.spef and mst_$$corner.lib" $(VIEWS)/$(1)/$$corner.log \
+	    || { echo "views: $(1) $$corner wrote no Liberty, see $(VIEWS)/$(1)/$$corner.log" >&2; exit 1; }; \
+	done
+	cp $(3) $(VIEWS)/$(1)/mst.v
+	cp $(4) $(VIEWS)/$(1)/mst.gds
+	cp $(5) $(VIEWS)/$(1)/scan_chains.txt
+	cp constraints/mst_func.sdc constraints/mst_shift.sdc $(VIEWS)/$(1)/
+endef
+
+.PHONY: views-base views-eco views-compare views-compare-selftest
+
+views: views-base views-eco
+
+views-base:
+	$(call write-views,base,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.v,$(ORFS_RESULTS)/6_final.gds,$(SCAN_REPORT))
+
+views-eco:
+	$(call write-views,eco,$(ECO_ODB),$(ECO_NETLIST),$(ECO_GDS),$(ECO_CHAINS))
+
+# Port arcs of one revision's Liberty views against sign-off's timing of the
+# same ports, from a finished sign-off run of that revision
+VIEW_REVISION ?= base
+VIEW_TIMING ?= build/signoff/mst/timing/func
+VIEW_TABLE ?= $(VIEWS)/liberty_compare_$(VIEW_REVISION).rst
+
+views-compare:
+	$(PYTHON) scripts/compare_liberty.py $(VIEWS)/$(VIEW_REVISION) $(VIEW_TIMING) --table $(VIEW_TABLE)
+
+# The comparison must stop on a view that has lost an arc
+views-compare-selftest:
+	rm -rf build/views_bad
+	mkdir -p build/views_bad
+	cp $(VIEWS)/base/mst_slow.lib $(VIEWS)/base/mst_typical.lib build/views_bad/
+	sed '/timing_type : rising_edge/s/rising_edge/falling_edge/' $(VIEWS)/base/mst_fast.lib > build/views_bad/mst_fast.lib
+	! $(PYTHON) scripts/compare_liberty.py build/views_bad $(VIEW_TIMING)
 
 # Placement map of the routed block by unit
 UNIT_MAP ?= build/picture/unit_map.png
@@ -174,20 +219,70 @@ eco-rtl:
 	patch -p1 -d $(ECO_DIR) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
 
 # Bench on the patched copy, with a design description and a configuration
-# made from the base ones. The base cases whose model trace the hysteresis
-# changes are left out.
-ECO_CASES ?= hysteresis noslot clock_recovery
+# made from the base ones. The runs whose lane trace the hysteresis changes
+# are repeated as eco_NAME, and noslot and clock_recovery serve as they are.
+# eco_ring_b, ring_a at the other ring phase, stays out of sign-off's twelve
+# runs and is run by eco-depth.
+ECO_CASES ?= eco_workload eco_stalls eco_secondary eco_ring_a eco_core_reset eco_ring_reset eco_act eco_flush \
+  eco_underflow noslot clock_recovery hysteresis
+ECO_EXTRA_CASES = eco_ring_b
 
-eco-bench: eco-rtl
+eco-design: eco-rtl
 	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
 	  design['files'] = [name.replace('rtl/', '$(ECO_DIR)/rtl/', 1) for name in design['files']]; \
 	  design['bench']['plusargs'] = ['+case=' + name for name in sys.argv[1:]]; \
 	  json.dump(design, open('$(ECO_DIR)/design.json', 'w'), indent=2)" $(ECO_CASES)
+
+eco-bench: eco-design
 	sed -e 's#^include = "signoff/mst.limits.toml"#include = "signoff/mst_eco.limits.toml"#' \
 	  -e 's#^design = "design.json"#design = "$(ECO_DIR)/design.json"#' signoff/mst.toml > $(ECO_DIR)/mst_eco.toml
 	grep -q '^design = "$(ECO_DIR)/design.json"' $(ECO_DIR)/mst_eco.toml
 	grep -q '^include = "signoff/mst_eco.limits.toml"' $(ECO_DIR)/mst_eco.toml
 	$(SIGNOFF) run $(ECO_DIR)/mst_eco.toml --only design,bench -j $(JOBS) --out $(ECO_DIR)/signoff/bench
+
+.PHONY: eco-design eco-bench-selftest eco-depth eco-xcheck eco-trace eco-trace-netlist
+
+ECO_TRACE_DIR ?= build/trace/eco
+
+# The runs of the ECO revision on the base RTL, each of which must fail
+eco-bench-selftest:
+	$(PYTHON) scripts/compare_trace.py --build-dir $(ECO_TRACE_DIR)/base_rtl --expect-fail \
+	  --cases $(filter-out noslot clock_recovery,$(ECO_CASES)) $(ECO_EXTRA_CASES)
+
+# The ECO revision's runs at PREFETCH_DEPTH 4, 8 and 12, on the model and
+# then on copies of the patched RTL. Only the parameter's default changes,
+# since the bench may not override it.
+eco-depth: eco-rtl
+	$(PYTHON) model/generate_cases.py --check-depth --eco
+	status=0; \
+	for depth in 4 8 12; do \
+	  echo "eco-depth: PREFETCH_DEPTH $$depth"; \
+	  rm -rf $(ECO_DIR)/depth$$depth; \
+	  cp -r $(ECO_DIR)/rtl $(ECO_DIR)/depth$$depth; \
+	  sed -i -E "s/(parameter[[:space:]]+int[[:space:]]+PREFETCH_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$$depth/" $(ECO_DIR)/depth$$depth/mst_top.sv; \
+	  grep -Eq "PREFETCH_DEPTH[[:space:]]*=[[:space:]]*$$depth\b" $(ECO_DIR)/depth$$depth/mst_top.sv || exit 1; \
+	  $(PYTHON) scripts/compare_trace.py --rtl-dir $(ECO_DIR)/depth$$depth --build-dir $(ECO_DIR)/depth$$depth/obj \
+	    --cases $(ECO_CASES) $(ECO_EXTRA_CASES) || status=1; \
+	done; \
+	exit $$status
+
+# Four-state reset check on the patched copy
+eco-xcheck: eco-rtl
+	scripts/xcheck.sh $(ECO_DIR)/rtl
+
+# Base against ECO revision on the sustained workload: every cycle in which
+# the traces differ, with the stream, its FIFO fill and its flag
+eco-trace: eco-rtl
+	mkdir -p $(ECO_TRACE_DIR)/rtl
+	$(PYTHON) scripts/compare_trace.py --rtl-dir $(ECO_DIR)/rtl --case eco_workload --build-dir $(ECO_TRACE_DIR)/rtl \
+	  --revision-difference $(ECO_TRACE_DIR)/differences.txt
+
+# Lane trace of an ECO netlist against the patched RTL's on the ECO workload
+ECO_TRACE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+
+eco-trace-netlist: eco-rtl
+	$(PYTHON) scripts/compare_trace.py --netlist $(ECO_TRACE_NETLIST) --reference-rtl $(ECO_DIR)/rtl --case eco_workload \
+	  --build-dir $(ECO_TRACE_DIR)/netlist
 
 # Small layout picture of a stage's database for the README
 PICTURE_ODB ?= $(ORFS_RESULTS)/4_1_cts.odb

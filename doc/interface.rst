@@ -200,3 +200,40 @@ request while the core is in reset                   answered ``retry``
 core reset while an access is held                   the access is answered ``retry`` (see the specification)
 ring reset while an access is held                   the access may be done, its response is lost
 ===================================================  ==========================================================
+
+Underflow-hysteresis revision
+-----------------------------
+
+The ECO revision has the same ports, registers and symbols. Only the
+choice between video and stuffing in due slots, and what
+``UNDERFLOW_COUNT`` counts, differ from the base revision. The rule is
+given in the specification's section on the underflow-hysteresis revision.
+
+Once a stream has sent a due slot as stuffing because its prefetch FIFO
+was empty, every later due slot of that stream carries stuffing (K28.3 on
+every lane) until four entries (16 slots of video) wait in its FIFO. Slots
+that are not due carry secondary data or stuffing as in the base revision,
+so secondary-data packets keep going out while the stream is held.
+
+=========================  ======  ==========================================================
+Register                   Access  Content in the ECO revision
+=========================  ======  ==========================================================
+``UNDERFLOW_COUNT``        R, WC   due slots sent as stuffing with the prefetch FIFO empty,
+                                   held at 0xFFFF; held slots with entries waiting are not
+                                   counted
+``FILL``                   R       as in the base revision, so it grows during a hold
+=========================  ======  ==========================================================
+
+========================================================  ===========================================================
+Case in the ECO revision                                  Outcome
+========================================================  ===========================================================
+underflow in the cycle in which an entry arrives          counted, and the stream is held; the entry is the first of
+                                                          the four
+due slot of a held stream in the cycle in which its       stuffing, not counted; video from the next due slot on
+fourth entry arrives
+table swap in which a held stream keeps slots             the stream stays held
+table swap in which a held stream loses its last slot     the flush ends the hold; with slots again, its first due slot
+                                                          sends video as soon as one entry waits
+core reset while a stream is held                         the hold ends with the reset
+ring reset while a stream is held                         no effect on the hold
+========================================================  ===========================================================

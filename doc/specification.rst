@@ -682,6 +682,151 @@ of setup slack after routing, the slot allocator's region is placed at
 lower density, and the ECO script finds its cells and nets by query on the
 routed database.
 
+Underflow-hysteresis revision
+-----------------------------
+
+The ECO revision (``mst_eco``) keeps a stream that has underflowed on
+stuffing until its prefetch FIFO holds four entries again. The change
+waits for a monitor vendor's interoperability approval, so the base
+revision ships without it and both revisions are delivered. Its RTL
+is the base RTL with ``eco/underflow_hysteresis.patch`` applied, and every
+other unit is unchanged.
+
+Hold flag
+~~~~~~~~~
+
+Each stream *k* has one flag register, ``underflow_hold[k]``, in
+``mst_slot_allocator``. Fill levels below are ``avail[k]``, the video slots
+waiting in the prefetch FIFO, so one entry counts as 4 and four entries as
+16. A stream is held in a cycle when its flag is set and ``avail[k]`` is
+below 16.
+
+In a cycle with ``advance`` high, a slot owned by *k* is decided as in the
+base revision (see Slot decision), except for a due slot of a held stream:
+
+=========  ====  ==================  ========================  ===================  ============================
+Slot       Flag  ``avail[k]``        Sent                      ``UNDERFLOW_COUNT``  Flag after the edge
+=========  ====  ==================  ========================  ===================  ============================
+due        0     above 0             video                     unchanged            0
+due        any   0                   stuffing                  grows by one         1
+due        1     1 to 15             stuffing                  unchanged            1
+due        1     16 or more          video                     unchanged            0
+not due    any   any                 as in the base revision   unchanged            1 only if held in the cycle
+=========  ====  ==================  ========================  ===================  ============================
+
+The flag is loaded at every edge, whether or not ``advance`` is high and
+whether or not *k* owns the slot. It is set after a cycle in which *k*
+underflows (case 3b of Slot decision) and after a cycle in which *k* is
+held, and it is cleared otherwise. It is therefore cleared at the edge that
+ends the first cycle in which four entries wait.
+
+The rest of the decision is unchanged. A held due slot is still due, so
+``acc[k]`` is reduced as for any due slot, and secondary data still goes in
+the slots that are not due. ``UNDERFLOW_COUNT`` counts only due slots sent
+with an empty FIFO, and a held slot with entries waiting is not counted.
+``F`` counts only the video slots sent, so a hold raises ``F`` and, through
+the fill correction, the stream's X.Y from the next MTP on, as an underflow
+does in the base revision.
+
+While a stream is held it takes no video, so ``avail[k]`` only grows, one
+entry at a time, and passes 4, 8 and 12 before it reaches 16. The decision
+in cycle *t* sees ``avail[k]`` as it stands in cycle *t*, and an entry
+written at the edge that ends cycle *t* counts from cycle *t* + 1 (see The
+slot loop). This settles the two cases in which an entry arrives in the
+cycle of a decision:
+
+- An underflow in the cycle in which an entry arrives counts, and sets
+  the flag. The arriving entry is the first of the four.
+- A held due slot in the cycle in which the fourth entry arrives is
+  stuffing. The first due slot from the next cycle on sends video.
+
+Resets, flushes and table swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  =========================================================
+Event                                  Flag of stream *k*
+=====================================  =========================================================
+core reset                             cleared at every edge in reset, 0 in the first cycle out
+                                       of reset
+ring reset                             unchanged
+flush of *k* (see Flush)               cleared at edge *b* + 1 with the rest of the stream's
+                                       state, so a stream that gets slots again is not held
+swap in which *k* keeps slots          unchanged, and ``avail[k]`` with it, while ``acc[k]`` is
+                                       cleared as in the base revision
+=====================================  =========================================================
+
+A stream that is held when it loses its slots and gets them back later
+therefore sends its first admitted data as soon as one entry waits.
+
+Prefetch depth
+~~~~~~~~~~~~~~
+
+The threshold is four entries at every ``PREFETCH_DEPTH`` from 4 to 12. At
+depth 4 it is a full FIFO, so a held stream resumes exactly when its FIFO
+is full. The refill control then has a credit for each of the four
+entries, because a held stream takes no video and every entry that it has
+used returns within two cycles of its last video slot. A stream
+underflows only once its video buffer has run dry, and from then on its
+refill waits for data rather than for credits at any depth, so the lane
+trace does not depend on ``PREFETCH_DEPTH``.
+
+Note that a stream holds its last one to three entries for as long as no
+fourth one arrives. A source that stops with fewer than 64 bytes in the
+FIFO sends them only when it resumes, or loses them at a flush.
+
+Throughput is unchanged, because one slot is still decided in every cycle
+in which the link layer was ready. The flag adds one register and a
+compare of ``avail[k]`` with 16 per stream to the slot loop, for which the
+base design keeps 40 ps of setup slack (see ECO readiness).
+
+Verification of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's switch ``underflow_hysteresis`` gives the revision's
+behaviour, and with the switch off its traces are those of the base
+revision. The revision has its own bench runs, twelve for sign-off:
+
+====================================  ==================================================================
+Run                                   Content
+====================================  ==================================================================
+``hysteresis``                        an underflow of stream 2 followed by entries one at a time, held at
+                                      one, two and three entries with video from the fourth; the fourth
+                                      entry arriving in a due slot; an underflow of stream 0 in the cycle
+                                      of an entry's arrival; a swap that keeps stream 2's slots while it
+                                      is held; a flush of stream 1 and a core reset while streams 1 and
+                                      3 are held; secondary data of stream 3 while it is held
+``eco_workload``                      the sustained workload, in which only stream 1 is held with data
+                                      waiting, at start-up
+``eco_stalls``, ``eco_secondary``,    the base runs of the same names, with the lane and ring words of
+``eco_ring_a``, ``eco_core_reset``,   the model with the hysteresis
+``eco_ring_reset``, ``eco_act``,
+``eco_flush``, ``eco_underflow``
+``noslot``, ``clock_recovery``        the base runs, whose traces the hysteresis does not change
+====================================  ==================================================================
+
+``eco_ring_b`` repeats ``ring_b`` in the same way but is left out of
+sign-off's limit of twelve runs, because it repeats the accesses of
+``eco_ring_a`` at another phase of ``ring_clk``, a part that the revision
+does not change. ``make eco-depth`` runs all thirteen at
+``PREFETCH_DEPTH`` 4, 8 and 12, after the model has shown that their lane
+traces do not depend on the depth. ``make eco-bench-selftest`` runs every
+run of the revision except the two shared ones on the base RTL, where each
+must fail.
+
+``make eco-trace`` compares the revision's lane trace on the sustained
+workload with the base revision's recorded trace. It lists every cycle in
+which the two differ with the owning stream, its fill level and its flag,
+and it fails unless each stream's first difference is a due slot that the
+revision holds with data waiting, streams that are never held with data
+waiting are equal throughout, and every stream sends the same video bytes
+in the same order.
+A held stream sends its video later than in the base revision, and its
+higher ``F`` changes which of its later slots are due, so its slots can
+differ until the end of the run. ``make eco-trace-netlist`` compares the
+lane trace of an ECO netlist (``ECO_TRACE_NETLIST``) with that of the
+patched RTL on ``eco_workload``, and ``make eco-xcheck`` runs the
+four-state reset check on the patched RTL.
+
 Verification
 ------------
 

@@ -7,6 +7,7 @@ import os
 import random
 import sys
 import time
+from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -483,6 +484,19 @@ def configure(owners, streams, tag="config"):
 
 # model runs and case files
 
+class LoggedEntries(deque):
+    """Prefetch FIFO entries that note the cycle whose closing edge writes each one."""
+
+    def __init__(self, model, stream):
+        super().__init__()
+        self.model = model
+        self.stream = stream
+
+    def append(self, value):
+        super().append(value)
+        self.model.arrivals.append((self.model.cycle, self.stream))
+
+
 class ProbedModel(MstModel):
     """Reference model that also keeps the slot state that the checks below ask about."""
 
@@ -492,9 +506,20 @@ class ProbedModel(MstModel):
         self.probes = {}
         self.decisions = []
         self.owned_slots = []
+        self.slots_decided = []
+        self.arrivals = []
+        self.cycle = -1
+        self.flags = [False] * 4
+
+    def _core_clear(self):
+        super()._core_clear()
+        for st in self.streams:
+            st.entries = LoggedEntries(self, st.index)
 
     def _core_step(self, cycle):
         # record the secondary-data state of each stream
+        self.cycle = cycle
+        self.flags = [st.held for st in self.streams]
         if cycle in self.probe_cycles:
             self.probes[cycle] = [{"open": st.open, "left": st.left, "words": len(st.prefetch_words)}
                                   for st in self.streams]
@@ -502,24 +527,30 @@ class ProbedModel(MstModel):
 
     def _advance(self, cycle):
         # record the operands of every owned slot's due test
-        owner = self.active[self.slot] if self.slot else 0
+        slot = self.slot
+        owner = self.active[slot] if slot else 0
         if not owner & 8:
             super()._advance(cycle)
+            self.slots_decided.append((cycle, slot, None, False, 0, False))
             return
         st = self.streams[owner & 3]
         self.decisions.append((cycle, st.index, st.acc, st.xy, st.alloc))
         due = st.acc + st.xy >= st.alloc << 12
         avail = 4 * len(st.entries) - st.offset
-        held = st.held
+        held = self.flags[st.index]
         super()._advance(cycle)
 
         # record the fill, the hold and the slot sent
         self.owned_slots.append((cycle, st.index, due, avail, held, self.stage_decision[0]))
+        self.slots_decided.append((cycle, slot, st.index, due, avail, held))
 
 
 class Case:
+    # ECO revision: cases get the prefix and the model's underflow hysteresis
+    eco = False
+
     def __init__(self, name, phase, cycles):
-        self.name = name
+        self.name = "eco_" + name if Case.eco else name
         self.phase = phase
         self.cycles = cycles
         self.traffic = Traffic()
@@ -532,7 +563,7 @@ class Case:
         self.core_resets = []
         self.ring_resets = []
         self.probe_cycles = []
-        self.hysteresis = False
+        self.hysteresis = Case.eco
 
     def stimulus(self):
         self.beats = self.traffic.beats()
@@ -1388,6 +1419,24 @@ def scenario_clock_recovery(depth=8):
     return case
 
 
+def resume_fills(slots, stream, counted):
+    """Cycle and fill of the first video slot of a stream after each of its underflows."""
+    fills = []
+    waiting = False
+    for cycle, owner, due, avail, held, data in slots:
+        if owner != stream or not due:
+            continue
+        if (cycle, stream) in counted:
+            waiting = True
+        elif waiting and is_data_slot(data):
+            fills.append((cycle, avail))
+            waiting = False
+    return fills
+
+
+FOURTH_ENTRY_CYCLE = 8034
+
+
 def scenario_hysteresis(depth=8):
     case = Case("hysteresis", 6310, 15400)
     case.hysteresis = True
@@ -1402,12 +1451,18 @@ def scenario_hysteresis(depth=8):
     video0 = add_video(case.traffic, rng, 0, 2400, 5200, byte_rate(streams[0][1], 24), lead=2)
     add_video(case.traffic, rng, 0, 6000, 11800, byte_rate(streams[0][1], 24) / 2, lead=1)
 
-    # three entries each to streams 1, 2 and 3, which underflowed before them
-    for stream in (1, 2, 3):
+    # three entries each to streams 1 and 3, which underflowed before them
+    for stream in (1, 3):
         case.traffic.add(2400 + 40 * stream, VIDEO, stream, nonzero_bytes(rng, 60), note="three entries")
 
-    # the fourth entry of stream 2, after a swap that keeps its slots
-    case.traffic.add(8000, VIDEO, 2, nonzero_bytes(rng, 16), note="fourth entry")
+    # Stream 2 gets its entries one at a time. The first packet leaves 12
+    # bytes of residual, so that each later 16-byte packet adds one entry.
+    case.traffic.add(2480, VIDEO, 2, nonzero_bytes(rng, 28), note="first entry")
+    for cycle in (2880, 3280):
+        case.traffic.add(cycle, VIDEO, 2, nonzero_bytes(rng, 16), note="next entry")
+
+    # the fourth entry of stream 2, after a swap that keeps its slots, arriving in one of its due slots
+    case.traffic.add(FOURTH_ENTRY_CYCLE, VIDEO, 2, nonzero_bytes(rng, 16), note="fourth entry")
 
     # secondary data of stream 3 while it is held
     for cycle, length in ((3000, 20), (3600, 61), (4400, 8)):
@@ -1448,15 +1503,35 @@ def scenario_hysteresis(depth=8):
         case.expect(all(data == lane_word(K_STUFF) and (cycle, stream) not in counted for cycle, data in waiting),
                     f"stream {stream} sends or counts a held slot")
 
+    # stream 2 holds its due slots at one, two and three entries
+    fills = sorted({avail for cycle, owner, due, avail, held, data in slots if owner == 2 and due and held and cycle < reset_start})
+    case.expect(fills == [0, 4, 8, 12, 16], f"stream 2 is held at fills {fills}")
+
+    # an underflow in the cycle in which an entry arrives counts, and that entry is the first of the four
+    arrivals = set(case.model.arrivals)
+    met = sorted(counted & arrivals)
+    case.expect(met, "no underflow meets the arrival of an entry")
+    cycle, stream = met[0]
+    following = [(avail, held) for later, owner, due, avail, held, data in slots if owner == stream and due and later > cycle]
+    case.expect(following and following[0][1] and following[0][0] >= 4, f"stream {stream} after the underflow in cycle {cycle}: {following[:1]}")
+
+    # the due slot in the cycle in which the fourth entry arrives is still stuffing, and the next one sends video
+    fourth = [(cycle, data) for cycle, owner, due, avail, held, data in slots if owner == 2 and due and held and avail == 12 and (cycle, 2) in arrivals]
+    case.expect(len(fourth) == 1 and fourth[0][1] == lane_word(K_STUFF), f"stream 2 at the arrival of its fourth entry: {fourth}")
+    following = [(avail, data) for cycle, owner, due, avail, held, data in slots if owner == 2 and due and cycle > fourth[0][0]]
+    case.expect(following[0][0] == 16 and is_data_slot(following[0][1]), f"stream 2 after its fourth entry: {following[:1]}")
+
     # a held stream resumes video once its FIFO holds four entries, stream 2 at exactly four
     for stream in (0, 2):
-        resumed = sorted({avail for cycle, owner, due, avail, held, data in slots if owner == stream and due and held and is_data_slot(data)})
+        resumed = sorted({avail for cycle, avail in resume_fills(slots, stream, counted) if cycle < reset_start})
         case.expect(resumed and resumed[0] >= 16, f"stream {stream} resumes at fills {resumed}")
     case.expect(resumed[0] == 16, f"stream 2 resumes at fills {resumed}")
     later = [cycle for cycle, owner, due, avail, held, data in slots if owner == 2 and due and held and 0 < avail < 16 and cycle > swaps[1]]
     case.expect(later, "stream 2 is not held across the swap that keeps its slots")
 
     # the flush clears the hold of stream 1, so its first due slot after the swap sends video
+    before = [(avail, held) for cycle, owner, due, avail, held, data in slots if owner == 1 and cycle < swaps[1]]
+    case.expect(before[-1] == (12, True), f"stream 1 before the flush: {before[-1:]}")
     after = [(cycle, avail, held, data) for cycle, owner, due, avail, held, data in slots if owner == 1 and due and cycle > swaps[2]]
     case.expect(after and not after[0][2] and 0 < after[0][1] < 16 and is_data_slot(after[0][3]),
                 f"stream 1 first due slot after the swap: {after[:1]}")
@@ -1502,13 +1577,44 @@ SCENARIOS = {
 }
 
 
+# Runs whose lane trace the underflow hysteresis changes, which the ECO
+# revision repeats with the model's hysteresis on as eco_NAME
+ECO_VERSIONS = ("workload", "stalls", "secondary", "ring_a", "ring_b", "core_reset", "ring_reset", "act", "flush", "underflow")
+
+
+def check_eco_depth(names):
+    """Model lane traces of the ECO revision's runs at depths 4 and 12 against depth 8."""
+    status = 0
+    for name in names:
+        Case.eco = name in ECO_VERSIONS
+        traces = {}
+        for depth in (4, 8, 12):
+            print(f"{name} of the ECO revision at PREFETCH_DEPTH {depth}", flush=True)
+            case = SCENARIOS[name](depth)
+            traces[depth] = (case.result["lane"], case.result["accept"], case.result["ring_out"])
+        for depth in (4, 12):
+            if traces[depth] != traces[8]:
+                print(f"FAIL: {case.name}: model lane trace at depth {depth} differs from depth 8", flush=True)
+                status = 1
+    Case.eco = False
+    if status == 0:
+        print(f"PASS: model lane traces of {len(names)} ECO runs equal at depths 4, 8 and 12")
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the bench cases in tests/cases from the model.")
-    parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
+    parser.add_argument("runs", nargs="*", help="runs to generate (default: all, of both revisions)")
     parser.add_argument("--depth", type=int, default=8, help="PREFETCH_DEPTH of the model")
     parser.add_argument("--check-depth", action="store_true",
                         help="run the workload at depths 4 and 12 and compare the lane trace with depth 8")
+    parser.add_argument("--eco", action="store_true",
+                        help="generate the ECO revision's eco_NAME versions of the runs whose trace the hysteresis changes, "
+                             "or with --check-depth, check those and hysteresis at depths 4 and 12")
     args = parser.parse_args()
+
+    if args.check_depth and args.eco:
+        return check_eco_depth(args.runs or list(ECO_VERSIONS) + ["hysteresis"])
 
     if args.check_depth:
         traces = {}
@@ -1529,12 +1635,25 @@ def main():
                      "Regenerate them with 'python3 model/generate_cases.py' instead of editing them.\n"
                      "workload_trace.txt is the RTL's lane-bus trace on the workload run, recorded by\n"
                      "scripts/record_trace.py and compared by scripts/compare_trace.py.\n"
-                     "hysteresis is generated with the model's underflow hysteresis on, so it passes\n"
-                     "only on the RTL with eco/underflow_hysteresis.patch applied.\n")
-    for name in args.runs or list(SCENARIOS):
-        print(f"generating {name}", flush=True)
+                     "hysteresis and the eco_NAME runs of the ECO revision are generated with the\n"
+                     "model's underflow hysteresis on, so they pass only on the RTL with\n"
+                     "eco/underflow_hysteresis.patch applied.\n")
+    # every run of both revisions by default
+    if args.runs:
+        runs = [(name, args.eco) for name in args.runs]
+    elif args.eco:
+        runs = [(name, True) for name in ECO_VERSIONS]
+    else:
+        runs = [(name, False) for name in SCENARIOS] + [(name, True) for name in ECO_VERSIONS]
+    for name, eco in runs:
+        if eco and name not in ECO_VERSIONS:
+            print(f"{name} has no ECO version; its base run serves both revisions")
+            return 1
+        Case.eco = eco
+        print(f"generating {'eco_' if eco else ''}{name}", flush=True)
         case = SCENARIOS[name](args.depth)
         case.write(args.depth)
+    Case.eco = False
     return 0
 
 

@@ -603,6 +603,11 @@ class MstModel:
                 st.xy_due = cycle + 3
         self.mtp_start = 0
 
+        # release held streams once four entries wait, whether or not they own the slot
+        for st in streams:
+            if st.held and 4 * len(st.entries) - st.offset >= RESUME_AVAIL:
+                st.held = False
+
         # lane pop, decision and pipeline
         queue = self.queue
         if queue and level:
@@ -801,10 +806,6 @@ class MstModel:
                 if total >= limit:
                     st.acc = (total - limit) & ACC_MASK
                     entries = st.entries
-
-                    # release a held stream once four entries wait
-                    if st.held and 4 * len(entries) - st.offset >= RESUME_AVAIL:
-                        st.held = False
                     if entries and not st.held:
                         offset = st.offset
                         value = (entries[0] >> (32 * offset)) & MASK32
