@@ -567,9 +567,11 @@ def workload(cycles):
 def test_speed():
     cycles = 40000
     stim, master = workload(cycles)
-    began = time.time()
+
+    # Time the model on processor time, so that other jobs on the machine do not fail the test
+    began = time.process_time()
     result = MstModel().run(stim, master)
-    elapsed = time.time() - began
+    elapsed = time.process_time() - began
     rate = cycles / elapsed
     video = sum(1 for _, data in result["lane"] if data and not data & (1 << 8))
     late = [entry for entry in result["underflows"] if entry[0] > 12000]
