@@ -103,7 +103,8 @@ own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-com
 trace-netlist:
 	$(PYTHON) scripts/compare_trace.py --netlist $(ORFS_RESULTS)/6_final.v --build-dir build/trace/final
 
-ci: lint model-test xcheck xcheck-selftest trace-compare depth-trace mutant-proofs mutant-proofs-selftest function ci-place early
+ci: lint model-test xcheck xcheck-selftest trace-compare depth-trace mutant-proofs mutant-proofs-selftest function ci-place early \
+  eco-function eco-bench-selftest eco-depth eco-trace eco-xcheck eco-xcheck-selftest eco-mutant-proofs eco-mutant-proofs-selftest
 
 clean:
 	rm -rf build/*
@@ -240,7 +241,13 @@ eco-bench: eco-design
 	grep -q '^include = "signoff/mst_eco.limits.toml"' $(ECO_DIR)/mst_eco.toml
 	$(SIGNOFF) run $(ECO_DIR)/mst_eco.toml --only design,bench -j $(JOBS) --out $(ECO_DIR)/signoff/bench
 
-.PHONY: eco-design eco-bench-selftest eco-depth eco-xcheck eco-trace eco-trace-netlist
+# Bench, coverage and mutants on the ECO revision. Survivors stand in
+# mutants/mutants.csv of the output folder.
+eco-function: eco-bench
+	$(SIGNOFF) run $(ECO_DIR)/mst_eco.toml --only design,bench,coverage,mutants -j $(JOBS) --out $(ECO_DIR)/signoff/function
+
+.PHONY: eco-design eco-bench-selftest eco-depth eco-xcheck eco-xcheck-selftest eco-trace eco-trace-netlist eco-function \
+  eco-mutant-proofs eco-mutant-proofs-selftest
 
 ECO_TRACE_DIR ?= build/trace/eco
 
@@ -266,9 +273,76 @@ eco-depth: eco-rtl
 	done; \
 	exit $$status
 
-# Four-state reset check on the patched copy
+# Four-state reset check on the patched copy, with the hold flags checked
+# beside the outputs
+ECO_XCHECK_BENCH = tests/xcheck/mst_eco_xcheck_tb.v
+
 eco-xcheck: eco-rtl
-	scripts/xcheck.sh $(ECO_DIR)/rtl
+	XCHECK_BUILD=$(ECO_DIR)/xcheck scripts/xcheck.sh $(ECO_DIR)/rtl $(ECO_XCHECK_BENCH)
+
+# The same check on a variant of the patch whose flags lose their reset and
+# keep only the flush
+ECO_XCHECK_BAD = $(ECO_DIR)/xcheck_bad
+
+eco-xcheck-selftest:
+	rm -rf $(ECO_XCHECK_BAD)
+	mkdir -p $(ECO_XCHECK_BAD)
+	sed 's/^+      if (!reset_n_q || flush\[k\]) begin$$/+      if (flush[k]) begin/' $(ECO_PATCH) > $(ECO_XCHECK_BAD)/no_flag_reset.patch
+	test "$$(diff $(ECO_PATCH) $(ECO_XCHECK_BAD)/no_flag_reset.patch | grep -c '^>')" = 1
+	cp -r rtl $(ECO_XCHECK_BAD)/rtl
+	patch -p1 -d $(ECO_XCHECK_BAD) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_XCHECK_BAD)/no_flag_reset.patch
+	! XCHECK_BUILD=$(ECO_XCHECK_BAD)/xcheck scripts/xcheck.sh $(ECO_XCHECK_BAD)/rtl $(ECO_XCHECK_BENCH)
+	grep -q "XCHECK FAIL cycle [0-9]*: underflow_hold=" $(ECO_XCHECK_BAD)/xcheck/xcheck.log
+
+# Proofs that the two mutants which survive the ECO revision's bench change
+# no output after a reset. They are the base revision's two survivors on the
+# patched allocator, and the miters add the hold flags to the base ones.
+ECO_PROOFS ?= $(ECO_DIR)/mutant_proofs
+
+# $(call eco-proof,name,mutant,configuration,expected status)
+define eco-proof
+	MST_ECO_RTL=$(abspath $(ECO_DIR)/rtl) MST_MUTANT=$(abspath $(ECO_PROOFS)/$(2)) \
+	  sby -f -d $(ECO_PROOFS)/$(1) formal/$(3).sby || true
+	test -f $(ECO_PROOFS)/$(1)/status
+	echo "eco-mutant-proofs: $(1): $$(cat $(ECO_PROOFS)/$(1)/status)"
+	grep -q '^$(4)' $(ECO_PROOFS)/$(1)/status
+endef
+
+eco-mutant-proofs: eco-rtl
+	mkdir -p $(ECO_PROOFS)
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)rest_less\[k\] = rest\[k\] - 7'd1;/&\n\1if (k == 1) rest_less[k][6] = 1'b0;/" \
+	  $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/borrow_mutant.sv
+	grep -q "rest_less\[k\]\[6\] = 1'b0;" $(ECO_PROOFS)/borrow_mutant.sv
+	$(call eco-proof,borrow,borrow_mutant.sv,eco_allocator_borrow,PASS)
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)bytes_left\[k\] <= '0;/\1bytes_left[k] <= k == 3 ? 8'd4 : 8'd0;/" \
+	  $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/bytes_mutant.sv
+	grep -q "bytes_left\[k\] <= k == 3 ? 8'd4" $(ECO_PROOFS)/bytes_mutant.sv
+	$(call eco-proof,bytes,bytes_mutant.sv,eco_secondary_bytes,PASS)
+
+# The same miters on observable mutants must end with a counterexample. The
+# base revision's two are repeated on the patched allocator, and in the other
+# two a stream leaves reset with its hold flag set, which only the added
+# assertion sees within the proof depth.
+eco-mutant-proofs-selftest: eco-rtl
+	mkdir -p $(ECO_PROOFS)
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)decision_valid <= 1'b0;/\1decision_valid <= 1'b1;/" \
+	  $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/borrow_bad.sv
+	grep -q "decision_valid <= 1'b1;" $(ECO_PROOFS)/borrow_bad.sv
+	$(call eco-proof,borrow_bad,borrow_bad.sv,eco_allocator_borrow,FAIL)
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)underflow_hold\[k\] <= 1'b0;/\1underflow_hold[k] <= k == 1;/" \
+	  $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/borrow_hold_bad.sv
+	grep -q "underflow_hold\[k\] <= k == 1;" $(ECO_PROOFS)/borrow_hold_bad.sv
+	$(call eco-proof,borrow_hold_bad,borrow_hold_bad.sv,eco_allocator_borrow,FAIL)
+	grep -q "Assert failed in eco_allocator_borrow_miter: eco_allocator_borrow_miter.sv" $(ECO_PROOFS)/borrow_hold_bad/logfile.txt
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)secondary_head_word\[k\] <= '0;/\1secondary_head_word[k] <= k == 3 ? 2'd1 : 2'd0;/" \
+	  $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/bytes_bad.sv
+	grep -q "secondary_head_word\[k\] <= k == 3 ? 2'd1" $(ECO_PROOFS)/bytes_bad.sv
+	$(call eco-proof,bytes_bad,bytes_bad.sv,eco_secondary_bytes,FAIL)
+	sed -e '$(RENAME_ALLOCATOR)' -e "s/^\( *\)underflow_hold\[k\] <= 1'b0;/\1underflow_hold[k] <= k == 3;/" \
+	  $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/bytes_hold_bad.sv
+	grep -q "underflow_hold\[k\] <= k == 3;" $(ECO_PROOFS)/bytes_hold_bad.sv
+	$(call eco-proof,bytes_hold_bad,bytes_hold_bad.sv,eco_secondary_bytes,FAIL)
+	grep -q "Assert failed in eco_secondary_bytes_miter: eco_secondary_bytes_miter.sv" $(ECO_PROOFS)/bytes_hold_bad/logfile.txt
 
 # Base against ECO revision on the sustained workload: every cycle in which
 # the traces differ, with the stream, its FIFO fill and its flag

@@ -43,13 +43,13 @@ in reset, and ``ring_out_valid`` is low while the ring side is in reset.
 Input and output delays, drivers and loads
 ------------------------------------------
 
-============================  ================  ================  ==========
-Ports                          Input delay (ps)  Output delay (ps)  Reference
-============================  ================  ================  ==========
-ingress, timestamp            0 to 400          0 to 400          core_clk
-``lane_ready``, lane bus      0 to 550          0 to 550          core_clk
-ring                          0 to 4000         0 to 4000         ring_clk
-============================  ================  ================  ==========
+============================  ================  =================  ==========
+Ports                         Input delay (ps)  Output delay (ps)  Reference
+============================  ================  =================  ==========
+ingress, timestamp            0 to 400          0 to 400           core_clk
+``lane_ready``, lane bus      0 to 550          0 to 550           core_clk
+ring                          0 to 4000         0 to 4000          ring_clk
+============================  ================  =================  ==========
 
 Delays count from the mean clock arrival at the block's registers. Every
 input, clocks included, is driven by ``BUFx2_ASAP7_75t_R`` and every output
@@ -117,9 +117,9 @@ Lane symbols
 Each slot is four symbols, one per lane, with lane *i* in ``lane_data[9i+8:9i]``
 as {K flag, symbol}.
 
-==========================  =============================  ==================
+==========================  ==============================  ==================
 Slot                        Lanes 0 to 3                    Code
-==========================  =============================  ==================
+==========================  ==============================  ==================
 MTP header                  K28.5 on every lane             ``1_BC``
 MTP header with ACT         K28.0 on every lane             ``1_1C``
 video data                  bytes 4j to 4j+3 of the stream  ``0_xx``
@@ -128,7 +128,7 @@ secondary-data start (SS)   K28.2 on every lane             ``1_5C``
 secondary-data payload      four payload bytes, 0 padded    ``0_xx``
 secondary-data end (SE)     K29.7 on every lane             ``1_FD``
 unowned slot                D0.0 on every lane              ``0_00``
-==========================  =============================  ==================
+==========================  ==============================  ==================
 
 Lane *i* of a video slot carries byte *4j + i* of the stream's video
 sequence, where *j* counts the stream's video slots.
@@ -180,26 +180,26 @@ sees the synchronized request (see the specification's ring node section).
 Requests that meet
 ------------------
 
-===================================================  ==========================================================
-Case                                                 Outcome
-===================================================  ==========================================================
+====================================================  ==========================================================
+Case                                                  Outcome
+====================================================  ==========================================================
 ``PENDING_TABLE`` or ``ACT`` write at the swap edge   refused: the change is still armed before that edge
-``PENDING_TABLE`` write one edge after the swap        taken into the pending table
-``ACT`` write while armed                            refused and counted; the armed change goes on unchanged
-counter clear at an edge at which it also counts     the counter is 0 after the edge
-``MVID`` write at an edge at which the loop updates  the written value wins
+``PENDING_TABLE`` write one edge after the swap       taken into the pending table
+``ACT`` write while armed                             refused and counted; the armed change goes on unchanged
+counter clear at an edge at which it also counts      the counter is 0 after the edge
+``MVID`` write at an edge at which the loop updates   the written value wins
 refill of an entry whose last slot is stalled         not possible: the entry returns only after the FIFO-read
-                                                     stage has captured its last four bytes
-secondary data and video in one slot                 a due slot carries video (or stuffing on underflow), a
-                                                     slot that is not due may carry secondary data
+                                                      stage has captured its last four bytes
+secondary data and video in one slot                  a due slot carries video (or stuffing on underflow), a
+                                                      slot that is not due may carry secondary data
 header admission against a refill read in that cycle  the header sees the occupancy before the read
-two headers for one stream in consecutive cycles     the second sees the first one's reservation
-header for a stream during its flush                 dropped and counted
-request while the node holds an access               answered ``retry``
-request while the core is in reset                   answered ``retry``
-core reset while an access is held                   the access is answered ``retry`` (see the specification)
-ring reset while an access is held                   the access may be done, its response is lost
-===================================================  ==========================================================
+two headers for one stream in consecutive cycles      the second sees the first one's reservation
+header for a stream during its flush                  dropped and counted
+request while the node holds an access                answered ``retry``
+request while the core is in reset                    answered ``retry``
+core reset while an access is held                    the access is answered ``retry`` (see the specification)
+ring reset while an access is held                    the access may be done, its response is lost
+====================================================  ==========================================================
 
 Underflow-hysteresis revision
 -----------------------------
