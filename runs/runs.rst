@@ -19,6 +19,8 @@ R2     45dddae*   global route            +27.5   0       +15.0   0         --  
 R3     7b1aeb4    detailed route, pass 3  +24.1   0       +10.3   0         1,048  8,016       50,065   ``r3_scan_chain_ends.rst``
 R3b    7b1aeb4    global route            --      --      --      19,914    --     --          --       ``r3b_fifo_region.rst``
 R4     e9e1a5f    full sign-off run       +33.6   0       -0.9    0         0      8,073       51,021   ``r4_closing_run.rst``
+R5     89ac239    detailed route, pass 1  +22.1   --      +17.4   0         8,569  8,473       56,615   ``r5_fanout_and_leaves.rst``
+E1     445d632    ECO RTL bench, proofs   --      --      --      --        --     --          --       ``e1_eco_function.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -44,3 +46,9 @@ entry region and ``ENABLE_DPO=0`` and was stopped in global routing; its
 overflow is the total after 20 extra iterations. R4's figures are
 sign-off's, from extracted parasitics; it failed on one hold endpoint
 (-0.9 ps at FF), 29 pins of data slew and 13 pins of clock slew.
+
+R5 ran ``make signoff`` from a clean checkout and ended with its machine
+in the second pass of detailed routing. Its slack is the flow's at global
+route, its hold figure and area after the tree, and its DRC figure the
+router's count at 60% of its second pass. E1 ran the ECO revision's
+function targets on RTL; its figures are in its record.
