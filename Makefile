@@ -45,11 +45,13 @@ xcheck-selftest:
 	sed -i "/queue_valid <= '0;/d" build/xcheck_bad/rtl/mst_framer.sv
 	! scripts/xcheck.sh build/xcheck_bad/rtl
 
-# Proofs that two surviving mutants of the slot allocator change no output
+# Proofs that three surviving mutants of the slot allocator change no output
 # after a reset. Each mutant is a renamed copy of the allocator with one edit,
 # and a grep stops the proof when the edit no longer applies.
 PROOFS ?= build/mutant_proofs
 RENAME_ALLOCATOR = s/^module mst_slot_allocator /module mst_slot_allocator_mutant /
+REST_MUTANT = s/^\( *\)due_plain\[k\] = rest\[k\]\[6\] ||/\1due_plain[k] = (k != 0 \&\& rest[k][6]) ||/
+REST_BAD = s/^\( *\)due_plain\[k\] = rest\[k\]\[6\] ||/\1due_plain[k] = k == 0 || rest[k][6] ||/
 
 mutant-proofs:
 	mkdir -p $(PROOFS)
@@ -61,6 +63,9 @@ mutant-proofs:
 	  rtl/mst_slot_allocator.sv > $(PROOFS)/bytes_mutant.sv
 	grep -q "bytes_left\[k\] <= k == 3 ? 8'd4" $(PROOFS)/bytes_mutant.sv
 	MST_MUTANT=$(PROOFS)/bytes_mutant.sv sby -f -d $(PROOFS)/bytes formal/secondary_bytes.sby
+	sed -e '$(RENAME_ALLOCATOR)' -e '$(REST_MUTANT)' rtl/mst_slot_allocator.sv > $(PROOFS)/rest_mutant.sv
+	grep -q "due_plain\[k\] = (k != 0 && rest\[k\]\[6\])" $(PROOFS)/rest_mutant.sv
+	MST_MUTANT=$(PROOFS)/rest_mutant.sv sby -f -d $(PROOFS)/rest formal/allocator_rest_sign.sby
 
 # The same proofs on mutants that change an output right after reset must
 # end with a counterexample
@@ -74,6 +79,13 @@ mutant-proofs-selftest:
 	  rtl/mst_slot_allocator.sv > $(PROOFS)/bytes_bad.sv
 	MST_MUTANT=$(PROOFS)/bytes_bad.sv sby -f -d $(PROOFS)/bytes_bad formal/secondary_bytes.sby || true
 	grep -q '^FAIL' $(PROOFS)/bytes_bad/status
+	# A mutant that makes stream 0 due at every slot reaches an output only
+	# after about 300 cycles, beyond the proof's depth, so its induction must fail
+	sed -e '$(RENAME_ALLOCATOR)' -e '$(REST_BAD)' rtl/mst_slot_allocator.sv > $(PROOFS)/rest_bad.sv
+	grep -q "due_plain\[k\] = k == 0 ||" $(PROOFS)/rest_bad.sv
+	MST_MUTANT=$(PROOFS)/rest_bad.sv sby -f -d $(PROOFS)/rest_bad formal/allocator_rest_sign.sby || true
+	grep -q '^UNKNOWN' $(PROOFS)/rest_bad/status
+	grep -q 'returned FAIL for induction' $(PROOFS)/rest_bad/logfile.txt
 
 # Lane trace against the recorded one, and its independence of PREFETCH_DEPTH
 trace-compare:
@@ -122,15 +134,32 @@ scan-selftest:
 	! $(PYTHON) scripts/scan_shift.py build/scan_bad/netlist.v $(SCAN_REPORT) --build build/scan_bad
 
 # Hand-off views of both revisions, a folder each: GDS, LEF, netlist, scan
-# chains, the SDC of each mode, and Liberty and SPEF at slow, typical and fast
+# chains, notes, and at slow, typical and fast the Liberty, the SPEF and a
+# self-contained SDC of each mode
 VIEWS ?= build/views
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
 ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
 ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
 ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
 ECO_CHAINS ?= $(ECO_REPORTS)/scan_chains.txt
 
+# $(call view-session,revision,database,task,corner,log), with MST_VIEW_MODE
+# and MST_VIEW_SDC set ahead of it where the task needs them
+view-session = MST_VIEW_TASK=$(3) MST_VIEW_CORNER=$(4) MST_VIEW_REVISION=$(1) MST_VIEW_OUT=$(abspath $(VIEWS))/$(1) \
+  MST_ROOT=$(CURDIR) MST_VIEW_ODB=$(abspath $(2)) MST_MACRO_LIB_DIR=$(abspath $(MACRO_LIB_DIR)) FLOW_HOME=$(FLOW_HOME) \
+  openroad -no_init -no_splash -threads $(STA_THREADS) -exit scripts/write_views.tcl > $(5) 2>&1
+
+# Count the shapes in the GDS's SRAM cells, which the notes call empty
+SRAM_SHAPES = import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+  cells = [cell for cell in layout.each_cell() if cell.name.startswith('fakeregfile_')]; \
+  [print(cell.name, sum(cell.shapes(layer).size() for layer in layout.layer_indexes())) for cell in cells]; \
+  sys.exit(0 if cells else 'no fakeregfile cell in ' + sys.argv[1])
+
 # $(call write-views,revision,database,netlist,GDS,scan chains)
+# The SDC of each mode is written from the flow's own by resolving the port
+# budgets at the corner, then read afresh, and must give every port the
+# slacks of the flow's SDC.
 define write-views
 	for file in $(2) $(3) $(4) $(5); do \
 	  test -f $$file || { echo "views: the $(1) revision has no $$file; build it or name it on the command line" >&2; exit 1; }; \
@@ -138,21 +167,31 @@ define write-views
 	rm -rf $(VIEWS)/$(1)
 	mkdir -p $(VIEWS)/$(1)
 	for corner in $(VIEW_CORNERS); do \
-	  echo "views: $(1) $$corner"; \
-	  MST_VIEW_CORNER=$$corner MST_VIEW_REVISION=$(1) MST_VIEW_OUT=$(abspath $(VIEWS))/$(1) MST_ROOT=$(CURDIR) \
-	  MST_VIEW_ODB=$(abspath $(2)) MST_MACRO_LIB_DIR=$(abspath $(MACRO_LIB_DIR)) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -threads $(STA_THREADS) -exit scripts/write_views.tcl > $(VIEWS)/$(1)/$$corner.log 2>&1 \
+	  echo "views: $(1) $$corner, parasitics and timing model"; \
+	  $(call view-session,$(1),$(2),model,$$corner,$(VIEWS)/$(1)/$$corner.log) \
 	    || { echo "views: $(1) $$corner failed, see $(VIEWS)/$(1)/$$corner.log" >&2; exit 1; }; \
 	  grep -q "^views: wrote mst_$$corner.spef and mst_$$corner.lib" $(VIEWS)/$(1)/$$corner.log \
 	    || { echo "views: $(1) $$corner wrote no Liberty, see $(VIEWS)/$(1)/$$corner.log" >&2; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    echo "views: $(1) $$corner, $$mode SDC"; \
+	    MST_VIEW_MODE=$$mode $(call view-session,$(1),$(2),sdc,$$corner,$(VIEWS)/$(1)/sdc_$${mode}_$$corner.log) \
+	      || { echo "views: $(1) $$corner $$mode SDC failed, see $(VIEWS)/$(1)/sdc_$${mode}_$$corner.log" >&2; exit 1; }; \
+	    MST_VIEW_MODE=$$mode MST_VIEW_SDC=$(abspath $(VIEWS))/$(1)/mst_$${mode}_$$corner.sdc \
+	      $(call view-session,$(1),$(2),check,$$corner,$(VIEWS)/$(1)/check_$${mode}_$$corner.log) \
+	      || { echo "views: $(1) $$corner $$mode SDC check failed, see $(VIEWS)/$(1)/check_$${mode}_$$corner.log" >&2; exit 1; }; \
+	    grep "^views: mst_$${mode}_$$corner.sdc gives the same slacks" $(VIEWS)/$(1)/check_$${mode}_$$corner.log \
+	      || { echo "views: $(1) $$corner $$mode SDC was not checked, see $(VIEWS)/$(1)/check_$${mode}_$$corner.log" >&2; exit 1; }; \
+	  done; \
 	done
 	cp $(3) $(VIEWS)/$(1)/mst.v
 	cp $(4) $(VIEWS)/$(1)/mst.gds
 	cp $(5) $(VIEWS)/$(1)/scan_chains.txt
-	cp constraints/mst_func.sdc constraints/mst_shift.sdc $(VIEWS)/$(1)/
+	$(PYTHON) -c "$(SRAM_SHAPES)" $(VIEWS)/$(1)/mst.gds > $(VIEWS)/$(1)/sram_cells.txt
+	awk '$$2 != 0 { print "views: " $$1 " has " $$2 " shapes in mst.gds, so notes.txt is wrong"; bad = 1 } END { exit bad }' \
+	  $(VIEWS)/$(1)/sram_cells.txt
 endef
 
-.PHONY: views-base views-eco views-compare views-compare-selftest
+.PHONY: views-base views-eco views-compare views-sdc-selftest views-compare-selftest
 
 views: views-base views-eco
 
@@ -171,14 +210,30 @@ VIEW_TABLE ?= $(VIEWS)/liberty_compare_$(VIEW_REVISION).rst
 views-compare:
 	$(PYTHON) scripts/compare_liberty.py $(VIEWS)/$(VIEW_REVISION) $(VIEW_TIMING) --table $(VIEW_TABLE)
 
-# The comparison must stop on a view that has lost an arc
-views-compare-selftest:
-	rm -rf build/views_bad
-	mkdir -p build/views_bad
-	cp $(VIEWS)/base/mst_slow.lib $(VIEWS)/base/mst_typical.lib build/views_bad/
-	sed '/timing_type : rising_edge/s/rising_edge/falling_edge/' $(VIEWS)/base/mst_fast.lib > build/views_bad/mst_fast.lib
-	! $(PYTHON) scripts/compare_liberty.py build/views_bad $(VIEW_TIMING)
+# The SDC check must stop on a written SDC with one input budget changed
+VIEW_BAD ?= build/views_bad
 
+views-sdc-selftest:
+	mkdir -p $(VIEW_BAD)
+	sed -E '/-max -add_delay \[get_ports \{ingress_valid\}\]/s/^set_input_delay [0-9.]+ /set_input_delay 900.0000 /' \
+	  $(VIEWS)/base/mst_func_slow.sdc > $(VIEW_BAD)/mst_func_slow.sdc
+	! cmp -s $(VIEWS)/base/mst_func_slow.sdc $(VIEW_BAD)/mst_func_slow.sdc
+	MST_VIEW_MODE=func MST_VIEW_SDC=$(abspath $(VIEW_BAD))/mst_func_slow.sdc \
+	  $(call view-session,base,$(ORFS_RESULTS)/6_final.odb,check,slow,$(VIEW_BAD)/check_func_slow.log) || true
+	grep "^views: MISS port ingress_valid" $(VIEW_BAD)/check_func_slow.log
+	! grep -q "gives the same slacks" $(VIEW_BAD)/check_func_slow.log
+
+# The comparison must stop on a view that has lost its clock to output arcs,
+# and on one that has lost its hold arcs
+views-compare-selftest:
+	rm -rf $(VIEW_BAD)/compare
+	mkdir -p $(VIEW_BAD)/compare
+	cp $(VIEWS)/base/mst_*.lib $(VIEWS)/base/mst_func_*.sdc $(VIEWS)/base/ports_func_*.tsv $(VIEW_BAD)/compare/
+	sed '/timing_type : rising_edge/s/rising_edge/falling_edge/' $(VIEWS)/base/mst_fast.lib > $(VIEW_BAD)/compare/mst_fast.lib
+	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING)
+	cp $(VIEWS)/base/mst_fast.lib $(VIEW_BAD)/compare/
+	sed '/timing_type : hold_rising/s/hold_rising/hold_falling/' $(VIEWS)/base/mst_typical.lib > $(VIEW_BAD)/compare/mst_typical.lib
+	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING)
 # Placement map of the routed block by unit
 UNIT_MAP ?= build/picture/unit_map.png
 
@@ -318,6 +373,9 @@ eco-mutant-proofs: eco-rtl
 	  $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/bytes_mutant.sv
 	grep -q "bytes_left\[k\] <= k == 3 ? 8'd4" $(ECO_PROOFS)/bytes_mutant.sv
 	$(call eco-proof,bytes,bytes_mutant.sv,eco_secondary_bytes,PASS)
+	sed -e '$(RENAME_ALLOCATOR)' -e '$(REST_MUTANT)' $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/rest_mutant.sv
+	grep -q "due_plain\[k\] = (k != 0 && rest\[k\]\[6\])" $(ECO_PROOFS)/rest_mutant.sv
+	$(call eco-proof,rest,rest_mutant.sv,eco_allocator_rest_sign,PASS)
 
 # The same miters on observable mutants must end with a counterexample. The
 # base revision's two are repeated on the patched allocator, and in the other
@@ -343,6 +401,10 @@ eco-mutant-proofs-selftest: eco-rtl
 	grep -q "underflow_hold\[k\] <= k == 3;" $(ECO_PROOFS)/bytes_hold_bad.sv
 	$(call eco-proof,bytes_hold_bad,bytes_hold_bad.sv,eco_secondary_bytes,FAIL)
 	grep -q "Assert failed in eco_secondary_bytes_miter: eco_secondary_bytes_miter.sv" $(ECO_PROOFS)/bytes_hold_bad/logfile.txt
+	sed -e '$(RENAME_ALLOCATOR)' -e '$(REST_BAD)' $(ECO_DIR)/rtl/mst_slot_allocator.sv > $(ECO_PROOFS)/rest_bad.sv
+	grep -q "due_plain\[k\] = k == 0 ||" $(ECO_PROOFS)/rest_bad.sv
+	$(call eco-proof,rest_bad,rest_bad.sv,eco_allocator_rest_sign,UNKNOWN)
+	grep -q 'returned FAIL for induction' $(ECO_PROOFS)/rest_bad/logfile.txt
 
 # Base against ECO revision on the sustained workload: every cycle in which
 # the traces differ, with the stream, its FIFO fill and its flag

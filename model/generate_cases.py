@@ -497,6 +497,26 @@ class LoggedEntries(deque):
         self.model.arrivals.append((self.model.cycle, self.stream))
 
 
+class CountedWords(deque):
+    """Video buffer words of one stream, with the writes since the last flush that the write pointer counts."""
+
+    def __init__(self):
+        super().__init__()
+        self.written = 0
+
+    def append(self, value):
+        super().append(value)
+        self.written += 1
+
+    def clear(self):
+        super().clear()
+        self.written = 0
+
+
+# Cycles for which a drained video buffer must wait with a free credit
+WRAP_DRAIN_CYCLES = 16
+
+
 class ProbedModel(MstModel):
     """Reference model that also keeps the slot state that the checks below ask about."""
 
@@ -510,11 +530,15 @@ class ProbedModel(MstModel):
         self.arrivals = []
         self.cycle = -1
         self.flags = [False] * 4
+        self.measurements = []
+        self.drained = [0] * 4
+        self.wrap_drains = []
 
     def _core_clear(self):
         super()._core_clear()
         for st in self.streams:
             st.entries = LoggedEntries(self, st.index)
+            st.video_words = CountedWords()
 
     def _core_step(self, cycle):
         # record the secondary-data state of each stream
@@ -524,6 +548,22 @@ class ProbedModel(MstModel):
             self.probes[cycle] = [{"open": st.open, "left": st.left, "words": len(st.prefetch_words)}
                                   for st in self.streams]
         super()._core_step(cycle)
+
+        # note the drains of a video buffer whose write pointer stands in the upper half of its range
+        for st in self.streams:
+            if st.video_words or not st.credits or st.video_words.written % 256 < 128:
+                self.drained[st.index] = 0
+                continue
+            self.drained[st.index] += 1
+            if self.drained[st.index] == WRAP_DRAIN_CYCLES:
+                self.wrap_drains.append((cycle, st.index, st.video_words.written % 256))
+
+    def _sync_event(self, st, event):
+        # record every clock-sync measurement that reaches the divider
+        last = st.last_event
+        super()._sync_event(st, event)
+        if last is not None and (event[1] - last[1]) & 0xFFFFFFFF:
+            self.measurements.append((self.cycle, st.index, (event[0] - last[0]) & 0xFFFFFFFF, (event[1] - last[1]) & 0xFFFFFFFF))
 
     def _advance(self, cycle):
         # record the operands of every owned slot's due test
@@ -1099,6 +1139,19 @@ def scenario_act(depth=8):
 # A 16-bit count that wraps instead of holding would read 64 after the burst
 DROP_BURST = 0x10000 + 64
 
+# Count steps of the clock-sync events that each stream gets after the
+# burst. The first step stays below twice the time step of 450, and the
+# other two saturate the divider. Only the third is large enough to carry
+# its remainder out of 32 bits, which leaves quotient bits at zero behind
+# the saturation flag.
+RECOVERY_STEPS = ((200, 5000, 0x01000000), (350, 8000, 0x10000000), (500, 11000, 0x7FFFFFFF), (650, 14000, 0xF0000000))
+RECOVERY_SPACING = 150
+
+# The timestamp advances 3 every cycle and is written every 10 cycles. It
+# wraps between the first two measured events, whose counts wrap as well,
+# so that every bit of both differences changes.
+RECOVERY_TIME_ORIGIN = (1 << 32) - 270
+
 
 def scenario_noslot(depth=8):
     case = Case("noslot", 4270, 0)
@@ -1112,8 +1165,42 @@ def scenario_noslot(depth=8):
     case.ops = [wait_core(burst_end + 20), rd(stream_reg(0, DROP_COUNT), tag="drop0_full"),
                 wr(stream_reg(0, DROP_COUNT), 0, tag="drop0_clear"), rd(stream_reg(0, DROP_COUNT), tag="drop0_cleared")]
 
-    # the rest of the run starts once the counter is read back and cleared
-    start = burst_end + 500
+    # Measure the clock of every stream before any MVID write. Mvid takes
+    # the first result as it is, then moves a quarter of the way to each
+    # saturated one. A second event in the same timestamp period, whose time
+    # difference is zero, must measure nothing. There is one such pair
+    # before the timestamp wraps and one after it, so that every time bit
+    # is seen both high and low in an equal pair.
+    recovery_start = burst_end + 100
+    case.timestamps = [(cycle, (RECOVERY_TIME_ORIGIN + 3 * (cycle - recovery_start)) & 0xFFFFFFFF)
+                       for cycle in range(recovery_start - 50, recovery_start + 4 * RECOVERY_SPACING, 10)]
+    for stream, steps in enumerate(RECOVERY_STEPS):
+        count = (-(steps[0] // 2) - 7 * stream) & 0xFFFFFFFF
+        events = [(3, (count - 0x5000 * (stream + 1)) & 0xFFFFFFFF), (6, count)]
+        for index, step in enumerate(steps, start=1):
+            count = (count + step) & 0xFFFFFFFF
+            events.append((index * RECOVERY_SPACING + 3, count))
+            if index == 1:
+                count = (count + 0x77 * (stream + 1)) & 0xFFFFFFFF
+                events.append((index * RECOVERY_SPACING + 6, count))
+        for offset, value in events:
+            case.traffic.add(recovery_start + 10 * stream + offset, CLOCK_SYNC, stream, value.to_bytes(4, "little"), note="recovery")
+    case.ops += [wait_core(recovery_start + 4 * RECOVERY_SPACING)]
+    case.ops += [rd(stream_reg(stream, MVID), tag=f"recovery{stream}") for stream in range(4)]
+
+    # Write BPP with every bit set and then with its six bits clear, and read it back
+    for value in (0xFFFF, 0xFFC0):
+        case.ops += [wr(stream_reg(stream, BPP), value, tag=f"bpp{stream}_{value:x}") for stream in range(4)]
+        case.ops += [rd(stream_reg(stream, BPP), tag=f"bpp{stream}_{value:x}_read") for stream in range(4)]
+
+    # Write a pending table whose rows hold four different streams, and read it back
+    rows = [sum((0x4 | (0x8 if (row + entry) % 3 else 0) | (row + entry) % 4) << (4 * entry) for entry in range(4))
+            for row in range(16)]
+    case.ops += [wr(PENDING_TABLE + row, value, tag=f"pattern{row}") for row, value in enumerate(rows)]
+    case.ops += [rd(PENDING_TABLE + row, tag=f"pattern{row}_read") for row in range(16)]
+
+    # the rest of the run starts once the counters, Mvid, BPP and the table are read back
+    start = burst_end + 4200
     case.cycles = start + 14000
     owners = owners_from_ranges([(0, 1, 21), (1, 22, 42), (2, 43, 63)])
     streams = {0: (24, mvid_for(18.0, 24)), 1: (30, mvid_for(17.5, 30)), 2: (18, mvid_for(19.0, 18))}
@@ -1139,8 +1226,9 @@ def scenario_noslot(depth=8):
     case.traffic.add(video_start + 3900, VIDEO, 2, b"", length=0, note="malformed")
     case.traffic.add(video_start + 4500, VIDEO, 1, nonzero_bytes(rng, 253), note="malformed")
     case.traffic.add(video_start + 5100, SECONDARY, 0, nonzero_bytes(rng, 12), length=300, note="malformed")
+    case.traffic.add(video_start + 5700, CLOCK_SYNC, 3, b"", length=0, note="malformed")
 
-    case.timestamps = [(cycle, cycle * 3) for cycle in range(video_start, video_start + 6000, 50)]
+    case.timestamps += [(cycle, cycle * 3) for cycle in range(video_start, video_start + 6000, 50)]
     case.ops += [wait_core(case.cycles - 900)] + [rd(stream_reg(stream, DROP_COUNT), tag=f"drop{stream}") for stream in range(4)]
     case.ops += [rd(MALFORMED_COUNT, tag="malformed"), wr(MALFORMED_COUNT, 0, tag="malformed_clear"),
                  rd(MALFORMED_COUNT, tag="malformed_after"), wr(stream_reg(3, DROP_COUNT), 0, tag="drop_clear"),
@@ -1153,17 +1241,36 @@ def scenario_noslot(depth=8):
                 f"stream 0 dropped {len(burst_drops)} packets, the last in cycle {burst_drops[-1] if burst_drops else None}")
     case.expect(case.ring_done("drop0_full") == 0xFFFF, f"DROP_COUNT of stream 0 reads {case.ring_done('drop0_full'):#x} after the burst")
     case.expect(case.ring_done("drop0_cleared") == 0, "DROP_COUNT of stream 0 after its clear")
+    measured = [(stream, count, delta) for cycle, stream, count, delta in case.model.measurements if cycle < start]
+    recovered = []
+    for stream, steps in enumerate(RECOVERY_STEPS):
+        pairs = [(count, delta) for owner, count, delta in measured if owner == stream]
+        case.expect([count for count, delta in pairs] == list(steps), f"stream {stream} measures {pairs} after the burst")
+        case.expect(pairs[0][0] < 2 * pairs[0][1] and all(count >= 2 * delta for count, delta in pairs[1:]),
+                    f"stream {stream}: only the first of the measurements {pairs} may stay below saturation")
+        expected = pairs[0][0] * 32768 // pairs[0][1]
+        for _ in pairs[1:]:
+            expected = (0xFFFF + 3 * expected) >> 2
+        recovered.append(case.ring_done(f"recovery{stream}"))
+        case.expect(recovered[-1] == expected,
+                    f"stream {stream}: MVID reads {recovered[-1]} after a first result and two saturated ones, expected {expected}")
+        for value in (0xFFFF, 0xFFC0):
+            case.expect(case.ring_done(f"bpp{stream}_{value:x}_read") == value & 0x3F, f"stream {stream}: BPP reads back wrong")
+    for row, value in enumerate(rows):
+        case.expect(case.ring_done(f"pattern{row}_read") == value & 0xBBBB, f"pending table row {row} reads back wrong")
+    last_read = core_cycle_at(ring_drive_ps(case.master.result("pattern15_read")["answered"], case.phase))
+    case.expect(last_read < start, f"the register checks after the burst end in cycle {last_read}, after the run's start in {start}")
     dropped = case.drops_of(3)
     case.expect(len(dropped) == 19, f"stream 3 dropped {len(dropped)} packets")
     case.expect(case.ring_done("drop3") == 19, "DROP_COUNT of stream 3")
-    case.expect(case.ring_done("malformed") == 5, f"MALFORMED_COUNT reads {case.ring_done('malformed')}")
+    case.expect(case.ring_done("malformed") == 6, f"MALFORMED_COUNT reads {case.ring_done('malformed')}")
     for stream in range(1, 3):
         case.expect(not case.drops_of(stream), f"stream {stream} drops")
     for stream in range(3):
         case.expect(case.ring_done(f"drop{stream}") == 0, f"DROP_COUNT of stream {stream}")
         case.check_no_late_underflow(stream, video[stream])
     print(f"  noslot: {DROP_BURST} drops of stream 0 from cycle {burst_start} to {burst_drops[-1]}, "
-          f"DROP_COUNT reads {case.ring_done('drop0_full'):#06x}", flush=True)
+          f"DROP_COUNT reads {case.ring_done('drop0_full'):#06x}, MVID after saturation {recovered}", flush=True)
     return case
 
 
@@ -1227,13 +1334,22 @@ def scenario_flush(depth=8):
 SWEEP_ALLOCS = (1, 3, 7, 13, 29)
 SWEEP_MARGINS = (0.03, 0.2, 0.55, 1.3, 0.08)
 SWEEP_PERIOD = 2400
+SWEEP_WIDE = ((2, 47.3), (3, 55.6), (0, 40.2))
+
+# Cycles after the swap to a table of all 63 slots at which its stream's
+# source pauses, so that the stream drains its video buffer before it loses
+# the slots. The checks below want the write pointer in the upper half of
+# its range at that drain.
+SWEEP_PAUSE = 1500
 
 
 def sweep_configs():
     """Allocations and X.Y targets of the slot sweep.
 
     Every stream takes each allocation of SWEEP_ALLOCS once, with X.Y a
-    little below it, then stream 1 takes all 63 slots.
+    little below it. Then each stream in turn takes all 63 slots, stream 1
+    with X.Y just below them and the others with X.Y of 40 to 56 slots, so
+    that the top bit of X.Y's integer part meets slots that are not due.
     """
     configs = []
     for rotation in range(len(SWEEP_ALLOCS)):
@@ -1253,6 +1369,8 @@ def sweep_configs():
                 first += count
         configs.append((owners, targets))
     configs.append((owners_from_ranges([(1, 1, 63)]), {1: 62.9}))
+    for stream, target in SWEEP_WIDE:
+        configs.append((owners_from_ranges([(stream, 1, 63)]), {stream: target}))
     return configs
 
 
@@ -1262,8 +1380,8 @@ def table_count(owners, stream):
 
 def due_coverage(decisions, streams):
     """Owned-slot decisions of each stream, by fraction carry, outcome and distance from the allocation."""
-    coverage = {stream: {"carry_due": 0, "carry_not_due": 0, "due": 0, "not_due": 0, "clamped": 0, "allocs": set()}
-                for stream in streams}
+    coverage = {stream: {"carry_due": 0, "carry_not_due": 0, "due": 0, "not_due": 0, "clamped": 0, "wide_not_due": 0,
+                         "allocs": set()} for stream in streams}
     for cycle, stream, acc, xy, alloc in decisions:
         if stream not in coverage:
             continue
@@ -1273,6 +1391,7 @@ def due_coverage(decisions, streams):
         entry = coverage[stream]
         entry["allocs"].add(alloc)
         entry["clamped"] += xy == limit
+        entry["wide_not_due"] += xy >= 32 << 12 and total < limit
         if abs(total - limit) < 4096:
             key = "due" if total >= limit else "not_due"
             entry[("carry_" + key) if carry else key] += 1
@@ -1329,6 +1448,8 @@ def scenario_underflow(depth=8):
             def rate_at(cycle, stream=stream):
                 index = bisect.bisect_right(sweep_swaps, cycle) - 1
                 target = configs[index][1].get(stream)
+                if table_count(configs[index][0], stream) == 63 and cycle - sweep_swaps[index] >= SWEEP_PAUSE:
+                    return 0.0
                 return byte_rate(mvid_for(target, 24), 24) if target else 0.0
             add_video(case.traffic, sweep_rng, stream, first, case.cycles - 300, 0, lead=2, rate_at=rate_at, lengths=(40, 252))
         return video
@@ -1360,11 +1481,20 @@ def scenario_underflow(depth=8):
     for stream, entry in coverage.items():
         print(f"  underflow: sweep, stream {stream}: allocations {sorted(entry['allocs'])}, within one slot of the allocation "
               f"{entry['carry_due']} due and {entry['carry_not_due']} not due with a carry, {entry['due']} due and "
-              f"{entry['not_due']} not due without, {entry['clamped']} decisions at clamped X.Y", flush=True)
+              f"{entry['not_due']} not due without, {entry['clamped']} decisions at clamped X.Y, "
+              f"{entry['wide_not_due']} not due at X.Y of 32 slots or more", flush=True)
         case.expect(set(SWEEP_ALLOCS) <= entry["allocs"], f"stream {stream} misses allocations in the sweep")
         for key in ("carry_due", "carry_not_due", "due", "not_due"):
             case.expect(entry[key], f"stream {stream}: no {key} decision near its allocation")
+        case.expect(entry["wide_not_due"], f"stream {stream}: no slot that is not due at X.Y of 32 slots or more")
     case.expect(all(entry["clamped"] for entry in coverage.values()), "a stream never meets X.Y clamped to its allocation")
+
+    # every stream must drain its video buffer with the write pointer past the middle of its range
+    drains = {stream: [(cycle, written) for cycle, owner, written in case.model.wrap_drains if owner == stream] for stream in range(4)}
+    print(f"  underflow: first drain of each stream with its write pointer at 128 or more: "
+          f"{ {stream: found[:1] for stream, found in drains.items()} }", flush=True)
+    for stream, found in drains.items():
+        case.expect(found, f"stream {stream} never drains its video buffer with the write pointer at 128 or more")
     return case
 
 
