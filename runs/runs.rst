@@ -21,6 +21,7 @@ R3b    7b1aeb4    global route            --      --      --      19,914    --  
 R4     e9e1a5f    full sign-off run       +33.6   0       -0.9    0         0      8,073       51,021   ``r4_closing_run.rst``
 R5     89ac239    detailed route, pass 1  +22.1   --      +17.4   0         8,569  8,473       56,615   ``r5_fanout_and_leaves.rst``
 E1     445d632    ECO RTL bench, proofs   --      --      --      --        --     --          --       ``e1_eco_function.rst``
+B3     3d8c5c1    RTL mutants, seeds 2-5  --      --      --      --        --     --          --       ``b3_other_draws.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
