@@ -234,6 +234,7 @@ views-compare-selftest:
 	cp $(VIEWS)/base/mst_fast.lib $(VIEW_BAD)/compare/
 	sed '/timing_type : hold_rising/s/hold_rising/hold_falling/' $(VIEWS)/base/mst_typical.lib > $(VIEW_BAD)/compare/mst_typical.lib
 	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING)
+
 # Placement map of the routed block by unit
 UNIT_MAP ?= build/picture/unit_map.png
 

@@ -8,11 +8,13 @@ import sys
 
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 
-# One port of each direction per group where sign-off shows the port's own path
+# One port of each direction per group, and the first bit of each input bus
 PORTS = (
     ("ingress", "ingress_valid"),
+    ("ingress", "ingress_data[0]"),
     ("ingress", "ingress_ready"),
     ("timestamp", "timestamp_valid"),
+    ("timestamp", "timestamp_value[0]"),
     ("lane", "lane_ready"),
     ("lane", "lane_valid"),
     ("lane", "lane_data[0]"),
@@ -23,6 +25,11 @@ PORTS = (
     ("scan", "scan_in[0]"),
     ("scan", "scan_out[0]"),
 )
+
+# The views' resolved reference arrival must match sign-off's within this,
+# and a port's slack in the views' session must match sign-off's own row
+REFERENCE_TOLERANCE_PS = 0.5
+SLACK_TOLERANCE_PS = 0.05
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 
@@ -99,45 +106,86 @@ def at_load(table, load):
     return values[left] + share * (values[left + 1] - values[left]), outside
 
 
-def liberty_arc(pin, kind, load):
+def liberty_arc(pin, kind, load, pick):
+    """The arc's rise and fall values at the load, reduced by pick, and whether a table was extended"""
     timings = [group for group in pin.groups if group.kind == "timing" and group.attrs.get("timing_type") == kind]
     if len(timings) != 1:
         raise ValueError(f"pin {pin.args[0]} has {len(timings)} {kind} arcs")
-    tables = ("rise_constraint", "fall_constraint") if kind == "setup_rising" else ("cell_rise", "cell_fall")
+    tables = ("cell_rise", "cell_fall") if kind == "rising_edge" else ("rise_constraint", "fall_constraint")
     values = [at_load(table, load) for table in timings[0].groups if table.kind in tables]
     if len(values) != 2:
         raise ValueError(f"pin {pin.args[0]}: {kind} arc lacks a rise or fall table")
-    return max(value for value, _ in values), any(outside for _, outside in values), timings[0].attrs.get("related_pin")
+    return pick(value for value, _ in values), any(outside for _, outside in values), timings[0].attrs.get("related_pin")
 
 
-def read_signoff(path):
-    facts = {"period": {}, "uncertainty": {}, "reference": {}, "delay": {}, "load": {}, "setup": {}}
+def read_views_sdc(path):
+    """Clock periods and uncertainties, resolved port delays and loads of the views' own SDC"""
+    facts = {"period": {}, "setup": {}, "hold": {}, "delay": {}, "load": {}}
+    port = r"\[get_ports \{([^}]+)\}\]$"
+    with open(path) as handle:
+        for line in handle:
+            if match := re.match(r"create_clock -name (\S+) -period (\S+) ", line):
+                facts["period"][match[1]] = float(match[2])
+            elif match := re.match(r"set_clock_uncertainty -(setup|hold) (\S+) (\S+)$", line):
+                facts[match[1]][match[3]] = float(match[2])
+            elif match := re.match(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*" + port, line):
+                facts["delay"][(match[5], match[4])] = (float(match[2]), match[3])
+            elif match := re.match(r"set_load -pin_load (\S+) " + port, line):
+                facts["load"][match[2]] = float(match[1])
+    return facts
+
+
+def read_views_ports(path):
+    slacks, references = {}, {}
     with open(path) as handle:
         for line in handle:
             field = line.rstrip("\n").split("\t")
-            if field[0] == "clock":
-                facts["period"][field[1]] = float(field[2])
+            if field[0] == "port":
+                slacks[field[1]] = {"max": field[3], "min": field[4]}
             elif field[0] == "reference":
-                facts["reference"][field[1]] = float(field[3])
-            elif field[0] == "sdc" and field[1] == "set_clock_uncertainty" and field[2] == "-setup":
-                facts["uncertainty"][field[4]] = float(field[3])
-            elif field[0] == "sdc" and field[1] in ("set_input_delay", "set_output_delay") and "-max" in field:
-                clock = field[field.index("-clock") + 1].removeprefix("clocks:")
-                port = field[-1].removeprefix("ports:")
-                facts["delay"][port] = (float(field[2]), clock, "-reference_pin" in field)
-            elif field[0] == "sdc" and field[1] == "set_load":
-                facts["load"][field[-1].removeprefix("ports:")] = float(field[3])
-            elif field[0] == "slack" and field[1] == "max" and field[2] in ("setup", "output setup"):
+                references[field[1]] = (field[2], float(field[3]), float(field[4]))
+    if not slacks or not references:
+        raise ValueError(f"{path} holds no port slacks or no reference register")
+    return slacks, references
+
+
+def read_signoff(path):
+    """Sign-off's slacks in ps of the paths that start or end at a port, by side and port, and its reference registers"""
+    facts = {"max": {}, "min": {}, "reference": {}}
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            field = line.rstrip("\n").split("\t")
+            ended = field[0] == "end"
+            if field[0] == "reference":
+                facts["reference"][field[1]] = (field[2], 1000 * float(field[3]))
+            elif field[0] == "slack" and field[2] in ("setup", "output setup", "hold", "output hold"):
                 port = field[5] if field[3] == "1" else field[6]
-                slack = float(field[4])
-                facts["setup"][port] = min(slack, facts["setup"].get(port, slack))
+                slack = 1000 * float(field[4])
+                side = facts[field[1]]
+                side[port] = min(slack, side.get(port, slack))
+    if not ended:
+        raise ValueError(f"{path} is cut off")
     return facts
+
+
+def block_figure(direction, side, slack, delay, period, setup, hold):
+    """The setup, hold or clock to output that a port slack leaves at the resolved delay"""
+    if direction == "input" and side == "max":
+        return period - setup - delay - slack
+    if direction == "input":
+        return delay - slack - hold
+    if side == "max":
+        return period - setup - delay - slack
+    return slack + hold - delay
 
 
 def compare_corner(views, timing, corner, tag):
     liberty = os.path.join(views, f"mst_{corner}.lib")
+    sdc = os.path.join(views, f"mst_func_{corner}.sdc")
+    ports = os.path.join(views, f"ports_func_{corner}.tsv")
     tsv = os.path.join(timing, tag, "sta.tsv")
-    for path in (liberty, tsv):
+    for path in (liberty, sdc, ports, tsv):
         if not os.path.isfile(path):
             raise ValueError(f"{path} is missing")
     print(f"compare: {corner} view {liberty} against {tsv}", flush=True)
@@ -146,39 +194,68 @@ def compare_corner(views, timing, corner, tag):
     if units.attrs.get("time_unit") != "1ps" or units.attrs.get("capacitive_load_unit") != ["1", "fF"]:
         raise ValueError(f"{liberty}: units are not ps and fF")
     pins = find_pins(library, {})
-    facts = read_signoff(tsv)
+    constraints = read_views_sdc(sdc)
+    session, references = read_views_ports(ports)
+    signoff = read_signoff(tsv)
+
+    # Check that sign-off counted from the same registers at the same arrival
+    for clock, (pin, early, late) in references.items():
+        if clock not in signoff["reference"]:
+            raise ValueError(f"{tsv}: no reference register for {clock}")
+        signoff_pin, signoff_mean = signoff["reference"][clock]
+        if signoff_pin != pin:
+            raise ValueError(f"{clock}: the views count from {pin}, sign-off from {signoff_pin}")
+        if abs((early + late) / 2 - signoff_mean) > REFERENCE_TOLERANCE_PS:
+            raise ValueError(f"{clock}: mean arrival at {pin} is {(early + late) / 2:.1f} ps in the views, "
+                             f"{signoff_mean:.1f} ps in sign-off")
+
     rows = []
     for group, port in PORTS:
         if port not in pins:
             raise ValueError(f"{liberty}: no pin {port}")
         direction = pins[port].attrs.get("direction")
-        load = facts["load"].get(port, 0.0) if direction == "output" else 0.0
-        kind = "setup_rising" if direction == "input" else "rising_edge"
-        view_ps, extrapolated, related = liberty_arc(pins[port], kind, load)
-        if port not in facts["delay"] or port not in facts["setup"]:
-            raise ValueError(f"{tsv}: no budget or no setup slack for {port}")
-        budget, clock, referenced = facts["delay"][port]
-        if clock != related:
-            raise ValueError(f"{port}: Liberty arc is related to {related}, sign-off's budget to {clock}")
-        if not referenced or clock not in facts["reference"]:
-            raise ValueError(f"{tsv}: the budget of {port} has no reference register")
-        # Turn sign-off's slack into the setup or clock to output that it leaves
-        # at the budget. The budget counts from the reference register's mean
-        # arrival, which delays an input and gives an output more time.
-        period = facts["period"][clock]
-        reference = facts["reference"][clock] if direction == "input" else -facts["reference"][clock]
-        signoff_ps = 1000 * (period - facts["uncertainty"][clock] - budget - reference - facts["setup"][port])
-        arc = "setup" if direction == "input" else "clock to output"
-        if extrapolated:
-            arc += f" (table extended to {load:g} fF)"
-        rows.append((group, port, arc, tag, view_ps, signoff_ps, view_ps - signoff_ps, 1000 * facts["setup"][port]))
-        print(f"compare: {tag} {port}: view {view_ps:.1f} ps, sign-off {signoff_ps:.1f} ps", flush=True)
+        load = constraints["load"].get(port, 0.0) if direction == "output" else 0.0
+        for side in ("max", "min"):
+            if direction == "input":
+                kind = "setup_rising" if side == "max" else "hold_rising"
+                arc = "setup" if side == "max" else "hold"
+                view_ps, extended, related = liberty_arc(pins[port], kind, load, max)
+            else:
+                kind = "rising_edge"
+                arc = "clock to output, max" if side == "max" else "clock to output, min"
+                view_ps, extended, related = liberty_arc(pins[port], kind, load, max if side == "max" else min)
+            if (port, side) not in constraints["delay"]:
+                raise ValueError(f"{sdc}: no -{side} delay on {port}")
+            delay, clock = constraints["delay"][(port, side)]
+            if clock != related:
+                raise ValueError(f"{port}: Liberty arc is related to {related}, the SDC's delay to {clock}")
+            figure = {"period": constraints["period"][clock], "setup": constraints["setup"][clock],
+                      "hold": constraints["hold"][clock]}
+            if port not in session or session[port][side] in ("INF", "-INF"):
+                raise ValueError(f"{ports}: no {side} slack for {port}")
+
+            # Take the port's worst path from the views' session, which reads
+            # sign-off's parasitics and SDC. Sign-off lists a path only where
+            # it is the worst at its endpoint, so its row for an input can be
+            # a better path, and for an output it must be the same one.
+            slack = float(session[port][side])
+            listed = signoff[side].get(port)
+            if listed is not None and direction == "output" and abs(listed - slack) > SLACK_TOLERANCE_PS:
+                raise ValueError(f"{port}: {side} slack {slack:.2f} ps in the views' session, {listed:.2f} ps in sign-off")
+            if listed is not None and direction == "input" and listed < slack - SLACK_TOLERANCE_PS:
+                raise ValueError(f"{port}: sign-off has a {side} path of {listed:.2f} ps, worse than the port's worst "
+                                 f"{slack:.2f} ps in the views' session")
+            block_ps = block_figure(direction, side, slack, delay, **figure)
+            if extended:
+                arc += f" (table extended to {load:g} fF)"
+            rows.append((group, port, arc, tag, view_ps, block_ps, view_ps - block_ps, slack, listed))
+            print(f"compare: {tag} {port} {arc}: view {view_ps:.1f} ps, block {block_ps:.1f} ps", flush=True)
     return rows
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare port arcs of the Liberty views with sign-off's port paths.")
-    parser.add_argument("views", help="folder with mst_slow.lib, mst_typical.lib and mst_fast.lib")
+    parser.add_argument("views", help="folder with each corner's mst_CORNER.lib, mst_func_CORNER.sdc and ports_func_CORNER.tsv")
     parser.add_argument("timing", help="sign-off's timing folder of the func mode, with SS, TT and FF")
     parser.add_argument("--table", help="write the table here as reStructuredText")
     args = parser.parse_args()
@@ -191,9 +268,11 @@ def main():
         print(f"compare: FAIL: {error}", file=sys.stderr)
         return 1
 
-    header = ("Group", "Port", "Arc", "Corner", "View (ps)", "Sign-off (ps)", "Difference (ps)", "Sign-off slack (ps)")
-    cells = [header] + [(group, f"``{port}``", arc, tag, f"{view:.1f}", f"{signoff:.1f}", f"{difference:+.1f}", f"{slack:.1f}")
-                        for group, port, arc, tag, view, signoff, difference, slack in rows]
+    header = ("Group", "Port", "Arc", "Corner", "View (ps)", "Block (ps)", "Difference (ps)", "Port slack (ps)",
+              "Sign-off's row (ps)")
+    cells = [header] + [(group, f"``{port}``", arc, tag, f"{view:.1f}", f"{block:.1f}", f"{difference:+.1f}", f"{slack:.1f}",
+                         "none" if listed is None else f"{listed:.1f}")
+                        for group, port, arc, tag, view, block, difference, slack, listed in rows]
     widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
@@ -205,7 +284,9 @@ def main():
         with open(args.table, "w") as handle:
             handle.write(table + "\n")
     worst = max(rows, key=lambda row: abs(row[6]))
-    print(f"compare: {len(rows)} arcs, largest difference {worst[6]:+.1f} ps on {worst[1]} at {worst[3]}")
+    unlisted = sum(row[8] is None for row in rows)
+    print(f"compare: {len(rows)} arcs, {unlisted} without a path in sign-off's own rows, "
+          f"largest difference {worst[6]:+.1f} ps on {worst[1]} {worst[2]} at {worst[3]}")
     return 0
 
 

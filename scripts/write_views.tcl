@@ -2,7 +2,11 @@
 
 # Each corner runs in its own session, because with several corners loaded
 # write_timing_model gives every view the slow corner's clock to output.
+# MST_VIEW_TASK picks the work: model writes the parasitics, the timing
+# model and at the slow corner the abstract; sdc writes one mode's
+# self-contained SDC; check times that SDC afresh against the mode's own.
 set corner $::env(MST_VIEW_CORNER)
+set task $::env(MST_VIEW_TASK)
 set out $::env(MST_VIEW_OUT)
 set root $::env(MST_ROOT)
 set revision $::env(MST_VIEW_REVISION)
@@ -11,7 +15,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 array set process {slow SS typical TT fast FF}
 set tag $process($corner)
 file mkdir $out
-puts "views: $revision revision, corner $corner ($tag), from $::env(MST_VIEW_ODB)"
+puts "views: $revision revision, corner $corner ($tag), task $task, from $::env(MST_VIEW_ODB)"
 
 # Read the routed block and the corner's Liberty
 # The file names are those of the platform's corner lists. A glob would also
@@ -25,6 +29,191 @@ foreach vt {LVT RVT SLVT} {
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $::env(MST_MACRO_LIB_DIR)/$macro.lib
+}
+
+# Port slacks in ps, then the worst of the block, as rows of a table
+proc write_port_slacks {handle} {
+  set rows {}
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction in {input output}} {
+      lappend rows [list port [get_full_name $port] $direction [get_property $port slack_max] [get_property $port slack_min]]
+    }
+  }
+  foreach row [lsort -index 1 $rows] {
+    puts $handle [join $row \t]
+  }
+  foreach side {max min} {
+    puts $handle [join [list worst $side [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]] \t]
+  }
+}
+
+# Latest (max) or earliest (min) arrival of a clock's rising edge at a pin, in ps
+proc edge_arrival {name clock side} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set arrivals {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string first " $clock ^ (clock prop" [$path tag]] >= 0} {
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {[llength $arrivals] == 0} {
+    error "views: $clock does not reach $name"
+  }
+  return [tcl::mathfunc::$side {*}$arrivals]
+}
+
+if {$task eq "sdc"} {
+  set mode $::env(MST_VIEW_MODE)
+  read_spef $out/mst_$corner.spef
+
+  # Read the mode's constraints as the flow and sign-off do
+  set ::clock_tree_built 1
+  source $root/constraints/mst_$mode.sdc
+  sta::worst_slack_cmd max
+
+  # Record the port slacks that the written SDC must reproduce
+  set table [open $out/ports_${mode}_$corner.tsv w]
+  write_port_slacks $table
+
+  # Resolve every reference pin into a plain delay
+  # An input delay counts from the reference pin's clock arrival, late for
+  # -max and early for -min, and an output delay's required time moves by
+  # the same arrival. Both become numbers from the clock edge at the port.
+  write_sdc -no_timestamp -digits 4 $out/mst_${mode}_$corner.raw
+  set handle [open $out/mst_${mode}_$corner.raw]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  file delete $out/mst_${mode}_$corner.raw
+  set body {}
+  set references {}
+  foreach line $lines {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {![string match "*-reference_pin*" $line]} {
+      lappend body $line
+      continue
+    }
+    if {![regexp {^(set_input_delay|set_output_delay) (\S+) (-clock \[get_clocks \{(\S+)\}\] -(min|max) .*)-reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports .*)$} \
+            $line -> command delay options clock side pin ports]} {
+      error "views: cannot resolve the reference pin in: $line"
+    }
+    if {![dict exists $references $clock $pin]} {
+      dict set references $clock $pin [list [edge_arrival $pin $clock min] [edge_arrival $pin $clock max]]
+    }
+    set arrival [lindex [dict get $references $clock $pin] [expr {$side eq "max"}]]
+    set resolved [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+    lappend body "$command [format %.4f $resolved] $options$ports"
+  }
+  dict for {clock pins} $references {
+    if {[dict size $pins] != 1} {
+      error "views: $clock has [dict size $pins] reference pins, expected one"
+    }
+    dict for {pin arrivals} $pins {
+      puts $table [join [list reference $clock $pin {*}[lmap value $arrivals {format %.4f $value}]] \t]
+    }
+  }
+  close $table
+
+  # Write the SDC with a header that gives the resolved arrivals
+  set handle [open $out/mst_${mode}_$corner.sdc w]
+  puts $handle "# Monoceros-MST $mode mode at $tag, $revision revision"
+  puts $handle "#"
+  puts $handle "# Written by scripts/write_views.tcl from constraints/mst_$mode.sdc on the"
+  puts $handle "# routed database with its $corner parasitics. The port budgets count from"
+  puts $handle "# the mean clock arrival at the block's registers. Here they are plain"
+  puts $handle "# delays from the clock edge at the clock port, for this corner only:"
+  dict for {clock pins} $references {
+    dict for {pin arrivals} $pins {
+      puts $handle [format "#   %s reaches %s at %.1f ps (min) and %.1f ps (max)" $clock $pin {*}$arrivals]
+    }
+  }
+  puts $handle "# Input delays add that arrival and output delays subtract it."
+  puts $handle [join $body "\n"]
+  close $handle
+  puts "views: wrote mst_${mode}_$corner.sdc with [llength [dict keys $references]] clocks resolved"
+  exit
+}
+
+if {$task eq "check"} {
+  set mode $::env(MST_VIEW_MODE)
+  set sdc $::env(MST_VIEW_SDC)
+  read_spef $out/mst_$corner.spef
+
+  # Refuse an SDC that still leans on the sign-off command's sdc.tcl
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  foreach word {source -reference_pin at_mean_arrival} {
+    if {[string first $word $text] >= 0} {
+      error "views: $sdc still contains '$word'"
+    }
+  }
+  read_sdc $sdc
+  if {[info commands at_mean_arrival] ne ""} {
+    error "views: reading $sdc defined at_mean_arrival"
+  }
+  sta::worst_slack_cmd max
+
+  # Compare every row with the slacks of the mode's own SDC
+  set expected {}
+  set handle [open $out/ports_${mode}_$corner.tsv]
+  foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+      port - worst {dict set expected "[lindex $fields 0] [lindex $fields 1]" [lrange $fields 2 end]}
+      reference {}
+      default {error "views: cannot read '$line' in ports_${mode}_$corner.tsv"}
+    }
+  }
+  close $handle
+  if {[dict size $expected] == 0} {
+    error "views: ports_${mode}_$corner.tsv holds no slacks"
+  }
+  set channel [file tempfile scratch]
+  write_port_slacks $channel
+  seek $channel 0
+  set measured {}
+  foreach line [split [string trimright [read $channel] "\n"] "\n"] {
+    set fields [split $line \t]
+    dict set measured "[lindex $fields 0] [lindex $fields 1]" [lrange $fields 2 end]
+  }
+  close $channel
+  file delete $scratch
+  set misses 0
+  set largest 0.0
+  dict for {key values} $expected {
+    if {![dict exists $measured $key]} {
+      puts "views: MISS $key is not in the written SDC's timing"
+      incr misses
+      continue
+    }
+    foreach want $values have [dict get $measured $key] {
+      if {$want eq $have} {
+        continue
+      }
+      if {[string is double -strict $want] && [string is double -strict $have] && "INF" ni [list $want $have]} {
+        set apart [expr {abs($want - $have)}]
+        set largest [expr {max($largest, $apart)}]
+        if {$apart <= 0.01} {
+          continue
+        }
+      }
+      puts "views: MISS $key: [join $values /] with the mode's SDC, [join [dict get $measured $key] /] with $sdc"
+      incr misses
+      break
+    }
+  }
+  if {$misses > 0} {
+    error "views: $sdc differs from constraints/mst_$mode.sdc on $misses rows"
+  }
+  puts [format "views: %s gives the same slacks on %d rows, largest difference %.4f ps" \
+    [file tail $sdc] [dict size $expected] $largest]
+  exit
 }
 
 # Extract parasitics at this corner
@@ -111,3 +300,41 @@ set handle [open $out/mst.lef w]
 puts -nonewline $handle $text
 close $handle
 puts "views: wrote mst.lef with [llength $openings] reserved M7 tracks open"
+
+# Count the SRAM instances for the notes
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeregfile_* $master]} {
+    dict incr srams $master
+  }
+}
+if {[dict size $srams] == 0} {
+  error "views: no SRAM instance found in the database"
+}
+
+# Write the notes that go with the views
+set handle [open $out/notes.txt w]
+puts $handle "Monoceros-MST hand-off views, $revision revision"
+puts $handle ""
+puts $handle "Written by make views-$revision (scripts/write_views.tcl) from"
+puts $handle "$::env(MST_VIEW_ODB)."
+puts $handle "See the guide Integrating Monoceros-MST, section Views."
+puts $handle ""
+puts $handle "The SRAM cells in mst.gds are empty. The kit has LEF and Liberty but no"
+puts $handle "GDS for its SRAM macros, so the layout holds these instances as cells"
+puts $handle "without shapes:"
+dict for {master count} $srams {
+  puts $handle "  $master, $count instances"
+}
+puts $handle "Replace them with real SRAM layout before the chip's DRC and LVS, which"
+puts $handle "otherwise see no SRAM shapes. sram_cells.txt gives the shape count of"
+puts $handle "each of these cells as read back from mst.gds."
+puts $handle ""
+puts $handle "mst_func_CORNER.sdc and mst_shift_CORNER.sdc need no other file. Their"
+puts $handle "port delays count from the clock edge at the clock port and hold only"
+puts $handle "at their own corner, so time each corner with its own SDC."
+puts $handle ""
+puts $handle "mst_CORNER.lib is written in the functional mode without input"
+puts $handle "drivers. Add the real drivers at the top level."
+close $handle
