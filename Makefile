@@ -10,6 +10,7 @@ SIGNOFF_ARGS ?=
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include flow/flow.mk
+include flow/eco.mk
 
 .PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin eco-room eco-rtl eco-bench clean
 
@@ -98,15 +99,16 @@ depth-trace:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# The block from a clean checkout to GDS, every check of the sign-off
-# command, and the project's own checks on the final database and netlist.
-# The own checks run even when the command fails, and either failure fails
-# the target.
+# Both revisions from a clean checkout: the base to GDS with every check of
+# the sign-off command and the project's own checks, then the ECO on the
+# base's final database with the same. Each step runs even when an earlier
+# one fails, and any failure fails the target.
 signoff:
 	$(MAKE) -f flow/flow.mk finish
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/mst || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-compare trace-netlist depth-trace slot-margin eco-room
@@ -266,7 +268,7 @@ eco-room:
 
 # RTL of the underflow-hysteresis ECO: the patch on a copy of the frozen RTL.
 # No fuzz is allowed, so that a patch that no longer fits stops the target.
-ECO_DIR = build/eco
+ECO_DIR ?= build/eco
 ECO_PATCH = eco/underflow_hysteresis.patch
 
 eco-rtl:

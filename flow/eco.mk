@@ -1,0 +1,147 @@
+# Underflow-hysteresis ECO on the routed base database
+#
+# Run from the repository root after the base flow: make eco-signoff
+
+ECO_DIR ?= build/eco
+ECO_WORK ?= $(ECO_DIR)/orfs
+ECO_RESULTS = $(ECO_WORK)/results/asap7/mst/eco
+ECO_REPORTS = $(ECO_WORK)/reports/asap7/mst/eco
+ECO_LOGS = $(ECO_WORK)/logs/asap7/mst/eco
+
+# The base revision's routed block
+ECO_BASE_ODB ?= $(ORFS_RESULTS)/6_final.odb
+ECO_BASE_SDC ?= $(ORFS_RESULTS)/6_final.sdc
+ECO_BASE_CHAINS ?= $(ORFS_REPORTS)/scan_chains.txt
+
+# Thread count of every OpenROAD step, pinned so that the ECO repeats exactly
+ECO_THREADS ?= 8
+
+# Command put in front of each routing attempt, for instance a lock that
+# keeps two routers off one machine
+ECO_ROUTE_PREFIX ?=
+
+# Routing attempts. An attempt that stops on a pin without access names its
+# nets, and the next one routes them again.
+ECO_ROUTE_ATTEMPTS ?= 3
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(MST_ROOT)/flow/config.mk \
+	WORK_HOME=$(abspath $(ECO_WORK)) \
+	MST_BUILD=$(abspath $(ORFS_WORK)) \
+	MST_RTL_DIR=$(abspath $(ECO_DIR))/rtl \
+	FLOW_VARIANT=eco \
+	NUM_CORES=$(ECO_THREADS) \
+	PREFETCH_DEPTH=$(PREFETCH_DEPTH) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: eco-synth eco-netlist eco-layout eco-scan eco-scan-selftest eco-check-final eco-check-final-selftest \
+	eco-slot-margin eco-own-checks eco-frozen eco-signoff eco-clean
+
+# Synthesize the patched RTL with the base flow's script and settings
+eco-synth: eco-rtl $(MACRO_LIBS)
+	rm -f $(ECO_RESULTS)/1_*
+	$(ECO_ORFS) $(abspath $(ECO_RESULTS))/1_2_yosys.v
+
+# Patch the base netlist to the patched one, with the budget of added
+# cells from the ECO's sign-off goals
+ECO_CONFIG ?= signoff/mst_eco.toml
+ECO_PATCH_DIR = $(ECO_WORK)/patch
+
+eco-netlist: eco-synth
+	mkdir -p $(ECO_PATCH_DIR)
+	ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_DUMP=$(abspath $(ECO_PATCH_DIR))/base.txt \
+	  openroad -no_init -no_splash -threads $(ECO_THREADS) -exit $(MST_ROOT)/flow/eco/dump_base.tcl > $(ECO_PATCH_DIR)/dump.log 2>&1
+	$(PYTHON) $(MST_ROOT)/flow/eco/eco_patch.py --base $(ECO_PATCH_DIR)/base.txt \
+	  --patched $(ECO_RESULTS)/1_2_yosys.v --chains $(ECO_BASE_CHAINS) \
+	  --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --ignore-port 'scan_out*' \
+	  --budget $(ECO_CONFIG) --out $(ECO_PATCH_DIR)
+
+# Place and route the patch on the base database, then write the final
+# views as the base flow does
+ECO_RETRY_NETS = $(ECO_RESULTS)/eco_route_retry.txt
+
+eco-layout: eco-netlist
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RETRY_NETS) $(ECO_RESULTS)/6_*
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_PATCH_DIR)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  echo "eco-layout: attempt $$attempt"; \
+	  MST_ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) MST_ECO_BASE_SDC=$(abspath $(ECO_BASE_SDC)) \
+	  MST_ECO_EDITS=$(abspath $(ECO_PATCH_DIR))/edits.tcl MST_ECO_RETRY_NETS=$(abspath $(ECO_RETRY_NETS)) \
+	  $(ECO_ROUTE_PREFIX) $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout_$$attempt \
+	    && break; \
+	  test -s $(ECO_RETRY_NETS) || exit 1; \
+	  test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || exit 1; \
+	done
+	$(ECO_ORFS) do-6_report do-gds
+
+# Scan shift through the ECO's chains, and its check on a copy whose first
+# new flop is cut off from its chain
+ECO_SCAN = $(ECO_WORK)/scan
+
+eco-scan:
+	$(PYTHON) scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/scan_chains.txt --build $(ECO_SCAN)
+
+eco-scan-selftest:
+	mkdir -p $(ECO_SCAN)_bad
+	cp $(ECO_SCAN)/netlist.v $(ECO_SCAN)_bad/netlist.v
+	$(PYTHON) $(MST_ROOT)/flow/eco/break_chain.py $(ECO_SCAN)_bad/netlist.v $(ECO_PATCH_DIR)/summary.txt
+	! $(PYTHON) scripts/scan_shift.py $(ECO_SCAN)_bad/netlist.v $(ECO_REPORTS)/scan_chains.txt --build $(ECO_SCAN)_bad
+
+# Floorplan, Vt mix and reserved M7 tracks of the ECO's database, and the
+# same check on a copy with half the cells in SLVT and a wire on a reserved
+# track. The floorplan's utilization is the base synthesis's, whose netlist
+# is linked beside the database.
+ECO_CHECK = $(ECO_WORK)/check_final
+
+define link-eco-check
+	mkdir -p $(ECO_CHECK)
+	ln -sf $(abspath $(ECO_RESULTS))/6_final.odb $(ECO_CHECK)/6_final.odb
+	ln -sf $(abspath $(ORFS_RESULTS))/1_synth.odb $(ECO_CHECK)/1_synth.odb
+endef
+
+eco-check-final:
+	$(link-eco-check)
+	$(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/scripts/check_floorplan.py MST_CHECK_ODB=$(abspath $(ECO_CHECK))/6_final.odb \
+	  MST_ROUTED=1 RUN_LOG_NAME_STEM=mst_check_final
+
+eco-check-final-selftest:
+	$(link-eco-check)
+	mkdir -p $(abspath $(ECO_WORK))/flowtest
+	$(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/scripts/check_floorplan.py MST_CHECK_ODB=$(abspath $(ECO_CHECK))/6_final.odb \
+	  MST_ROUTED=1 MST_SELFTEST=1 MST_SELFTEST_DIR=$(abspath $(ECO_WORK))/flowtest RUN_LOG_NAME_STEM=mst_check_final_selftest
+
+# Slot-loop setup margin of the ECO's database on its sign-off parasitics
+# The base keeps 40 ps in the slot loop as room for this ECO, and the ECO
+# revision may use it up, so its limit is the sign-off's own.
+ECO_SIGNOFF_OUT ?= build/signoff/mst_eco
+ECO_SLOT_LIMIT_PS ?= 0
+
+eco-slot-margin:
+	$(MAKE) --no-print-directory slot-margin SLOT_ODB=$(ECO_RESULTS)/6_final.odb SLOT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	  SLOT_OUT=$(ECO_WORK)/slot_margin SLOT_LIMIT_PS=$(ECO_SLOT_LIMIT_PS)
+
+# The project's own checks on the ECO's database and netlist; the lane trace
+# compares the final netlist with the patched RTL
+eco-own-checks: eco-xcheck eco-scan eco-scan-selftest eco-check-final eco-check-final-selftest eco-trace-netlist eco-slot-margin
+
+# Sign-off of the ECO revision and its own checks; either failure fails
+# the target. The build folders go to the configuration as its variables.
+ECO_SIGNOFF_VARS = -D eco_dir=$(ECO_DIR) -D orfs=$(patsubst $(CURDIR)/%,%,$(ORFS_WORK))
+
+eco-signoff: eco-layout eco-bench
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) -j $(JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	exit $$status
+
+eco-clean:
+	rm -rf $(ECO_WORK)
+
+# Record the changes of the patch and of its timing repair as exceptions of
+# the ECO's sign-off configuration, after a new base database
+eco-frozen:
+	cp $(ECO_RESULTS)/frozen.toml signoff/mst_eco.frozen.toml

@@ -1,0 +1,453 @@
+# ECO placement and routing on the routed base
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(MST_ECO_BASE_ODB)
+read_sdc $::env(MST_ECO_BASE_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Note each cell's master, place and input drivers, and each routed net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName].[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  return "-"
+}
+
+proc cell_states {} {
+  set drivers [dict create]
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver "-"
+      if {$net ne "NULL"} {
+        set name [$net getName]
+        if {![dict exists $drivers $name]} {
+          dict set drivers $name [net_driver $net]
+        }
+        set driver [dict get $drivers $name]
+      }
+      lappend inputs "[[$iterm getMTerm] getName]=$driver"
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $inputs]
+  }
+  return $states
+}
+
+set base_cells [cell_states]
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Take out the fill and open incremental global routing
+remove_fillers
+global_route -start_incremental
+
+# Apply the edits, noting every cell that they name
+set edited [dict create]
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 981 "ECO edit names a missing instance $name"
+  }
+  dict set ::edited [$inst getName] 1
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 982 "ECO edit names a missing net $name"
+  }
+  return $net
+}
+
+proc eco_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_cell {name master x y} {
+  set library_cell [$::db findMaster $master]
+  if {$library_cell eq "NULL"} {
+    utl::error FLW 983 "no master $master for $name"
+  }
+  set inst [odb::dbInst_create $::block $library_cell $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc eco_connect {name pin net} {
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 984 "$name has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [find_net $net]
+}
+
+proc eco_port {name net} {
+  set bterm [$::block findBTerm $name]
+  $bterm disconnect
+  $bterm connect [find_net $net]
+}
+
+proc eco_remove {name} {
+  odb::dbInst_destroy [find_inst $name]
+}
+
+proc eco_drop_net {name} {
+  set net [find_net $name]
+  if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+    utl::error FLW 985 "net $name still has pins"
+  }
+  odb::dbNet_destroy $net
+}
+
+source $::env(MST_ECO_EDITS)
+source $::env(MST_ROOT)/flow/connect_supplies.tcl
+
+# Lock the base cells of unchanged size, so that only new and resized cells move
+proc lock_base {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::base_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $::base_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Place the new cells
+set locked [lock_base]
+detailed_placement
+unlock $locked
+check_placement -verbose
+
+# Check that the edits changed no base cell that they do not name
+set patched_cells [cell_states]
+dict for {name state} $base_cells {
+  if {[dict exists $patched_cells $name] && [dict get $patched_cells $name] ne $state && ![dict exists $edited $name]} {
+    utl::error FLW 992 "$name changed, though no ECO edit names it"
+  }
+}
+
+# Repair the paths through the patch
+# The patch's gates come at the sizes that synthesis chose without the
+# base's loads. On R6's globally routed database they left the slot loop
+# 54 ps short at SS on placement wires, where the base had 31 ps in hand.
+# The repair works on the same estimate with the base flow's setup margin,
+# which takes up only paths that the patch made slower. Sizes, Vt swaps and
+# buffers are its moves: pin swaps, cloning and buffer removal would rewire
+# or remove base cells for no gain here.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp -verbose
+
+# Repair hold below 15 ps on the same estimate
+# A flag flop's scan output drives the next flop of its chain directly, on
+# a leaf that can arrive 28 ps later (10 ps of hold on R6's estimate). The
+# base's own paths are at 18 ps or more on this estimate, so the margin
+# stays below the flow's 20 ps to leave them alone.
+repair_timing -hold -hold_margin 15 -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Place the repair's buffers and resized cells
+set locked [lock_base]
+detailed_placement
+unlock $locked
+check_placement -verbose
+
+# Count added, removed, moved and resized cells
+set final_cells [cell_states]
+set added 0
+set moved {}
+set reshaped {}
+set resized 0
+dict for {name state} $final_cells {
+  if {![dict exists $base_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $base_cells $name] master location orient
+  if {$master ne [lindex $state 0]} {
+    incr resized
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $master ""] ne [regsub {_ASAP7_75t_[A-Z]+$} [lindex $state 0] ""]} {
+      lappend reshaped [$block findInst $name]
+    }
+  }
+  if {$location ne [lindex $state 1] || $orient ne [lindex $state 2]} {
+    lappend moved [$block findInst $name]
+  }
+}
+set removed 0
+foreach name [dict keys $base_cells] {
+  if {![dict exists $final_cells $name]} {
+    incr removed
+  }
+}
+utl::info FLW 986 "ECO cells: $added added, $removed removed, [llength $moved] moved, $resized resized."
+
+# Write the changes as exceptions of the ECO's frozen base
+# Changes from the edits and from the repair are listed apart, each group
+# with the reason that the sign-off configuration gives.
+proc write_group {stream title names} {
+  if {[llength $names] == 0} {
+    return
+  }
+  puts $stream "  # $title"
+  foreach name [lsort $names] {
+    puts $stream "  \"[string map {\\ {}} $name]\","
+  }
+}
+
+set gone {}
+set rewired {}
+set repaired {}
+dict for {name state} $base_cells {
+  if {![dict exists $patched_cells $name]} {
+    lappend gone $name
+  } elseif {[dict get $patched_cells $name] ne $state} {
+    lappend rewired $name
+  } elseif {![dict exists $final_cells $name] || [dict get $final_cells $name] ne $state} {
+    lappend repaired $name
+  }
+}
+set flops {}
+set buffers {}
+dict for {name state} $final_cells {
+  if {[dict exists $base_cells $name] || [string match eco_cell_* $name]} {
+    continue
+  }
+  if {[dict exists $patched_cells $name]} {
+    lappend flops $name
+  } else {
+    lappend buffers $name
+  }
+}
+set stream [open $::env(RESULTS_DIR)/frozen.toml w]
+puts $stream "# Exceptions to the ECO's frozen base, written by flow/eco/eco_layout.tcl (make eco-frozen)"
+puts $stream "\[frozen\]\nexcept = \["
+write_group $stream "Base gates that the rewiring leaves without loads" $gone
+write_group $stream "Base gates whose inputs the patch rewires, and the scan inputs that the flag flops take over" $rewired
+write_group $stream "Flag flops, on existing clock leaves" $flops
+puts $stream "  # Gates of the patch\n  \"eco_cell_*\","
+write_group $stream "Base cells that the timing repair resized, moved or buffered" $repaired
+write_group $stream "Buffers of the timing repair" $buffers
+puts $stream "\]"
+close $stream
+
+# Drop the wires of nets whose pins changed or moved
+# A swap to another Vt keeps the cell's pin shapes, so its nets keep their
+# wires. Any other new size counts as a move.
+set stale [dict create]
+foreach inst [concat $moved $reshaped] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set stale [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getWire] ne "NULL" && [dict exists $routed_pins $name] && [dict get $routed_pins $name] ne [net_pins $net]} {
+    dict set stale $name 1
+  }
+}
+
+# Drop the wires that end cut off on a global routing cell's edge too
+# A kept wire that the router split at a worker's edge, with a truncated
+# end there, stops the next routing pass with DRT-1231 on an untouched pin
+# (on R4, the D pin of stream 0's prefetch flop gen_entry[5].entry_data[11]),
+# so such nets are routed again from their own guides.
+set grid [$block getGCellGrid]
+set edge_x [dict create]
+set edge_y [dict create]
+foreach x [$grid getGridX] {
+  dict set edge_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set edge_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set cut_off 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net isSpecial] || [dict exists $stale [$net getName]]} {
+    continue
+  }
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y ext
+      if {$ext == 0 && ([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
+        dict set stale [$net getName] 1
+        incr cut_off
+        break
+      }
+    }
+  }
+}
+
+# Add the nets named by a routing attempt that stopped on them
+set retried 0
+if {[info exists ::env(MST_ECO_RETRY_NETS)] && [file exists $::env(MST_ECO_RETRY_NETS)]} {
+  set stream [open $::env(MST_ECO_RETRY_NETS)]
+  foreach name [split [read $stream] "\n"] {
+    if {$name ne "" && [$block findNet $name] ne "NULL" && ![dict exists $stale $name]} {
+      dict set stale $name 1
+      incr retried
+    }
+  }
+  close $stream
+}
+
+# Destroy the stale wires
+# A net whose pins did not change is not global routed again on its own,
+# so one of its pins is taken off and put back to give it new guides.
+foreach name [dict keys $stale] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+utl::info FLW 987 "ECO reroutes [dict size $stale] nets, $cut_off of them for wires cut off on a cell edge and $retried named by an earlier attempt, and the new ones."
+
+if {[env_var_equals MST_ECO_STOP place]} {
+  write_db $::env(RESULTS_DIR)/5_eco_place.odb
+  exit
+}
+
+# Route the changed nets
+# Nothing in this session may extract parasitics or otherwise rewrite the
+# kept wires before detailed routing, because the router then reads some via
+# paths on the wrong layers and finds markers on nets that were never touched.
+# Kept nets also keep their guides. Without them the router can't move a
+# kept wire out of the way, and a trial on a small block ended with 88
+# markers after 28 minutes, against none in one minute with them.
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1 -drc_report_iter_step 5]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# Route, and on a stop write the nets of the pins that it names
+# A pin without an access point (DRT-1231) on a kept net is cleared by
+# routing that net again, which eco.mk does in a new session.
+proc route_or_note {route_args} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    return
+  }
+  set names {}
+  foreach {match inst pin} [regexp -all -inline {([^\s/(){}]+)/([^\s/(){}.]+)} $message] {
+    set found [$::block findInst $inst]
+    if {$found eq "NULL"} {
+      set found [$::block findInst [string map {[ \\[ ] \\]} $inst]]
+    }
+    if {$found eq "NULL"} {
+      continue
+    }
+    set iterm [$found findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  if {[llength $names] && [info exists ::env(MST_ECO_RETRY_NETS)]} {
+    set stream [open $::env(MST_ECO_RETRY_NETS) a]
+    puts $stream [join [lsort -unique $names] "\n"]
+    close $stream
+    utl::warn FLW 989 "Detailed routing stopped on nets [lsort -unique $names]; they are noted for the next attempt."
+  }
+  error $message
+}
+route_or_note $route_args
+
+# Repair antennas on the new wires, as the base flow does after routing
+set antenna_rounds 0
+while {$antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  set locked [lock_base]
+  set diodes [repair_antennas]
+  unlock $locked
+  if {!$diodes} {
+    break
+  }
+  route_or_note $route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Report the markers that the router left
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_eco_route_drc.rpt]} {
+  set stream [open $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+}
+utl::info FLW 991 "Detailed routing left $markers markers."
+if {![design_is_routed]} {
+  utl::error FLW 990 "The ECO leaves unrouted nets."
+}
+
+# Fill and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+check_placement
+source $::env(MST_ROOT)/flow/connect_supplies.tcl
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,119 @@
+# Exceptions to the ECO's frozen base, written by flow/eco/eco_layout.tcl (make eco-frozen)
+[frozen]
+except = [
+  # Base gates that the rewiring leaves without loads
+  "_66627_",
+  "_66720_",
+  "_66902_",
+  "_66934_",
+  "_66963_",
+  "_66974_",
+  "_67166_",
+  "_67169_",
+  "_67173_",
+  "_67174_",
+  "_67176_",
+  "_67177_",
+  "_67178_",
+  "_67180_",
+  "_67181_",
+  "_67182_",
+  "_67183_",
+  "_67184_",
+  "_67185_",
+  "_67186_",
+  "_75386_",
+  "_76323_",
+  "_76327_",
+  "_76344_",
+  "_76366_",
+  "_76367_",
+  "place5372",
+  "place5373",
+  # Base gates whose inputs the patch rewires, and the scan inputs that the flag flops take over
+  "_66520_",
+  "_66628_",
+  "_66721_",
+  "_66903_",
+  "_66915_",
+  "_66935_",
+  "_66965_",
+  "_66969_",
+  "_66972_",
+  "_66976_",
+  "_66979_",
+  "_66983_",
+  "_66986_",
+  "_67101_",
+  "_67113_",
+  "_67187_",
+  "_73634_",
+  "_74884_",
+  "_74885_",
+  "_75384_",
+  "_75387_",
+  "_75390_",
+  "_75393_",
+  "_76197_",
+  "_76206_",
+  "_76215_",
+  "_76230_",
+  "_76232_",
+  "_76324_",
+  "_76328_",
+  "_76342_",
+  "_76345_",
+  "_76347_",
+  "_76362_",
+  "_79553_",
+  "_79625_",
+  "_80216_",
+  "_80217_",
+  "_80369_",
+  "place6965",
+  "u_ingress.fifo_count[0]$_SDFF_PN0_",
+  "u_slot_allocator.avail[0]$_SDFF_PP0_",
+  "u_slot_allocator.stream_epoch[2]$_SDFFE_PN0P_",
+  "u_slot_allocator.xy[68]$_SDFFE_PN0P_",
+  # Flag flops, on existing clock leaves
+  "u_slot_allocator.underflow_hold[0]$_SDFF_PP0_",
+  "u_slot_allocator.underflow_hold[1]$_SDFF_PP0_",
+  "u_slot_allocator.underflow_hold[2]$_SDFF_PP0_",
+  "u_slot_allocator.underflow_hold[3]$_SDFF_PP0_",
+  # Gates of the patch
+  "eco_cell_*",
+  # Base cells that the timing repair resized, moved or buffered
+  "_65080_",
+  "_66827_",
+  "_66828_",
+  "_66837_",
+  "_66841_",
+  "_66842_",
+  "_66845_",
+  "_66857_",
+  "_66861_",
+  "_66862_",
+  "_66864_",
+  "_66874_",
+  "_66876_",
+  "_66877_",
+  "_66878_",
+  "_66879_",
+  "_66882_",
+  "_66885_",
+  "_66888_",
+  "_66890_",
+  "_66891_",
+  "_66893_",
+  "_66898_",
+  "_66899_",
+  "_67170_",
+  "_76216_",
+  "_76365_",
+  "_80414_",
+  "hold10092",
+  # Buffers of the timing repair
+  "hold17316",
+  "rebuffer17314",
+  "rebuffer17315",
+]

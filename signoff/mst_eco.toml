@@ -1,0 +1,124 @@
+# Monoceros-MST, underflow-hysteresis ECO revision
+include = ["signoff/mst_eco.limits.toml", "signoff/mst_eco.frozen.toml"]
+design = "$eco_dir/design.json"
+
+# Build folders of the ECO and of the base flow, which make eco-signoff
+# passes with -D when they are not the defaults
+[vars]
+eco_dir = "build/eco"
+orfs = "build/orfs"
+eco = "$eco_dir/orfs/results/asap7/mst/eco"
+base = "$orfs/results/asap7/mst/base"
+
+[files]
+synth = "$eco/1_2_yosys.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mst_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mst_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { typical = "$orfs/macro_lib/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { typical = "$orfs/macro_lib/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# Drivers and loads of every port, from the specification's timing budget
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# Scan ports: the core chains are budgeted like the ingress, chain 15 like the ring
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.4]
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = "ingress_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "timestamp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Clock-domain crossings, all in the ring node and the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin passes the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_up", "u_ring_node.ring_up"]
+reason = "the handshake and each domain's reset state cross through a two-flop mst_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_operation", "u_ring_node.held_address", "u_ring_node.held_data"]
+reason = "the held access is stable while the request is high and is loaded only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.result_data", "u_ring_node.result_error"]
+reason = "the result is stable while the acknowledge is high and is captured only on the synchronized acknowledge"
+
+# The ECO changes only the slot allocator's logic and the paths through it,
+# so the rest of the routed base stays as it was. The layout script writes
+# the exceptions (make eco-frozen).
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch adds its own gates and four flag flops on existing clock leaves and scan chains, rewires the inputs of the base gates that now read new functions and removes the gates that the rewiring leaves without loads; its timing repair swaps the Vt or size of cells on the paths that the patch made slower and adds buffers there"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved_or_resized"
+value = "cells_moved + cells_resized"
+max = 400
