@@ -208,8 +208,9 @@ These cases come from run R1's sign-off reports and R2's flow reports.
      - After the tree, ``flow/scan_ends.tcl`` swaps each chain's first and
        last flop for the two flops of that chain clocked nearest the mean
        at SS and FF. Chain lengths stay the same.
-     - R4: sign-off's port skew is 19.1 ps at SS over 407 port registers,
-       and ``make scan`` passes through all 16 chains.
+     - R4: sign-off's port skew is 19.1 ps at SS over 407 port registers.
+       R6: 9.7 ps over 403, and ``make scan`` passes through all 16
+       chains.
    * - R3.2
      - The prefetch FIFO entries of streams 0 and 2 sit in the west macro
        channels, not at the east end as planned.
@@ -217,17 +218,19 @@ These cases come from run R1's sign-off reports and R2's flow reports.
      - None. A 32 um placement region east of the macro bands (R3b) left
        global routing with 19,914 overflow at the region's east edge,
        where R2 and R3 had none. The west placement stays, and clock-pin
-       slew is held by the tree's 25 um leaf clusters instead.
-     - R3b record; clock-pin slew in R4's sign-off.
+       slew is held by the tree's leaf clusters instead, 20 um and 20
+       sinks from R5 on.
+     - R3b record; clock-pin slew in sign-off, 62.9 ps at TT in R4 and
+       48.2 ps in R6.
    * - R3.3
      - R1's sign-off setup slack was 19 ps below its global-route figure,
        so margins set in the flow were not derived from measurements.
      - minor
      - ``make slot-margin`` reads sign-off's SS parasitics and lists the
        ten worst endpoints with the units they cross. R4 gained 7.8 ps
-       from global route to sign-off where R1 lost 19 ps, so the flow
-       keeps its 20 ps setup margin.
-     - R1 and R4 records.
+       from global route to sign-off where R1 lost 19 ps, and R6 lost
+       5.6 ps, so the flow keeps its 20 ps setup margin.
+     - R1, R4 and R6 records.
    * - R3.4
      - Three mutants survived: a drop counter that wraps instead of
        saturating, stream 3's secondary byte count reset to 4, and the
@@ -237,8 +240,12 @@ These cases come from run R1's sign-off reports and R2's flow reports.
        before any slot table is in force and reads 0xFFFF back. The other
        two change no output after reset, since the SS slot reloads the
        byte count before a payload slot reads it, and X.Y never exceeds
-       the allocation. Proved by k-induction.
-     - ``noslot``; ``make mutant-proofs`` and its self-test, both in CI.
+       the allocation. Proved by k-induction. Other draws of mutants
+       (``--seed`` 2 to 5) found more survivors, and the bench was
+       strengthened until every draw met the specification's bars; the
+       survivors left are listed in the B3 record.
+     - ``noslot``; ``make mutant-proofs`` and its self-test, both in CI;
+       B3 record.
    * - R3.5
      - The M7 straps are 0.032 um wide, the layer's minimum, because each
        sits between reserved tracks. A rail over 3% has no easy lever.
@@ -246,5 +253,16 @@ These cases come from run R1's sign-off reports and R2's flow reports.
      - None needed. With one strap of each supply centred every 14
        triples, R4's drop is 2.17% on VDD and 2.67% on VSS. Wider straps
        within the free tracks, or more M8 and M9 straps, remain the levers
-       if a later change raises it.
-     - R4's static drop per rail.
+       if a later change raises it. R6 has 2.17% and 2.68%.
+     - R4's and R6's static drop per rail.
+   * - R3.6
+     - The DRC check draws a sample of the die's windows (44 of 216 in
+       R1), so a marker outside the sample goes unseen.
+     - minor
+     - None needed in the flow. On R6's closing database the decks group
+       ran again with three further draws of windows.
+     - R6: ``signoff run --only decks --seed`` 2, 3 and 4, each with its
+       own output folder. Each draw checked 44 of the 216 windows, found
+       no judged marker (19,208 to 20,353 markers in the rules that stock
+       blocks break), and passed drc and lvs. The overlap between draws
+       was not measured.

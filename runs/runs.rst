@@ -22,6 +22,8 @@ R4     e9e1a5f    full sign-off run       +33.6   0       -0.9    0         0   
 R5     89ac239    detailed route, pass 1  +22.1   --      +17.4   0         8,569  8,473       56,615   ``r5_fanout_and_leaves.rst``
 E1     445d632    ECO RTL bench, proofs   --      --      --      --        --     --          --       ``e1_eco_function.rst``
 B3     3d8c5c1    RTL mutants, seeds 2-5  --      --      --      --        --     --          --       ``b3_other_draws.rst``
+R6     906d0e2    full sign-off run       +16.5   0       +7.2    0         0      8,512       56,615   ``r6_closing_run.rst``
+E2     2d01432*   ECO placed on R6        +25.1   --      +18.5   --        --     --          +71      ``e2_eco_placed.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -53,3 +55,11 @@ in the second pass of detailed routing. Its slack is the flow's at global
 route, its hold figure and area after the tree, and its DRC figure the
 router's count at 60% of its second pass. E1 ran the ECO revision's
 function targets on RTL; its figures are in its record.
+
+R6 ran ``make signoff`` from a clean checkout and passed sign-off and
+``make own-checks``; its figures are sign-off's, from extracted
+parasitics. E2 ran the ECO's scripts
+before they were committed in ``2d01432`` (on 4 threads, where the
+committed default is 8). Its slack and hold are the flow's placement
+estimates after the ECO's repair, and its cell figure counts the cells
+the ECO added.
