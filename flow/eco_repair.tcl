@@ -3,19 +3,18 @@
 # The flow repairs slew and hold on estimated wires, and R4's sign-off
 # still found 29 pins over the 320 ps slew limit (one BUFx10 driving 107
 # loads of the ingress rotator's select), 13 clock pins over 60 ps at TT
-# and one hold miss of 0.9 ps at FF. This stage extracts the routed wires,
-# repairs against them, places only the new and resized cells, and routes
-# their nets again. It is sourced after detailed routing, with the
-# router's arguments in ::all_args.
+# and one hold miss of 0.9 ps at FF. This stage times the routed wires from
+# a SPEF extracted in an earlier session, repairs against them, places only
+# the new and resized cells, and routes their nets again. It is sourced on
+# the routed database, with the SPEF in MST_ECO_SPEF and the router's
+# arguments in ::all_args.
 set block [ord::get_db_block]
 
-# Extract the routed wires and time them at both corners
-source $::env(MST_ROOT)/flow/layer_rc.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-write_spef $spef
+# Time the routed wires at both corners
+# Do not extract in this session. extract_parasitics rewrites every net's wire
+# as paths that the detailed router below reads back on the wrong layers.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(MST_ECO_SPEF)
 }
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -min
@@ -123,18 +122,54 @@ foreach net [$block getNets] {
     dict set stale $name 1
   }
 }
+
+# Drop the wires that end cut off on a global routing cell's edge too
+# The router leaves a few wires split at a worker's edge with a truncated
+# end. Its first pass over the kept wires takes such an end for a pin and
+# stops with DRT-1231 (on R4, the D pin of stream 0's prefetch flop
+# gen_entry[5].entry_data[11], net _16058_), so these unchanged nets are
+# routed again from their own guides.
+set grid [$block getGCellGrid]
+set edge_x [dict create]
+set edge_y [dict create]
+foreach x [$grid getGridX] {
+  dict set edge_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set edge_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set cut_off 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $stale [$net getName]]} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y ext
+      if {$ext == 0 && ([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
+        dict set stale [$net getName] 1
+        incr cut_off
+        break
+      }
+    }
+  }
+}
+
+# Destroy the dropped wires
 foreach name [dict keys $stale] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 970 "ECO moved or resized [llength $moved] cells and routes [dict size $stale] nets again."
+utl::info FLW 970 "ECO moved or resized [llength $moved] cells and routes [dict size $stale] nets again, $cut_off of them for wires cut off on a cell edge."
 
 # Route the changed nets again, and only those
-# With guides left on every net, the router took the whole block up again
-# (578,200 violations in its first pass on R4), so nets that kept their
-# wires lose their guides.
+# Nets that kept their wires lose their guides, so that track assignment
+# and the router's first passes take up only the changed nets.
 global_route -end_incremental
 set kept 0
 foreach net [$block getNets] {

@@ -119,9 +119,13 @@ report-final:
 	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/report_stage.tcl MST_REPORT_ODB=6_final.odb RUN_LOG_NAME_STEM=mst_report_final
 
 # Repair on extracted wires after routing, as a trial on 5_2_route.odb
+# Extraction has a session of its own, because it rewrites the wires that
+# the repair session routes around.
 route-repair:
+	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/route_repair_trial.tcl RUN_LOG_NAME_STEM=mst_route_repair_extract \
+	  MST_ECO_STEP=extract
 	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/route_repair_trial.tcl RUN_LOG_NAME_STEM=mst_route_repair \
-	  MST_ECO_HOLD_MARGIN=10 MST_ECO_CLOCK_BUFFER=BUFx24_ASAP7_75t_L MST_ECO_CLOCK_SLEW_PS=60
+	  MST_ECO_STEP=repair MST_ECO_HOLD_MARGIN=10 MST_ECO_CLOCK_BUFFER=BUFx24_ASAP7_75t_L MST_ECO_CLOCK_SLEW_PS=60
 
 # Picture of the routed block
 layout-image:
