@@ -9,9 +9,10 @@ set macro_lib_dir $::env(MST_MACRO_LIB_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Registers that the slot decision writes: per-stream slot state, the
-# underflow counters, the decision register and the owner lookahead
+# underflow counters, the decision register, the owner lookahead and, in
+# the ECO revision, the underflow hold flags
 set loop_registers {acc avail read_entry read_slot words secondary_head_word packet_open bytes_left half
-  underflow_count decision_* video_slot_sent slot owner owner_stream}
+  underflow_count decision_* video_slot_sent slot owner owner_stream underflow_hold}
 
 proc plain_name {object} {
   string map {\\ {}} [get_full_name $object]
