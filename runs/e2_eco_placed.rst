@@ -78,6 +78,23 @@ and its memory passed 12 GB, the share set for this run beside others.
 It was stopped at about 12%; at that pace the first pass alone takes
 about 67 minutes.
 
+A second trial ran ``make eco-layout`` with the committed scripts on 8
+threads, alone on the machine but for CI. Pin access and track
+assignment (257,722 vertical and 196,713 horizontal wires, the whole
+block) took 15 minutes. The first pass took 40.5 minutes (peak 21.7 GB)
+and ended with 1,501 markers; the second reached 30% with 1,265 and was
+stopped when the session had to end::
+
+    Completing 30% with 455 violations.      (pass 0)
+    [INFO DRT-0199]   Number of violations = 1501.
+    Completing 30% with 1265 violations.     (pass 1)
+
+With every base wire kept, the router still takes up the whole block in
+its first pass, and the markers it leaves are far more than 120 changed
+nets would explain. Where they lie was not read before the run stopped.
+A route of the changed nets alone (the other nets made special, as the
+closing notes of the sign-off guide describe) is the next attempt.
+
 Not run: routing to the end, antenna, DRC, LVS, timing on extracted
 parasitics, power, drop, gate-level simulation and the record. The slot
 decision slack of the ECO revision is known only as the placement
