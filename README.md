@@ -94,11 +94,14 @@ Open:
 
 - The ECO revision's layout. The patch, placement and repair are done
   and pass equivalence, the frozen check, scan shift and the lane trace
-  on the placed database. Its detailed route redoes pin access over the
-  whole block, and its first pass was on course for about 67 minutes at 4
-  threads when it was stopped. It has not run to the end, so the ECO
-  revision has no sign-off, views or slot margin from extracted
-  parasitics.
+  on the placed database. Its detailed route takes up the whole block:
+  on 8 threads the first pass took 40.5 minutes and left 1,501 markers,
+  and the trial was stopped in the second pass (record E2). The ECO
+  revision has no routed database, sign-off, views or slot margin from
+  extracted parasitics. Routing only the changed nets is the next step.
+- Release time: the base's `make signoff` took 4 h 28 min in R6, so a
+  release run that also routes the ECO this way would exceed one working
+  session.
 - Release 1.0: `make signoff` now builds both revisions, and the release
   run at one commit has not been made. No tag exists.
 - 56,615 placed cells against about 50,000 planned: 8,027 of the 9,565
