@@ -35,22 +35,8 @@ foreach inst $locked {
 }
 
 # Note each routed net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    dict set routed_pins [$net getName] [net_pins $net]
-  }
-}
+source $::env(MST_ROOT)/flow/reroute.tcl
+set routed_pins [routed_net_pins $block]
 
 # Upsize the leaf clock buffers whose sinks see too much slew
 # Leaves of 17 sinks on long wires reached 62.9 ps of clock-pin slew at TT
@@ -107,56 +93,10 @@ foreach inst $locked {
     lappend moved $inst
   }
 }
-set stale [dict create]
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set stale [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getWire] ne "NULL" && [dict exists $routed_pins $name] && [dict get $routed_pins $name] ne [net_pins $net]} {
-    dict set stale $name 1
-  }
-}
+set stale [stale_nets $block $moved $routed_pins]
 
 # Drop the wires that end cut off on a global routing cell's edge too
-# The router leaves a few wires split at a worker's edge with a truncated
-# end. Its first pass over the kept wires takes such an end for a pin and
-# stops with DRT-1231 (on R4, the D pin of stream 0's prefetch flop
-# gen_entry[5].entry_data[11], net _16058_), so these unchanged nets are
-# routed again from their own guides.
-set grid [$block getGCellGrid]
-set edge_x [dict create]
-set edge_y [dict create]
-foreach x [$grid getGridX] {
-  dict set edge_x $x 1
-}
-foreach y [$grid getGridY] {
-  dict set edge_y $y 1
-}
-set decoder [odb::dbWireDecoder]
-set cut_off 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $stale [$net getName]]} {
-    continue
-  }
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y ext
-      if {$ext == 0 && ([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
-        dict set stale [$net getName] 1
-        incr cut_off
-        break
-      }
-    }
-  }
-}
+set cut_off [add_cut_off_nets $block stale]
 
 # Destroy the dropped wires
 foreach name [dict keys $stale] {

@@ -10,18 +10,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Note each cell's master, place and input drivers, and each routed net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source $::env(MST_ROOT)/flow/reroute.tcl
 
+# Note each cell's master, place and input drivers, and each routed net's pins
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -65,12 +56,7 @@ proc cell_states {} {
 }
 
 set base_cells [cell_states]
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    dict set routed_pins [$net getName] [net_pins $net]
-  }
-}
+set routed_pins [routed_net_pins $block]
 
 # Take out the fill and open incremental global routing
 remove_fillers
@@ -285,54 +271,10 @@ close $stream
 # Drop the wires of nets whose pins changed or moved
 # A swap to another Vt keeps the cell's pin shapes, so its nets keep their
 # wires. Any other new size counts as a move.
-set stale [dict create]
-foreach inst [concat $moved $reshaped] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set stale [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getWire] ne "NULL" && [dict exists $routed_pins $name] && [dict get $routed_pins $name] ne [net_pins $net]} {
-    dict set stale $name 1
-  }
-}
+set stale [stale_nets $block [concat $moved $reshaped] $routed_pins]
 
 # Drop the wires that end cut off on a global routing cell's edge too
-# A kept wire that the router split at a worker's edge, with a truncated
-# end there, stops the next routing pass with DRT-1231 on an untouched pin
-# (on R4, the D pin of stream 0's prefetch flop gen_entry[5].entry_data[11]),
-# so such nets are routed again from their own guides.
-set grid [$block getGCellGrid]
-set edge_x [dict create]
-set edge_y [dict create]
-foreach x [$grid getGridX] {
-  dict set edge_x $x 1
-}
-foreach y [$grid getGridY] {
-  dict set edge_y $y 1
-}
-set decoder [odb::dbWireDecoder]
-set cut_off 0
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [$net isSpecial] || [dict exists $stale [$net getName]]} {
-    continue
-  }
-  $decoder begin [$net getWire]
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y ext
-      if {$ext == 0 && ([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
-        dict set stale [$net getName] 1
-        incr cut_off
-        break
-      }
-    }
-  }
-}
+set cut_off [add_cut_off_nets $block stale]
 
 # Add the nets named by a routing attempt that stopped on them
 set retried 0
