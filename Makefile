@@ -103,12 +103,27 @@ early:
 # the sign-off command and the project's own checks, then the ECO on the
 # base's final database with the same. Each step runs even when an earlier
 # one fails, and any failure fails the target.
+# Both revisions: the base flow, then the base's sign-off and own checks
+# beside the ECO's layout and bench on the base's final database, then the
+# ECO's sign-off and own checks. The ECO's sign-off starts after the base's,
+# so that two runs never record into runs/signoff.csv at once. The ECO's
+# output goes to ECO_LOG and is shown at the end.
+ECO_LOG ?= build/eco_signoff.log
+BASE_SIGNED = build/.base_signoff_done
+
 signoff:
 	$(MAKE) -f flow/flow.mk finish
+	rm -f $(BASE_SIGNED)
 	status=0; \
+	( $(MAKE) eco-layout eco-bench && \
+	  while [ ! -e $(BASE_SIGNED) ]; do sleep 10; done && \
+	  $(MAKE) -k eco-signoff-run ) > $(ECO_LOG) 2>&1 & eco=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/mst || status=1; \
+	touch $(BASE_SIGNED); \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k eco-signoff || status=1; \
+	eco_status=0; wait $$eco || eco_status=1; \
+	echo "signoff: ECO revision (from $(ECO_LOG))"; cat $(ECO_LOG); \
+	test $$eco_status = 0 || { echo "signoff: the ECO revision failed, see $(ECO_LOG)"; status=1; }; \
 	exit $$status
 
 own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-compare trace-netlist depth-trace slot-margin eco-room

@@ -16,13 +16,12 @@ ECO_BASE_CHAINS ?= $(ORFS_REPORTS)/scan_chains.txt
 # Thread count of every OpenROAD step, pinned so that the ECO repeats exactly
 ECO_THREADS ?= 8
 
-# Command put in front of each routing attempt, for instance a lock that
-# keeps two routers off one machine
-ECO_ROUTE_PREFIX ?=
 
-# Routing attempts. An attempt that stops on a pin without access names its
-# nets, and the next one routes them again.
-ECO_ROUTE_ATTEMPTS ?= 3
+# Routing rounds. A round that ends with markers on held wires names their
+# nets, and the next round routes them again. Each round ends after
+# ECO_ROUTE_END_ITER passes.
+ECO_ROUTE_ROUNDS ?= 3
+ECO_ROUTE_END_ITER ?= 8
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
@@ -36,7 +35,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: eco-synth eco-netlist eco-layout eco-scan eco-scan-selftest eco-check-final eco-check-final-selftest \
-	eco-slot-margin eco-own-checks eco-frozen eco-signoff eco-clean
+	eco-slot-margin eco-own-checks eco-frozen eco-signoff eco-signoff-run eco-clean
 
 # Synthesize the patched RTL with the base flow's script and settings
 eco-synth: eco-rtl $(MACRO_LIBS)
@@ -58,24 +57,42 @@ eco-netlist: eco-synth
 	  --budget $(ECO_CONFIG) --out $(ECO_PATCH_DIR)
 
 # Place and route the patch on the base database, then write the final
-# views as the base flow does
-ECO_RETRY_NETS = $(ECO_RESULTS)/eco_route_retry.txt
+# views as the base flow does. The placement session (eco_layout.tcl)
+# writes the globally routed database; hold_wires.py makes every kept wire
+# a fixed special wire, eco_route.tcl routes the rest, hold_wires.py gives
+# the kept nets their wires back and eco_finish.tcl fills.
+ECO_RELEASE = $(ECO_RESULTS)/eco_route_release.txt
+ECO_HOLD = openroad -python -no_init -no_splash -exit $(MST_ROOT)/flow/eco/hold_wires.py
+ECO_HELD = $(abspath $(ECO_RESULTS))/5_eco_held
 
 eco-layout: eco-netlist
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	rm -f $(ECO_RETRY_NETS) $(ECO_RESULTS)/6_*
+	rm -f $(ECO_RESULTS)/5_eco_* $(ECO_RESULTS)/6_*
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_PATCH_DIR)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
-	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  echo "eco-layout: attempt $$attempt"; \
-	  MST_ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) MST_ECO_BASE_SDC=$(abspath $(ECO_BASE_SDC)) \
-	  MST_ECO_EDITS=$(abspath $(ECO_PATCH_DIR))/edits.tcl MST_ECO_RETRY_NETS=$(abspath $(ECO_RETRY_NETS)) \
-	  $(ECO_ROUTE_PREFIX) $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout_$$attempt \
-	    && break; \
-	  test -s $(ECO_RETRY_NETS) || exit 1; \
-	  test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || exit 1; \
+	MST_ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) MST_ECO_BASE_SDC=$(abspath $(ECO_BASE_SDC)) \
+	  MST_ECO_EDITS=$(abspath $(ECO_PATCH_DIR))/edits.tcl \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout
+	$(ECO_HOLD) hold $(ECO_RESULTS)/5_eco_grt.odb $(ECO_HELD).odb $(ECO_HELD).txt > $(ECO_LOGS)/eco_hold.log 2>&1 \
+	  || { cat $(ECO_LOGS)/eco_hold.log; exit 1; }
+	cat $(ECO_LOGS)/eco_hold.log
+	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	  echo "eco-layout: routing round $$round"; \
+	  rm -f $(ECO_RELEASE); \
+	  MST_ECO_HELD_ODB=$(ECO_HELD).odb MST_ECO_ROUTED_ODB=$(ECO_HELD)_routed.odb MST_ECO_RELEASE=$(abspath $(ECO_RELEASE)) \
+	  MST_ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) MST_ECO_LAST_ROUND=$$(test $$round = $(ECO_ROUTE_ROUNDS) && echo 1 || echo 0) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$round || exit 1; \
+	  test -s $(ECO_RELEASE) || break; \
+	  $(ECO_HOLD) release $(ECO_HELD)_routed.odb $(ECO_HELD).odb $(ECO_HELD).txt $(ECO_RELEASE) \
+	    > $(ECO_LOGS)/eco_release_$$round.log 2>&1 || { cat $(ECO_LOGS)/eco_release_$$round.log; exit 1; }; \
+	  cat $(ECO_LOGS)/eco_release_$$round.log; \
 	done
+	$(ECO_HOLD) restore $(ECO_HELD)_routed.odb $(ECO_RESULTS)/5_eco_route.odb $(ECO_HELD).txt > $(ECO_LOGS)/eco_restore.log 2>&1 \
+	  || { cat $(ECO_LOGS)/eco_restore.log; exit 1; }
+	cat $(ECO_LOGS)/eco_restore.log
+	MST_ECO_ROUTE_ODB=$(abspath $(ECO_RESULTS))/5_eco_route.odb \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish
 	$(ECO_ORFS) do-6_report do-gds
 
 # Scan shift through the ECO's chains, and its check on a copy whose first
@@ -133,6 +150,9 @@ eco-own-checks: eco-xcheck eco-scan eco-scan-selftest eco-check-final eco-check-
 ECO_SIGNOFF_VARS = -D eco_dir=$(ECO_DIR) -D orfs=$(patsubst $(CURDIR)/%,%,$(ORFS_WORK))
 
 eco-signoff: eco-layout eco-bench
+	$(MAKE) -k eco-signoff-run
+
+eco-signoff-run:
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) -j $(JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \

@@ -58,8 +58,10 @@ proc cell_states {} {
 set base_cells [cell_states]
 set routed_pins [routed_net_pins $block]
 
-# Take out the fill and open incremental global routing
+# Take out the fill and open incremental global routing, with the base
+# flow's layer adjustments
 remove_fillers
+source $::env(MST_ROOT)/flow/grt_layers.tcl
 global_route -start_incremental
 
 # Apply the edits, noting every cell that they name
@@ -273,22 +275,6 @@ close $stream
 # wires. Any other new size counts as a move.
 set stale [stale_nets $block [concat $moved $reshaped] $routed_pins]
 
-# Drop the wires that end cut off on a global routing cell's edge too
-set cut_off [add_cut_off_nets $block stale]
-
-# Add the nets named by a routing attempt that stopped on them
-set retried 0
-if {[info exists ::env(MST_ECO_RETRY_NETS)] && [file exists $::env(MST_ECO_RETRY_NETS)]} {
-  set stream [open $::env(MST_ECO_RETRY_NETS)]
-  foreach name [split [read $stream] "\n"] {
-    if {$name ne "" && [$block findNet $name] ne "NULL" && ![dict exists $stale $name]} {
-      dict set stale $name 1
-      incr retried
-    }
-  }
-  close $stream
-}
-
 # Destroy the stale wires
 # A net whose pins did not change is not global routed again on its own,
 # so one of its pins is taken off and put back to give it new guides.
@@ -304,92 +290,10 @@ foreach name [dict keys $stale] {
     $iterm connect $net
   }
 }
-utl::info FLW 987 "ECO reroutes [dict size $stale] nets, $cut_off of them for wires cut off on a cell edge and $retried named by an earlier attempt, and the new ones."
+utl::info FLW 987 "ECO reroutes [dict size $stale] nets whose pins changed or moved, and the new ones."
 
-if {[env_var_equals MST_ECO_STOP place]} {
-  write_db $::env(RESULTS_DIR)/5_eco_place.odb
-  exit
-}
-
-# Route the changed nets
-# Nothing in this session may extract parasitics or otherwise rewrite the
-# kept wires before detailed routing, because the router then reads some via
-# paths on the wrong layers and finds markers on nets that were never touched.
-# Kept nets also keep their guides. Without them the router can't move a
-# kept wire out of the way, and a trial on a small block ended with 88
-# markers after 28 minutes, against none in one minute with them.
+# Global route the changed nets and write the database for detailed
+# routing, which flow/eco/hold_wires.py and flow/eco/eco_route.tcl do
+# with every kept wire held in place
 global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -verbose 1 -drc_report_iter_step 5]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# Route, and on a stop write the nets of the pins that it names
-# A pin without an access point (DRT-1231) on a kept net is cleared by
-# routing that net again, which eco.mk does in a new session.
-proc route_or_note {route_args} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    return
-  }
-  set names {}
-  foreach {match inst pin} [regexp -all -inline {([^\s/(){}]+)/([^\s/(){}.]+)} $message] {
-    set found [$::block findInst $inst]
-    if {$found eq "NULL"} {
-      set found [$::block findInst [string map {[ \\[ ] \\]} $inst]]
-    }
-    if {$found eq "NULL"} {
-      continue
-    }
-    set iterm [$found findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend names [[$iterm getNet] getName]
-    }
-  }
-  if {[llength $names] && [info exists ::env(MST_ECO_RETRY_NETS)]} {
-    set stream [open $::env(MST_ECO_RETRY_NETS) a]
-    puts $stream [join [lsort -unique $names] "\n"]
-    close $stream
-    utl::warn FLW 989 "Detailed routing stopped on nets [lsort -unique $names]; they are noted for the next attempt."
-  }
-  error $message
-}
-route_or_note $route_args
-
-# Repair antennas on the new wires, as the base flow does after routing
-set antenna_rounds 0
-while {$antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  set locked [lock_base]
-  set diodes [repair_antennas]
-  unlock $locked
-  if {!$diodes} {
-    break
-  }
-  route_or_note $route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# Report the markers that the router left
-set markers 0
-if {[file exists $::env(REPORTS_DIR)/5_eco_route_drc.rpt]} {
-  set stream [open $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-}
-utl::info FLW 991 "Detailed routing left $markers markers."
-if {![design_is_routed]} {
-  utl::error FLW 990 "The ECO leaves unrouted nets."
-}
-
-# Fill and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-check_placement
-source $::env(MST_ROOT)/flow/connect_supplies.tcl
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/5_eco_grt.odb

@@ -1,0 +1,212 @@
+"""Hold the kept wires of a routed block while the ECO's nets are routed.
+
+hold:    every routed signal net that is not to be routed again becomes a
+         special net whose wire shapes are copied as special wires, so that
+         the detailed router treats them as fixed and never reroutes them.
+         Its own wire is detached and kept in the database unchanged.
+         Its global routing guides are taken off too, since the router
+         stops on a special net with guides, and kept in a file. The
+         stored pin access points are dropped (see clear_access_points).
+release: the named held nets are given back to the router: their special
+         copies and kept wires are removed and their guides put back, so
+         that the next routing round routes them again.
+restore: the special copies are removed and each net gets its own wire and
+         guides back.
+
+Usage (OpenROAD's Python):
+  openroad -python -exit hold_wires.py hold IN.odb OUT.odb HELD.txt
+  openroad -python -exit hold_wires.py release IN.odb OUT.odb HELD.txt NETS.txt
+  openroad -python -exit hold_wires.py restore IN.odb OUT.odb HELD.txt
+HELD.txt lists each held net with the id of its detached wire, and
+HELD.txt.guides each held net's guides.
+"""
+import sys
+
+import odb
+
+
+def read(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+def copy_shapes(wire, swire):
+    """Copy each segment and via of a wire into a special wire; returns the count."""
+    count = 0
+    itr = odb.dbWirePathItr()
+    itr.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while itr.getNextPath(path):
+        while itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                origin = path_shape.point
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(swire, via, origin.x(), origin.y(), "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+            count += 1
+    return count
+
+
+def layer_name(layer):
+    return layer.getName() if layer is not None else "-"
+
+
+def write_guides(net, stream):
+    """Write a net's guides, one line each, and take them off the net."""
+    for guide in net.getGuides():
+        box = guide.getBox()
+        stream.write(f"{net.getName()} {layer_name(guide.getLayer())} {layer_name(guide.getViaLayer())} "
+                     f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {int(guide.isCongested())} "
+                     f"{int(guide.isJumper())} {int(guide.isConnectedToTerm())}\n")
+    net.clearGuides()
+
+
+def read_guides(block, path):
+    """Put back the guides that write_guides took off."""
+    tech = block.getTech()
+    count = 0
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    # A new guide goes to the head of its net's list: create them in reverse
+    # to keep each net's order.
+    for line in reversed(lines):
+        name, layer, via_layer, x1, y1, x2, y2, congested, jumper, connected = line.split()
+        net = block.findNet(name)
+        box = odb.Rect(int(x1), int(y1), int(x2), int(y2))
+        guide = odb.dbGuide.create(net, tech.findLayer(layer),
+                                   tech.findLayer(via_layer) if via_layer != "-" else None,
+                                   box, congested == "1")
+        guide.setIsJumper(jumper == "1")
+        guide.setIsConnectedToTerm(connected == "1")
+        count += 1
+    return count
+
+
+def clear_access_points(block):
+    """Drop the pin access points that the base's router stored.
+
+    The router writes its access points back at the end, and with the
+    base's points still in the database it stopped there with a
+    segmentation fault in dbITerm::setAccessPoint (on R6's database and on a
+    small test block alike). Without them it computes and writes its own,
+    as on a database read from DEF. Returns the number of pins cleared.
+    """
+    cleared = 0
+    groups = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        groups[master] = max(groups.get(master, -1), inst.getPinAccessIdx())
+        for iterm in inst.getITerms():
+            if iterm.getPrefAccessPoints():
+                cleared += 1
+            iterm.clearPrefAccessPoints()
+    for master, last in groups.items():
+        for index in range(last + 1):
+            master.clearPinAccess(index)
+    return cleared
+
+
+def hold(block, held_path):
+    held = 0
+    shapes = 0
+    with open(held_path, "w") as stream, open(held_path + ".guides", "w") as guides:
+        for net in block.getNets():
+            wire = net.getWire()
+            if wire is None or net.isSpecial():
+                continue
+            swire = odb.dbSWire_create(net, "ROUTED")
+            shapes += copy_shapes(wire, swire)
+            stream.write(f"{net.getName()} {wire.getId()}\n")
+            write_guides(net, guides)
+            wire.detach()
+            net.setSpecial()
+            held += 1
+    cleared = clear_access_points(block)
+    print(f"hold_wires: {held} nets held as special wires, {shapes} shapes; "
+          f"access points of {cleared} pins cleared")
+    if held == 0:
+        sys.exit("hold_wires: no routed net to hold")
+
+
+def restore(block, held_path):
+    restored = 0
+    with open(held_path) as stream:
+        for line in stream:
+            name, wire_id = line.split()
+            net = block.findNet(name)
+            if net is None:
+                sys.exit(f"hold_wires: held net {name} is missing")
+            if net.getWire() is not None:
+                sys.exit(f"hold_wires: held net {name} was routed again")
+            for swire in list(net.getSWires()):
+                odb.dbSWire_destroy(swire)
+            net.clearSpecial()
+            wire = odb.dbWire_getWire(block, int(wire_id))
+            if wire is None:
+                sys.exit(f"hold_wires: wire {wire_id} of {name} is missing")
+            wire.attach(net)
+            restored += 1
+    guides = read_guides(block, held_path + ".guides")
+    print(f"hold_wires: {restored} nets restored with {guides} guides")
+
+
+def release(block, held_path, names_path):
+    """Give held nets back to the router: no special wire, no wire, their guides.
+
+    Their detached wires are destroyed, and the held list and its guides
+    lose them, so that restore leaves them as the router wrote them.
+    """
+    with open(names_path) as stream:
+        names = set(stream.read().split())
+    with open(held_path) as stream:
+        held = [line.split() for line in stream if line.strip()]
+    with open(held_path + ".guides") as stream:
+        guide_lines = stream.read().splitlines()
+    held_names = {name for name, _ in held}
+    missing = names - held_names
+    if missing:
+        sys.exit(f"hold_wires: cannot release nets that are not held: {' '.join(sorted(missing))}")
+    for name, wire_id in held:
+        if name not in names:
+            continue
+        net = block.findNet(name)
+        for swire in list(net.getSWires()):
+            odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        wire = odb.dbWire_getWire(block, int(wire_id))
+        if wire is None:
+            sys.exit(f"hold_wires: wire {wire_id} of {name} is missing")
+        odb.dbWire_destroy(wire)
+    released_guides = [line for line in guide_lines if line.split(" ", 1)[0] in names]
+    kept_guides = [line for line in guide_lines if line.split(" ", 1)[0] not in names]
+    released_path = held_path + ".released"
+    with open(released_path, "w") as stream:
+        stream.write("".join(line + "\n" for line in released_guides))
+    guides = read_guides(block, released_path)
+    with open(held_path, "w") as stream:
+        stream.write("".join(f"{name} {wire_id}\n" for name, wire_id in held if name not in names))
+    with open(held_path + ".guides", "w") as stream:
+        stream.write("".join(line + "\n" for line in kept_guides))
+    print(f"hold_wires: {len(names)} nets released with {guides} guides: {' '.join(sorted(names))}")
+
+
+def main():
+    mode, source, target, held_path = sys.argv[1:5]
+    db, block = read(source)
+    if mode == "hold":
+        hold(block, held_path)
+    elif mode == "restore":
+        restore(block, held_path)
+    elif mode == "release":
+        release(block, held_path, sys.argv[5])
+    else:
+        sys.exit(f"hold_wires: unknown mode {mode}")
+    odb.write_db(db, target)
+
+
+main()
