@@ -12,9 +12,8 @@ The figures in this guide come from run R6 (``make signoff`` from a clean
 checkout of commit ``906d0e2``) and from ``make views-base`` run on R6's
 final database, unless a table or a sentence names another run.
 The sign-off command ended R6 with ``SIGNOFF PASS`` (28 checks passed, six
-not applicable). The project's own checks, which ``make signoff`` runs
-after the command, were still running when this guide was written, and
-their results are not given here.
+not applicable), and the project's own checks, which ``make signoff`` runs
+after the command, passed in full (the run's record gives them).
 
 Views
 -----
@@ -419,10 +418,20 @@ views                  ``build/views/base``                 ``build/views/eco``
 The ECO revision waits for the monitor vendor's interoperability approval,
 so the base revision ships without it and both are delivered. Its exact
 behaviour is given in the Underflow-hysteresis revision section of the
-Monoceros-MST specification. No ECO database has been built yet, so no
-ECO views exist, and the rows above for the ECO revision describe the
-plan rather than a run. None of the ECO revision's layout figures has
-been measured: its pins, grid and M7 reservation, chain lengths, clock
-insertion, port timing, resolved SDC arrivals, static drop, and the
-comparison of its timing models with sign-off. The figures in this guide
-are the base revision's.
+Monoceros-MST specification.
+
+The ECO revision's layout has been built once on R6's database (run E3a,
+record E3 in ``runs/``), and it is not signed off: sign-off found 72
+routing violations, 10 DRC markers and 4 LVS shorts, each between a wire
+that the ECO kept and a new wire or a new flag flop. Do not use its views
+in a chip yet. What that run measured, with sign-off's extraction: setup
++12.6 ps at SS (on the slot loop), hold +7.3 ps at FF, port registers
+9.7 ps from the mean clock arrival at SS, the same static drop as the
+base (VDD 2.17%, VSS 2.68%), 16 scan chains with 730 to 732 flops in the
+core chains and 120 in the ring chain (5,433 bits checked by the scan
+shift), and six SDC files that matched the flow's SDC on every port. Its
+timing models, compared with sign-off's timing of the same ports as for
+the base, differed by at most 113.7 ps, on ``lane_valid`` clock to
+output, max, at SS, as the base's did. The outline, pins, power grid and
+M7 reservation are the base's by construction, and sign-off's frozen check
+passed on them. The other figures in this guide are the base revision's.

@@ -23,6 +23,12 @@ ECO_THREADS ?= 8
 ECO_ROUTE_ROUNDS ?= 3
 ECO_ROUTE_END_ITER ?= 8
 
+# With zero or more, routed nets within this many database units of a
+# guide of a net to be routed stay routed nets and only the rest are held
+# (run E3b used 1140, two global routing cells). Negative holds every
+# routed net, the default (run E3a).
+ECO_HOLD_HALO ?= -1
+
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(MST_ROOT)/flow/config.mk \
@@ -74,7 +80,7 @@ eco-layout: eco-netlist
 	MST_ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) MST_ECO_BASE_SDC=$(abspath $(ECO_BASE_SDC)) \
 	  MST_ECO_EDITS=$(abspath $(ECO_PATCH_DIR))/edits.tcl \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout
-	$(ECO_HOLD) hold $(ECO_RESULTS)/5_eco_grt.odb $(ECO_HELD).odb $(ECO_HELD).txt > $(ECO_LOGS)/eco_hold.log 2>&1 \
+	$(ECO_HOLD) hold $(ECO_RESULTS)/5_eco_grt.odb $(ECO_HELD).odb $(ECO_HELD).txt $(ECO_HOLD_HALO) > $(ECO_LOGS)/eco_hold.log 2>&1 \
 	  || { cat $(ECO_LOGS)/eco_hold.log; exit 1; }
 	cat $(ECO_LOGS)/eco_hold.log
 	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \

@@ -1,9 +1,10 @@
 """Hold the kept wires of a routed block while the ECO's nets are routed.
 
-hold:    every routed signal net that is not to be routed again becomes a
-         special net whose wire shapes are copied as special wires, so that
-         the detailed router treats them as fixed and never reroutes them.
-         Its own wire is detached and kept in the database unchanged.
+hold:    every routed signal net that keeps its wire (with a HALO of zero
+         or more, only those with no shape within HALO database units of a
+         guide of a net to be routed) becomes a special net whose wire
+         shapes are copied as special wires, so that the detailed router
+         treats them as fixed and never reroutes them. Its own wire is detached and kept in the database unchanged.
          Its global routing guides are taken off too, since the router
          stops on a special net with guides, and kept in a file. The
          stored pin access points are dropped (see clear_access_points).
@@ -14,7 +15,7 @@ restore: the special copies are removed and each net gets its own wire and
          guides back.
 
 Usage (OpenROAD's Python):
-  openroad -python -exit hold_wires.py hold IN.odb OUT.odb HELD.txt
+  openroad -python -exit hold_wires.py hold IN.odb OUT.odb HELD.txt HALO
   openroad -python -exit hold_wires.py release IN.odb OUT.odb HELD.txt NETS.txt
   openroad -python -exit hold_wires.py restore IN.odb OUT.odb HELD.txt
 HELD.txt lists each held net with the id of its detached wire, and
@@ -111,13 +112,111 @@ def clear_access_points(block):
     return cleared
 
 
-def hold(block, held_path):
+class Zone:
+    """The boxes where the ECO's nets may run, on a coarse grid for lookup."""
+
+    def __init__(self, boxes, bin_size):
+        self.bin = bin_size
+        self.bins = {}
+        for box in boxes:
+            for key in self.keys(*box):
+                self.bins.setdefault(key, []).append(box)
+
+    def keys(self, x1, y1, x2, y2):
+        for i in range(x1 // self.bin, x2 // self.bin + 1):
+            for j in range(y1 // self.bin, y2 // self.bin + 1):
+                yield i, j
+
+    def touches(self, x1, y1, x2, y2):
+        for key in self.keys(x1, y1, x2, y2):
+            for bx1, by1, bx2, by2 in self.bins.get(key, ()):
+                if x1 <= bx2 and bx1 <= x2 and y1 <= by2 and by1 <= y2:
+                    return True
+        return False
+
+
+def eco_zone(block, halo):
+    """Guides of the nets that are to be routed, each grown by the halo."""
+    boxes = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is not None:
+            continue
+        for guide in net.getGuides():
+            box = guide.getBox()
+            boxes.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+    if not boxes:
+        sys.exit("hold_wires: no net to route, so no ECO zone")
+    return Zone(boxes, 4 * halo)
+
+
+def wire_touches(wire, zone):
+    itr = odb.dbWirePathItr()
+    itr.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while itr.getNextPath(path):
+        while itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            if zone.touches(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                return True
+    return False
+
+
+def cut_off(wire, edges_x, edges_y):
+    """A wire end without extension on a global routing cell's edge.
+
+    The router leaves a few wires split at a worker's edge with a truncated
+    end, and when it reads such a wire again it takes the end for a pin and
+    stops with DRT-1231 (seen on run R4's database), so such a net is routed
+    again from its guides.
+    """
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return False
+        if op == odb.dbWireDecoder.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+            if ext == 0 and (x in edges_x or y in edges_y):
+                return True
+
+
+def hold(block, held_path, halo):
+    """Hold the routed nets outside the ECO zone; keep those inside as routed nets.
+
+    A negative halo holds every routed net (runs E3a and the default). The
+    router checks its new wires against special wires less fully than
+    against other nets' wires: with every kept net held, the routing on R6's
+    database ended with no marker, yet sign-off's check of the restored
+    block found 72 violations, each between a held wire and a new wire or
+    cell (55 corner spacings on M2 and M3, shorts on the flag flops' M2
+    pins, end-of-line spacings). Nets with a shape within the halo of a
+    guide of a net to be routed can stay routed nets, which the router
+    checks in full and may move, while only the rest are held. In run E3b
+    (a halo of 1,140) that kept 15,136 nets as routed nets, and the
+    router's first pass found 1,493 markers, as many as with no net held
+    (run E2), so this is not the default.
+    """
+    zone = eco_zone(block, halo) if halo >= 0 else None
+    grid = block.getGCellGrid()
+    edges_x = set(grid.getGridX())
+    edges_y = set(grid.getGridY())
     held = 0
     shapes = 0
+    kept = 0
+    rerouted = []
     with open(held_path, "w") as stream, open(held_path + ".guides", "w") as guides:
         for net in block.getNets():
             wire = net.getWire()
             if wire is None or net.isSpecial():
+                continue
+            if zone is not None and wire_touches(wire, zone):
+                if cut_off(wire, edges_x, edges_y):
+                    odb.dbWire_destroy(wire)
+                    rerouted.append(net.getName())
+                else:
+                    kept += 1
                 continue
             swire = odb.dbSWire_create(net, "ROUTED")
             shapes += copy_shapes(wire, swire)
@@ -126,6 +225,9 @@ def hold(block, held_path):
             wire.detach()
             net.setSpecial()
             held += 1
+    if zone is not None:
+        print(f"hold_wires: {kept} routed nets within {halo} units of the ECO's guides stay routed nets; "
+              f"{len(rerouted)} of them with a cut-off end lose their wires: {' '.join(rerouted)}")
     cleared = clear_access_points(block)
     print(f"hold_wires: {held} nets held as special wires, {shapes} shapes; "
           f"access points of {cleared} pins cleared")
@@ -199,7 +301,7 @@ def main():
     mode, source, target, held_path = sys.argv[1:5]
     db, block = read(source)
     if mode == "hold":
-        hold(block, held_path)
+        hold(block, held_path, int(sys.argv[5]))
     elif mode == "restore":
         restore(block, held_path)
     elif mode == "release":

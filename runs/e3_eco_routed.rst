@@ -1,0 +1,137 @@
+E3: the ECO routed on R6 with held wires
+========================================
+
+Runs E3a and E3b: ``make eco-layout`` (``flow/eco.mk``) on a copy of R6's
+final database, 8 threads, in a build folder of their own, followed by
+``signoff run signoff/mst_eco.toml`` with its own ``--out``. E3a ran the
+scripts of commit ``dc245d6``; E3b ran them with the change to
+``flow/eco/hold_wires.py`` and ``flow/eco.mk`` that this record explains,
+before it was committed. The patch, placement and timing repair are those
+of run E2 (71 cells added, 28 removed, 0 moved, 29 resized; setup +25.1 ps
+and hold +18.5 ps on the placement estimate).
+
+Why the routing changed
+-----------------------
+
+In E2 the kept wires stayed ordinary routed wires, and detailed routing's
+first pass went over the whole block: 40.5 minutes and 1,501 markers, then
+the trial was stopped. ``signoff help closing`` describes holding the other
+wires as special nets. ``flow/eco/hold_wires.py`` does that on the
+database: each kept net's wire shapes are copied into special wires, its
+own wire is detached with its guides saved, and after routing each net
+gets its own wire and guides back. On a small test block the round trip
+gave a byte-identical DEF and guide file.
+
+Two traps were met on the way, both on R6's database and on the small
+block:
+
+- The router stopped with a segmentation fault in
+  ``dbITerm::setAccessPoint`` when it wrote its results, after routing had
+  finished. The base's stored pin access points are now cleared before
+  routing, and the router then wrote its own.
+- A held net with guides stops the router (DRT-0218), so held nets' guides
+  are taken off and put back afterwards.
+
+A round ends after eight passes. Held nets that a remaining marker names
+are released (their held copy and wire removed, their guides put back) and
+routed in the next round.
+
+E3a: every kept net held
+------------------------
+
+=============================================  ================================
+Figure                                         E3a
+=============================================  ================================
+nets routed, round 1                           233 (94 with changed pins, the
+                                               rest new)
+router markers by pass, round 1                520, 69, 46, 22, 18, 18, 4, 4, 3
+held nets released for round 2                 3
+router markers by pass, round 2                33, 1, 0
+pin access, detailed route, round 1            6 min 4 s, 17 min 53 s
+pin access, detailed route, round 2            5 min 10 s, 9 min 19 s
+whole ``make eco-layout`` (from the patch)     48 min 49 s
+=============================================  ================================
+
+Sign-off of E3a ended ``SIGNOFF FAIL mst_eco``: every check passed but
+``routing`` (72 violations), ``drc`` (3 corner-to-corner spacings on M2
+and 7 on M3, which stock blocks do not have) and ``lvs`` (4 shorts). The
+router's own count had been 0. Each of the 72 violations lies between a
+held wire and a new wire (64) or a new cell (8): 56 corner spacings on M2
+to M4, end-of-line spacings on M2 and M4, and shorts. The shorts sit on
+the flag flops ``underflow_hold[2]`` and ``underflow_hold[3]``, whose
+SDFH cells carry M2 pin and obstruction shapes, under held M2 wires that
+the placer could not see. The router does not check its new wires against
+special wires as fully as against other nets' wires, and it can't move a
+held wire off a new cell.
+
+E3a's other figures, all sign-off's: setup +12.6 ps at SS, hold +7.3 ps at
+FF, +33.3 ps at SS and +24.8 ps at TT, shift setup +740.7 ps, drop 2.68%,
+power 43.9 mW, 56,658 placed cells, 8,516.2 um2; equivalence, the frozen
+base, the goals (71 added, 29 moved or resized), bench, coverage,
+mutants and gate-level simulation passed. Its own checks (four-state
+reset check on the patched RTL, scan shift of 16 chains with 5,433 bits
+and its self-test, floorplan, Vt and M7 check and its self-test, and the
+final netlist's lane trace against the patched RTL, 25,984 cycles equal)
+passed.
+
+E3b: nets near the ECO stay routed nets
+---------------------------------------
+
+``hold_wires.py hold`` now takes a halo (``ECO_HOLD_HALO``, 1,140
+database units, two global routing cells). Routed nets with a shape
+within the halo of a guide of a net to be routed stay ordinary routed
+nets, which the router checks in full and may move; only the rest are
+held. Among them, nets with a wire end cut off on a global routing cell's
+edge lose their wires and are routed again from their guides, since the
+router stopped on such an end in run R4 (DRT-1231). On E3a's database
+this keeps 15,136 nets as routed nets (two of them with cut-off ends) and
+holds 41,660; with a halo of one cell it kept 13,078, and either way both
+nets of each of E3a's 72 violations stayed routed nets.
+
+E3b ran on R6's database with that halo. Its first round routed 235 nets
+around 41,660 held ones, and the router's markers by pass were 1,493
+(19 min 9 s), 709 (21 min 8 s) and 672 (8 min 22 s): as many as in E2,
+where no net was held, and far more than the 520 of E3a's first pass. The
+markers' locations were not read. It was stopped in its fourth pass (see
+the table in ``runs.rst`` for where), so it has no routed database and no
+sign-off. ``ECO_HOLD_HALO`` stays in ``flow/eco.mk`` with E3a's behaviour
+as the default (a negative halo holds every routed net).
+
+A third trial read E3a's routed, restored database, held every net with no
+shape within 100 nm of a wire of a routed net on the same metal layer or
+of a new cell (4,801 routed nets were left, among them every net of the 72
+violations), and ran the router with nothing left to route, on 6 threads.
+Its first pass reported 464 markers at 80% and was stopped. Sign-off's
+check of the same wires had found 72, so the router's markers on kept
+wires that it reads back as routed nets are not all violations of the
+layout; the cause was not traced. This trial's script is not in the
+repository.
+
+E3a's views and slot loop
+-------------------------
+
+``make views-eco`` ran on E3a's database (``VIEWS=build/eco_layout/views``):
+all six SDC files matched the flow's SDC on every port (312 rows at SS in
+the functional mode, largest difference 0.0000 ps), and the SRAM cells in
+the GDS are empty, as for the base. ``make views-compare
+VIEW_REVISION=eco`` against E3a's sign-off timing compared 84 arcs, 12 of
+them without a path in sign-off's own rows; the largest difference was
+-113.7 ps on ``lane_valid`` clock to output, max, at SS, as in the base's
+comparison. The scan chains are 16, with 730 to 732 flops in the core
+chains and 120 in the ring chain, 5,433 in all.
+
+``make eco-slot-margin`` on E3a's SS parasitics: the slot loop's worst
+setup slack is +12.6 ps (``u_slot_allocator.xy[1]`` to
+``u_slot_allocator.avail[0]``), which is also the block's worst. R6 had
++106.0 ps there, so the patch and its repair took 93.4 ps of the room that
+the base kept. The limit for the ECO revision is 0.
+
+What is left
+------------
+
+The ECO revision is not signed off. The next step is to keep the held
+wires and mend what the router cannot see: before routing, release the
+held nets whose shapes overlap a new cell's pin or obstruction shapes
+(within spacing), and after each round, check the routed nets' surroundings
+with the router's own rule check and release both nets of each violation
+for the next round.
