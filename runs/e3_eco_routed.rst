@@ -4,9 +4,10 @@ E3: the ECO routed on R6 with held wires
 Runs E3a and E3b: ``make eco-layout`` (``flow/eco.mk``) on a copy of R6's
 final database, 8 threads, in a build folder of their own, followed by
 ``signoff run signoff/mst_eco.toml`` with its own ``--out``. E3a ran the
-scripts of commit ``dc245d6``; E3b ran them with the change to
-``flow/eco/hold_wires.py`` and ``flow/eco.mk`` that this record explains,
-before it was committed. The patch, placement and timing repair are those
+scripts of commit ``dc245d6``. E3b ran those of commit ``72bf71e`` with
+``ECO_HOLD_HALO=1140``, from the working tree before that commit, when
+1140 was still the default; the commit made a negative halo (E3a's
+behaviour) the default. The patch, placement and timing repair are those
 of run E2 (71 cells added, 28 removed, 0 moved, 29 resized; setup +25.1 ps
 and hold +18.5 ps on the placement estimate).
 
@@ -89,13 +90,38 @@ holds 41,660; with a halo of one cell it kept 13,078, and either way both
 nets of each of E3a's 72 violations stayed routed nets.
 
 E3b ran on R6's database with that halo. Its first round routed 235 nets
-around 41,660 held ones, and the router's markers by pass were 1,493
-(19 min 9 s), 709 (21 min 8 s) and 672 (8 min 22 s): as many as in E2,
-where no net was held, and far more than the 520 of E3a's first pass. The
-markers' locations were not read. It was stopped in its fourth pass (see
-the table in ``runs.rst`` for where), so it has no routed database and no
-sign-off. ``ECO_HOLD_HALO`` stays in ``flow/eco.mk`` with E3a's behaviour
-as the default (a negative halo holds every routed net).
+around 41,660 held ones; the router's markers by pass were 1,493
+(19 min 9 s), 709 (21 min 8 s), 672 (8 min 22 s), 6, 6 and 0, so no
+second round was needed. Pin access took 9 min 13 s and detailed routing
+1 h 2 min (peak 18.5 GB), partly beside another trial on 6 threads and
+the CI run; the whole ``make eco-layout`` took 1 h 21 min. The first
+passes' markers were as many as in E2, where no net was held, and far
+more than E3a's 520; their locations were not read. The router moved
+kept nets near the ECO while it cleared them: sign-off counts 696 nets
+rerouted, against 240 in E3a.
+
+Sign-off of E3b ended ``SIGNOFF FAIL mst_eco`` on two checks. ``lvs``
+passed, and the shorts and end-of-line spacings of E3a are gone. The
+routing check found 105 corner spacings (10 on M2, 93 on M3, 2 on M4),
+and the deck 23 corner-to-corner spacings (1 on M2, 22 on M3) that stock
+blocks do not have. Each of the 105 lies between a held wire and a
+routed one, spread over the block (x from 24 to 175 um), where the router
+had moved kept nets. So the router does not enforce corner spacing
+against special wires; in E3a the same gap showed only around the
+changed nets.
+
+E3b's other figures, all sign-off's: setup +11.9 ps at SS (the slot loop,
+``u_slot_allocator.xy[1]`` to ``avail[0]``; ``make eco-slot-margin``
+agrees), hold +7.2 ps at FF, +32.0 ps at SS and +24.5 ps at TT, shift
+setup +741.1 ps, port registers 9.2 ps from the mean, clock-pin slew
+48.2 ps, data slew 300.4 ps, drop 2.17% and 2.68%, power 43.9 mW, 56,658
+placed cells, 8,516.2 um2, 368,785 um of wire; the goals (71 added, 29
+resized, 0 moved), equivalence, the frozen base, bench, coverage
+(99.8% and 99.7%), mutants (29 of 30, 19 of 20, E1's two survivors) and
+gate-level simulation (24 of 24) passed. Its own checks passed: the
+four-state check, scan shift (16 chains, 5,433 bits) and its self-test,
+the floorplan, Vt (5.2% SLVT) and M7 check and its self-test, and the
+final netlist's lane trace (25,984 cycles equal to the patched RTL's).
 
 A third trial read E3a's routed, restored database, held every net with no
 shape within 100 nm of a wire of a routed net on the same metal layer or
@@ -129,9 +155,10 @@ the base kept. The limit for the ECO revision is 0.
 What is left
 ------------
 
-The ECO revision is not signed off. The next step is to keep the held
-wires and mend what the router cannot see: before routing, release the
-held nets whose shapes overlap a new cell's pin or obstruction shapes
-(within spacing), and after each round, check the routed nets' surroundings
-with the router's own rule check and release both nets of each violation
-for the next round.
+The ECO revision is not signed off: only corner spacing between held and
+routed wires stands between E3b and a pass. The next step keeps the held
+wires and mends what the router cannot see: before routing, release the
+held nets whose shapes lie within spacing of a new cell's pin or
+obstruction shapes (E3a's shorts), and after each round check the
+restored block with the router's own rule check around the nets it
+routed, and release both nets of each violation for the next round.

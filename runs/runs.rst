@@ -25,7 +25,7 @@ B3     3d8c5c1    RTL mutants, seeds 2-5  --      --      --      --        --  
 R6     906d0e2    full sign-off run       +16.5   0       +7.2    0         0      8,512       56,615   ``r6_closing_run.rst``
 E2     2d01432*   ECO placed on R6        +25.1   --      +18.5   --        --     --          +71      ``e2_eco_placed.rst``
 E3a    dc245d6    ECO sign-off run        +12.6   0       +7.3    0         72     8,516       56,658   ``e3_eco_routed.rst``
-E3b    dc245d6*   ECO detailed route, p3  --      --      --      0         672    --          --       ``e3_eco_routed.rst``
+E3b    72bf71e    ECO sign-off run        +11.9   0       +7.2    0         105    8,516       56,658   ``e3_eco_routed.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -70,7 +70,8 @@ E3a ran the ECO's scripts of ``dc245d6`` on a copy of R6's final database
 and then ``signoff run signoff/mst_eco.toml``, which failed on routing,
 DRC and LVS; its figures are sign-off's, from extracted parasitics, and
 its DRC figure counts the router check's violations in sign-off (the deck
-found 10 more, 3 on M2 and 7 on M3). E3b ran the same scripts with the
-hold halo that ``dc245d6``'s successor made an option; its DRC figure is
-the router's count after its third pass, where it was stopped, and it has
-no sign-off.
+found 10 more, 3 on M2 and 7 on M3). E3b ran the scripts of ``72bf71e``
+with ``ECO_HOLD_HALO=1140`` (in the working tree before that commit) and
+then sign-off, which failed on routing and DRC; its DRC figure is the
+router check's count in sign-off (the deck found 23 more, all corner
+spacings).

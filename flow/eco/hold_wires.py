@@ -194,9 +194,11 @@ def hold(block, held_path, halo):
     pins, end-of-line spacings). Nets with a shape within the halo of a
     guide of a net to be routed can stay routed nets, which the router
     checks in full and may move, while only the rest are held. In run E3b
-    (a halo of 1,140) that kept 15,136 nets as routed nets, and the
-    router's first pass found 1,493 markers, as many as with no net held
-    (run E2), so this is not the default.
+    (a halo of 1,140) that kept 15,136 nets as routed nets; the router's
+    first pass found 1,493 markers, as many as with no net held (run E2),
+    it moved kept nets while clearing them (696 nets rerouted), and
+    sign-off then found 105 corner spacings between held and routed wires,
+    so this is not the default.
     """
     zone = eco_zone(block, halo) if halo >= 0 else None
     grid = block.getGCellGrid()

@@ -26,7 +26,10 @@ database with every kept wire held (the scripts of commit `dc245d6`), and
 `signoff run signoff/mst_eco.toml` ended `SIGNOFF FAIL mst_eco`: routing
 (72 violations), DRC (10 corner-to-corner spacings on M2 and M3) and LVS
 (4 shorts) failed, every other check passed. Each violation lies between a
-held wire and a new wire or a new flag flop. Release 1.0 is not tagged.
+held wire and a new wire or a new flag flop. Run E3b, which leaves the
+nets near the ECO unheld, passed LVS and failed only routing (105) and DRC
+(23), all corner spacings between held and routed wires. Release 1.0 is
+not tagged.
 
 Figures are sign-off's unless the run column says otherwise, and
 [runs/runs.rst](runs/runs.rst) gives every run's commit and record. A
@@ -104,13 +107,17 @@ Open:
   deck 10 corner-to-corner spacings and LVS 4 shorts. Every other check of
   `mst_eco` passed, and so did the ECO's own checks (four-state check,
   scan shift and its self-test, floorplan, Vt and M7 check and its
-  self-test, lane trace of the final netlist). Keeping the nets near the
-  ECO as routed nets instead (E3b) gave the router 1,493 markers in its
-  first pass and was stopped. Next: release the held nets that overlap a
-  new cell's shapes before routing, and those that the router's own rule
-  check finds against a routed net after each round.
+  self-test, lane trace of the final netlist). Keeping the 15,136 nets
+  near the ECO as routed nets instead (E3b, `ECO_HOLD_HALO=1140`) took
+  1 h 21 min, passed LVS and every other check and its own checks, and
+  failed routing (105) and DRC (23) on corner spacings between held wires
+  and the wires that the router moved: the router does not enforce corner
+  spacing against special wires. Next: release the held nets that overlap
+  a new cell's shapes before routing, and those that the router's own
+  rule check finds against a routed net after each round.
 - The ECO's slot loop keeps +12.6 ps at SS on sign-off's parasitics
-  (E3a); the patch and its repair used 93.4 of the base's 106.0 ps.
+  (E3a; +11.9 ps in E3b); the patch and its repair used 93.4 of the
+  base's 106.0 ps.
 - ECO views: `make views-eco` and `make views-compare VIEW_REVISION=eco`
   ran on E3a's database, which is not signed off (record E3).
 - Release time: in R6 the base flow took 3 h 28 min to its final
