@@ -99,15 +99,13 @@ depth-trace:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# Both revisions from a clean checkout: the base to GDS with every check of
-# the sign-off command and the project's own checks, then the ECO on the
-# base's final database with the same. Each step runs even when an earlier
-# one fails, and any failure fails the target.
-# Both revisions: the base flow, then the base's sign-off and own checks
-# beside the ECO's layout and bench on the base's final database, then the
-# ECO's sign-off and own checks. The ECO's sign-off starts after the base's,
-# so that two runs never record into runs/signoff.csv at once. The ECO's
-# output goes to ECO_LOG and is shown at the end.
+# Both revisions from a clean checkout: the base flow to GDS, then the
+# base's sign-off and own checks beside the ECO's layout and bench on the
+# base's final database, then the ECO's sign-off and own checks. The ECO's
+# sign-off starts after the base's, so that two runs never record into
+# runs/signoff.csv at once. Each check runs even when another fails, and
+# any failure fails the target. The ECO's output goes to ECO_LOG and is
+# shown at the end.
 ECO_LOG ?= build/eco_signoff.log
 BASE_SIGNED = build/.base_signoff_done
 

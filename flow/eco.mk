@@ -16,7 +16,6 @@ ECO_BASE_CHAINS ?= $(ORFS_REPORTS)/scan_chains.txt
 # Thread count of every OpenROAD step, pinned so that the ECO repeats exactly
 ECO_THREADS ?= 8
 
-
 # Routing rounds. A round that ends with markers on held wires names their
 # nets, and the next round routes them again. Each round ends after
 # ECO_ROUTE_END_ITER passes.
