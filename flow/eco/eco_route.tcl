@@ -41,21 +41,19 @@ file delete -force $::env(REPORTS_DIR)/5_eco_route_drc.rpt
 detailed_route {*}$route_args
 
 # Report the markers that the router left
-set markers 0
+set report ""
 if {[file exists $::env(REPORTS_DIR)/5_eco_route_drc.rpt]} {
   set stream [open $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $stream]]
+  set report [read $stream]
   close $stream
 }
+set markers [regexp -all -line {^violation type} $report]
 utl::info FLW 991 "Detailed routing left $markers markers."
 
 # Name the held nets that a marker names, for flow/eco/hold_wires.py to
 # release before the next round. They are then routed again from their own
 # guides. The last round keeps its markers for sign-off to judge.
 if {$markers > 0} {
-  set stream [open $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
-  set report [read $stream]
-  close $stream
   set held {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     set net [$block findNet $name]

@@ -4,10 +4,11 @@ hold:    every routed signal net that keeps its wire (with a HALO of zero
          or more, only those with no shape within HALO database units of a
          guide of a net to be routed) becomes a special net whose wire
          shapes are copied as special wires, so that the detailed router
-         treats them as fixed and never reroutes them. Its own wire is detached and kept in the database unchanged.
-         Its global routing guides are taken off too, since the router
-         stops on a special net with guides, and kept in a file. The
-         stored pin access points are dropped (see clear_access_points).
+         treats them as fixed and never reroutes them. Its own wire is
+         detached and kept in the database unchanged. Its global routing
+         guides are taken off too, since the router stops on a special net
+         with guides, and kept in a file. The stored pin access points are
+         dropped (see clear_access_points).
 release: the named held nets are given back to the router: their special
          copies and kept wires are removed and their guides put back, so
          that the next routing round routes them again.
@@ -32,24 +33,30 @@ def read(path):
     return db, db.getChip().getBlock()
 
 
-def copy_shapes(wire, swire):
-    """Copy each segment and via of a wire into a special wire; returns the count."""
-    count = 0
+def wire_shapes(wire):
+    """Each segment and via of a wire, as its path shape."""
     itr = odb.dbWirePathItr()
     itr.begin(wire)
     path = odb.dbWirePath()
     path_shape = odb.dbWirePathShape()
     while itr.getNextPath(path):
         while itr.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                origin = path_shape.point
-                via = shape.getTechVia() or shape.getVia()
-                odb.dbSBox_create(swire, via, origin.x(), origin.y(), "NONE")
-            else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
-            count += 1
+            yield path_shape
+
+
+def copy_shapes(wire, swire):
+    """Copy each segment and via of a wire into a special wire; returns the count."""
+    count = 0
+    for path_shape in wire_shapes(wire):
+        shape = path_shape.shape
+        if shape.isVia():
+            origin = path_shape.point
+            via = shape.getTechVia() or shape.getVia()
+            odb.dbSBox_create(swire, via, origin.x(), origin.y(), "NONE")
+        else:
+            odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                              shape.xMax(), shape.yMax(), "NONE")
+        count += 1
     return count
 
 
@@ -150,15 +157,10 @@ def eco_zone(block, halo):
 
 
 def wire_touches(wire, zone):
-    itr = odb.dbWirePathItr()
-    itr.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while itr.getNextPath(path):
-        while itr.getNextShape(path_shape):
-            shape = path_shape.shape
-            if zone.touches(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
-                return True
+    for path_shape in wire_shapes(wire):
+        shape = path_shape.shape
+        if zone.touches(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+            return True
     return False
 
 
@@ -237,6 +239,17 @@ def hold(block, held_path, halo):
         sys.exit("hold_wires: no routed net to hold")
 
 
+def unhold(block, net, wire_id):
+    """Remove a held net's special copy; returns its detached wire."""
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    wire = odb.dbWire_getWire(block, int(wire_id))
+    if wire is None:
+        sys.exit(f"hold_wires: wire {wire_id} of {net.getName()} is missing")
+    return wire
+
+
 def restore(block, held_path):
     restored = 0
     with open(held_path) as stream:
@@ -247,13 +260,7 @@ def restore(block, held_path):
                 sys.exit(f"hold_wires: held net {name} is missing")
             if net.getWire() is not None:
                 sys.exit(f"hold_wires: held net {name} was routed again")
-            for swire in list(net.getSWires()):
-                odb.dbSWire_destroy(swire)
-            net.clearSpecial()
-            wire = odb.dbWire_getWire(block, int(wire_id))
-            if wire is None:
-                sys.exit(f"hold_wires: wire {wire_id} of {name} is missing")
-            wire.attach(net)
+            unhold(block, net, wire_id).attach(net)
             restored += 1
     guides = read_guides(block, held_path + ".guides")
     print(f"hold_wires: {restored} nets restored with {guides} guides")
@@ -278,14 +285,7 @@ def release(block, held_path, names_path):
     for name, wire_id in held:
         if name not in names:
             continue
-        net = block.findNet(name)
-        for swire in list(net.getSWires()):
-            odb.dbSWire_destroy(swire)
-        net.clearSpecial()
-        wire = odb.dbWire_getWire(block, int(wire_id))
-        if wire is None:
-            sys.exit(f"hold_wires: wire {wire_id} of {name} is missing")
-        odb.dbWire_destroy(wire)
+        odb.dbWire_destroy(unhold(block, block.findNet(name), wire_id))
     released_guides = [line for line in guide_lines if line.split(" ", 1)[0] in names]
     kept_guides = [line for line in guide_lines if line.split(" ", 1)[0] not in names]
     released_path = held_path + ".released"
