@@ -55,7 +55,10 @@ whole ``make eco-layout`` (from the patch)     48 min 49 s
 
 Sign-off of E3a ended ``SIGNOFF FAIL mst_eco``: every check passed but
 ``routing`` (72 violations), ``drc`` (3 corner-to-corner spacings on M2
-and 7 on M3, which stock blocks do not have) and ``lvs`` (4 shorts). The
+and 7 on M3, which stock blocks do not have), ``lvs`` (4 shorts) and
+``record``, which stops because ``runs/signoff.csv`` has no row for
+``mst_eco`` yet (a run with ``--record`` writes it; the release run is to
+be that run). The
 router's own count had been 0. Each of the 72 violations lies between a
 held wire and a new wire (64) or a new cell (8): 56 corner spacings on M2
 to M4, end-of-line spacings on M2 and M4, and shorts. The shorts sit on
@@ -100,7 +103,8 @@ more than E3a's 520; their locations were not read. The router moved
 kept nets near the ECO while it cleared them: sign-off counts 696 nets
 rerouted, against 240 in E3a.
 
-Sign-off of E3b ended ``SIGNOFF FAIL mst_eco`` on two checks. ``lvs``
+Sign-off of E3b ended ``SIGNOFF FAIL mst_eco`` on two checks and on
+``record`` (no ``mst_eco`` row in ``runs/signoff.csv``, as in E3a). ``lvs``
 passed, and the shorts and end-of-line spacings of E3a are gone. The
 routing check found 105 corner spacings (10 on M2, 93 on M3, 2 on M4),
 and the deck 23 corner-to-corner spacings (1 on M2, 22 on M3) that stock
@@ -132,6 +136,24 @@ check of the same wires had found 72, so the router's markers on kept
 wires that it reads back as routed nets are not all violations of the
 layout; the cause was not traced. This trial's script is not in the
 repository.
+
+Sign-off's last lines, from the logs of the two runs (cut at 110
+characters)::
+
+    E3a
+    FAIL  lvs          6 of 7 items passed, 493 s
+    FAIL  routing      4 of 12 items passed, 1310 s
+    FAIL  drc          3 of 5 items passed, 1442 s
+    SIGNOFF FAIL mst_eco (not signed off): 26 passed; failed: routing, drc, lvs, record; not applicable: antenna,
+    E3b
+    FAIL  routing      5 of 8 items passed, 1116 s
+    FAIL  drc          3 of 5 items passed, 1242 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL mst_eco (not signed off): 27 passed; failed: routing, drc, record; not applicable: antenna, rebui
+
+``e3b_unit_map.png`` is the placement map by unit of E3b's routed
+database (``scripts/unit_map.py``), with the same colours as R6's in the
+README. Its 71 added cells are too few to tell apart at this scale.
 
 E3a's views and slot loop
 -------------------------

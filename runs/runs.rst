@@ -68,10 +68,11 @@ the ECO added.
 
 E3a ran the ECO's scripts of ``dc245d6`` on a copy of R6's final database
 and then ``signoff run signoff/mst_eco.toml``, which failed on routing,
-DRC and LVS; its figures are sign-off's, from extracted parasitics, and
+DRC and LVS, and on ``record`` for want of an ``mst_eco`` row in
+``runs/signoff.csv``; its figures are sign-off's, from extracted parasitics, and
 its DRC figure counts the router check's violations in sign-off (the deck
 found 10 more, 3 on M2 and 7 on M3). E3b ran the scripts of ``72bf71e``
 with ``ECO_HOLD_HALO=1140`` (in the working tree before that commit) and
-then sign-off, which failed on routing and DRC; its DRC figure is the
+then sign-off, which failed on routing, DRC and ``record``; its DRC figure is the
 router check's count in sign-off (the deck found 23 more, all corner
 spacings).

@@ -25,11 +25,13 @@ The **ECO revision is not signed off**. Run E3a routed it on R6's
 database with every kept wire held (the scripts of commit `dc245d6`), and
 `signoff run signoff/mst_eco.toml` ended `SIGNOFF FAIL mst_eco`: routing
 (72 violations), DRC (10 corner-to-corner spacings on M2 and M3) and LVS
-(4 shorts) failed, every other check passed. Each violation lies between a
-held wire and a new wire or a new flag flop. Run E3b, which leaves the
-nets near the ECO unheld, passed LVS and failed only routing (105) and DRC
-(23), all corner spacings between held and routed wires. Release 1.0 is
-not tagged.
+(4 shorts) failed, and so did `record`, since `runs/signoff.csv` has no
+row for `mst_eco` until a run with `--record` writes one; every other check
+passed. Each routing, DRC and LVS violation lies between a held wire and a
+new wire or a new flag flop. Run E3b, which leaves the nets near the ECO
+unheld, passed LVS and failed routing (105) and DRC (23), all corner
+spacings between held and routed wires, and `record` for the same reason.
+Release 1.0 is not tagged.
 
 Figures are sign-off's unless the run column says otherwise, and
 [runs/runs.rst](runs/runs.rst) gives every run's commit and record. A
@@ -105,13 +107,14 @@ Open:
   wires and new wires or cells (corner and end-of-line spacings, and
   shorts where held M2 wires cross the new SDFH flag flops' M2 pins), the
   deck 10 corner-to-corner spacings and LVS 4 shorts. Every other check of
-  `mst_eco` passed, and so did the ECO's own checks (four-state check,
+  `mst_eco` passed but `record` (no `mst_eco` row in `runs/signoff.csv`
+  yet), and so did the ECO's own checks (four-state check,
   scan shift and its self-test, floorplan, Vt and M7 check and its
   self-test, lane trace of the final netlist). Keeping the 15,136 nets
   near the ECO as routed nets instead (E3b, `ECO_HOLD_HALO=1140`) took
-  1 h 21 min, passed LVS and every other check and its own checks, and
-  failed routing (105) and DRC (23) on corner spacings between held wires
-  and the wires that the router moved: the router does not enforce corner
+  1 h 21 min, passed LVS, every other check but `record` and its own
+  checks, and failed routing (105) and DRC (23) on corner spacings
+  between held wires and the wires that the router moved: the router does not enforce corner
   spacing against special wires. Next: release the held nets that overlap
   a new cell's shapes before routing, and those that the router's own
   rule check finds against a routed net after each round.
