@@ -16,11 +16,15 @@ ECO_BASE_CHAINS ?= $(ORFS_REPORTS)/scan_chains.txt
 # Thread count of every OpenROAD step, pinned so that the ECO repeats exactly
 ECO_THREADS ?= 8
 
-# Routing rounds. A round that ends with markers on held wires names their
-# nets, and the next round routes them again. Each round ends after
-# ECO_ROUTE_END_ITER passes.
-ECO_ROUTE_ROUNDS ?= 3
+# Routing rounds. Each round routes the nets without a wire for at most
+# ECO_ROUTE_END_ITER passes, gives the held nets their wires back, and runs
+# the router's rule checker in boxes of ECO_CHECK_TILE database units
+# around the routed nets. Held nets that a router's marker names, or that a
+# checker's marker pairs with a routed net or a cell, are released and
+# routed again in the next round. The last round only reports.
+ECO_ROUTE_ROUNDS ?= 6
 ECO_ROUTE_END_ITER ?= 8
+ECO_CHECK_TILE ?= 10000
 
 # With zero or more, routed nets within this many database units of a
 # guide of a net to be routed stay routed nets and only the rest are held
@@ -65,7 +69,8 @@ eco-netlist: eco-synth
 # views as the base flow does. The placement session (eco_layout.tcl)
 # writes the globally routed database; hold_wires.py makes every kept wire
 # a fixed special wire, eco_route.tcl routes the rest, hold_wires.py gives
-# the kept nets their wires back and eco_finish.tcl fills.
+# the kept nets their wires back, eco_check.tcl checks the routed nets'
+# surroundings and names held nets to route again, and eco_finish.tcl fills.
 ECO_RELEASE = $(ECO_RESULTS)/eco_route_release.txt
 ECO_HOLD = openroad -python -no_init -no_splash -exit $(MST_ROOT)/flow/eco/hold_wires.py
 ECO_HELD = $(abspath $(ECO_RESULTS))/5_eco_held
@@ -84,18 +89,22 @@ eco-layout: eco-netlist
 	cat $(ECO_LOGS)/eco_hold.log
 	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
 	  echo "eco-layout: routing round $$round"; \
-	  rm -f $(ECO_RELEASE); \
+	  last=$$(test $$round = $(ECO_ROUTE_ROUNDS) && echo 1 || echo 0); \
+	  rm -f $(ECO_RELEASE) $(ECO_RESULTS)/5_eco_route.odb; \
 	  MST_ECO_HELD_ODB=$(ECO_HELD).odb MST_ECO_ROUTED_ODB=$(ECO_HELD)_routed.odb MST_ECO_RELEASE=$(abspath $(ECO_RELEASE)) \
-	  MST_ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) MST_ECO_LAST_ROUND=$$(test $$round = $(ECO_ROUTE_ROUNDS) && echo 1 || echo 0) \
+	  MST_ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) MST_ECO_LAST_ROUND=$$last \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$round || exit 1; \
+	  $(ECO_HOLD) restore $(ECO_HELD)_routed.odb $(ECO_RESULTS)/5_eco_route.odb $(ECO_HELD).txt > $(ECO_LOGS)/eco_restore_$$round.log 2>&1 \
+	    || { cat $(ECO_LOGS)/eco_restore_$$round.log; exit 1; }; \
+	  cat $(ECO_LOGS)/eco_restore_$$round.log; \
+	  MST_ECO_CHECK_ODB=$(abspath $(ECO_RESULTS))/5_eco_route.odb MST_ECO_HELD_LIST=$(ECO_HELD).txt \
+	  MST_ECO_RELEASE=$(abspath $(ECO_RELEASE)) MST_ECO_CHECK_TILE=$(ECO_CHECK_TILE) MST_ECO_LAST_ROUND=$$last \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_check.tcl RUN_LOG_NAME_STEM=eco_check_$$round || exit 1; \
 	  test -s $(ECO_RELEASE) || break; \
 	  $(ECO_HOLD) release $(ECO_HELD)_routed.odb $(ECO_HELD).odb $(ECO_HELD).txt $(ECO_RELEASE) \
 	    > $(ECO_LOGS)/eco_release_$$round.log 2>&1 || { cat $(ECO_LOGS)/eco_release_$$round.log; exit 1; }; \
 	  cat $(ECO_LOGS)/eco_release_$$round.log; \
 	done
-	$(ECO_HOLD) restore $(ECO_HELD)_routed.odb $(ECO_RESULTS)/5_eco_route.odb $(ECO_HELD).txt > $(ECO_LOGS)/eco_restore.log 2>&1 \
-	  || { cat $(ECO_LOGS)/eco_restore.log; exit 1; }
-	cat $(ECO_LOGS)/eco_restore.log
 	MST_ECO_ROUTE_ODB=$(abspath $(ECO_RESULTS))/5_eco_route.odb \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish
 	$(ECO_ORFS) do-6_report do-gds
