@@ -20,8 +20,9 @@ ECO_THREADS ?= 8
 # ECO_ROUTE_END_ITER passes, gives the held nets their wires back, and runs
 # the router's rule checker in boxes of ECO_CHECK_TILE database units
 # around the routed nets. Held nets that a router's marker names, or that a
-# checker's marker pairs with a routed net or a cell, are released and
-# routed again in the next round. The last round only reports.
+# checker's marker pairs with a routed net or a cell, are released: they get
+# their own wires back as routed nets, which the next round checks in full
+# and mends where needed. The last round only reports.
 ECO_ROUTE_ROUNDS ?= 6
 ECO_ROUTE_END_ITER ?= 8
 ECO_CHECK_TILE ?= 10000

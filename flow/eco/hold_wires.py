@@ -9,9 +9,10 @@ hold:    every routed signal net that keeps its wire (with a HALO of zero
          guides are taken off too, since the router stops on a special net
          with guides, and kept in a file. The stored pin access points are
          dropped (see clear_access_points).
-release: the named held nets are given back to the router: their special
-         copies and kept wires are removed and their guides put back, so
-         that the next routing round routes them again.
+release: the named held nets are given back to the router as routed nets:
+         their special copies are removed and their kept wires and guides
+         put back, so that the next routing round checks them in full and
+         mends them where a marker needs it.
 restore: the special copies are removed and each net gets its own wire and
          guides back.
 
@@ -267,10 +268,21 @@ def restore(block, held_path):
 
 
 def release(block, held_path, names_path):
-    """Give held nets back to the router: no special wire, no wire, their guides.
+    """Give held nets back to the router as routed nets with their own wires.
 
-    Their detached wires are destroyed, and the held list and its guides
-    lose them, so that restore leaves them as the router wrote them.
+    Each named net loses its special copy and gets its kept wire and its
+    guides back, as in restore, so that the router checks it in full against
+    its neighbours and rips up and reroutes only the part that a marker
+    needs. A net whose kept wire has a cut-off end (see cut_off) loses its
+    wire instead and is routed again from its guides. The held list and its
+    guides lose the named nets, so that restore leaves them as the router
+    wrote them.
+
+    In run E3c, where released nets lost their wires and were routed again
+    whole, the 60 nets released after the first round came back with 36
+    corner spacings against held wires in the second; in run E3b the
+    router moved 696 kept routed nets with 105 such spacings, about a
+    quarter of the rate.
     """
     with open(names_path) as stream:
         names = set(stream.read().split())
@@ -282,10 +294,20 @@ def release(block, held_path, names_path):
     missing = names - held_names
     if missing:
         sys.exit(f"hold_wires: cannot release nets that are not held: {' '.join(sorted(missing))}")
+    grid = block.getGCellGrid()
+    edges_x = set(grid.getGridX())
+    edges_y = set(grid.getGridY())
+    rerouted = []
     for name, wire_id in held:
         if name not in names:
             continue
-        odb.dbWire_destroy(unhold(block, block.findNet(name), wire_id))
+        net = block.findNet(name)
+        wire = unhold(block, net, wire_id)
+        if cut_off(wire, edges_x, edges_y):
+            odb.dbWire_destroy(wire)
+            rerouted.append(name)
+        else:
+            wire.attach(net)
     released_guides = [line for line in guide_lines if line.split(" ", 1)[0] in names]
     kept_guides = [line for line in guide_lines if line.split(" ", 1)[0] not in names]
     released_path = held_path + ".released"
@@ -296,7 +318,8 @@ def release(block, held_path, names_path):
         stream.write("".join(f"{name} {wire_id}\n" for name, wire_id in held if name not in names))
     with open(held_path + ".guides", "w") as stream:
         stream.write("".join(line + "\n" for line in kept_guides))
-    print(f"hold_wires: {len(names)} nets released with {guides} guides: {' '.join(sorted(names))}")
+    print(f"hold_wires: {len(names)} nets released as routed nets with {guides} guides, "
+          f"{len(rerouted)} of them without their wires for a cut-off end: {' '.join(sorted(names))}")
 
 
 def main():
