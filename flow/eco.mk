@@ -157,8 +157,10 @@ eco-slot-margin:
 	  SLOT_OUT=$(ECO_WORK)/slot_margin SLOT_LIMIT_PS=$(ECO_SLOT_LIMIT_PS)
 
 # The project's own checks on the ECO's database and netlist; the lane trace
-# compares the final netlist with the patched RTL
-eco-own-checks: eco-xcheck eco-scan eco-scan-selftest eco-check-final eco-check-final-selftest eco-trace-netlist eco-slot-margin
+# compares the final netlist with the patched RTL. All but the slot margin
+# need nothing from sign-off, and run beside it in eco-signoff-run.
+ECO_LAYOUT_CHECKS = eco-xcheck eco-scan eco-scan-selftest eco-check-final eco-check-final-selftest eco-trace-netlist
+eco-own-checks: $(ECO_LAYOUT_CHECKS) eco-slot-margin
 
 # Sign-off of the ECO revision and its own checks; either failure fails
 # the target. The build folders go to the configuration as its variables.
@@ -167,10 +169,18 @@ ECO_SIGNOFF_VARS = -D eco_dir=$(ECO_DIR) -D orfs=$(patsubst $(CURDIR)/%,%,$(ORFS
 eco-signoff: eco-layout eco-bench
 	$(MAKE) -k eco-signoff-run
 
+# The own checks that need no sign-off output run beside sign-off, their
+# output in ECO_CHECKS_LOG, shown when sign-off ends; then the slot margin.
+ECO_CHECKS_LOG ?= $(ECO_DIR)/own_checks.log
+
 eco-signoff-run:
 	status=0; \
+	$(MAKE) -k $(ECO_LAYOUT_CHECKS) > $(ECO_CHECKS_LOG) 2>&1 & checks=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) -j $(JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
+	checks_status=0; wait $$checks || checks_status=1; \
+	echo "eco-signoff-run: own checks beside sign-off (from $(ECO_CHECKS_LOG))"; cat $(ECO_CHECKS_LOG); \
+	test $$checks_status = 0 || { echo "eco-signoff-run: an own check failed, see $(ECO_CHECKS_LOG)"; status=1; }; \
+	$(MAKE) eco-slot-margin || status=1; \
 	exit $$status
 
 eco-clean:

@@ -174,6 +174,46 @@ setup slack is +12.6 ps (``u_slot_allocator.xy[1]`` to
 +106.0 ps there, so the patch and its repair took 93.4 ps of the room that
 the base kept. The limit for the ECO revision is 0.
 
+E3c: the router's checker after each round
+------------------------------------------
+
+Commit ``5517371`` adds ``flow/eco/eco_check.tcl`` to each round: the held
+nets get their wires back in a copy of the block (``hold_wires.py
+restore``), and the router's rule checker (``drt::check_drc``) runs in
+boxes around the guides of the routed nets, each box a run of 10 um tiles
+in one row. A held net that a marker pairs with a routed net or a cell is
+released for the next round; markers on held nets alone (tile edges of
+the checker, and the base's own wiring) are counted and left. Held nets
+are compared by name without escapes, since the checker writes some with
+and some without. On E3a's restored block (6 threads beside the release
+run) the check took 4 min in 12 boxes, named 60 held nets in 73 markers,
+and each of sign-off's 72 routing violations of E3a had one of the 60.
+
+Trial E3c ran ``make eco-layout`` of ``5517371`` on R6's database (8
+threads, beside the release run R7 on 8 more). Released nets then lost
+their wires and were routed again from their guides, as in E3a.
+
+=============================================  ================================
+Figure                                         E3c
+=============================================  ================================
+round 1 router markers by pass                 520, 69, 46, 22, 18, 18, 4, 4, 3
+                                               (as E3a)
+round 1 check                                  341 markers, 74 pairing a held
+                                               net, 265 on held nets alone;
+                                               60 nets released
+round 2 router markers by pass (60 nets)       203, 35, 5, 3, 3, 0
+round 2 check                                  384 markers, 36 pairing a held
+                                               net; 34 nets released
+round 2 time                                   pin access 4 min 56 s, routing
+                                               9 min 5 s, check about 4 min
+=============================================  ================================
+
+Each of round 2's 36 markers was a corner spacing (24 on M3, 12 on M2)
+between a net released after round 1 and a held net: a net routed again
+whole against held wires came back with 0.6 new corner spacings, so six
+rounds would not have reached zero. The trial was stopped in round 3's
+routing, and sign-off did not run on it.
+
 What is left
 ------------
 
