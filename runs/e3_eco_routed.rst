@@ -214,13 +214,73 @@ whole against held wires came back with 0.6 new corner spacings, so six
 rounds would not have reached zero. The trial was stopped in round 3's
 routing, and sign-off did not run on it.
 
+E3d: released nets keep their wires
+-----------------------------------
+
+Commit ``0d57d6f`` changes what a release does: a released held net gets
+its own wire and guides back as a routed net, as in restore, so that the
+router checks it in full against its neighbours and mends only what a
+marker needs (a net with a cut-off wire end is still routed again from its
+guides). Released then restored, E3a's block gave the same wires as E3a's
+own restore on all 57,050 signal nets.
+
+Trial E3d ran ``make eco-layout`` of ``0d57d6f`` from a clean clone on
+R6's database (8 threads, beside release run R7's detailed routing on 8
+more), then ``make eco-bench`` and ``make eco-signoff-run`` of
+``09a9b60`` (the same layout scripts; sign-off with ``-j 7``, the own
+checks beside it). Round 1 is E3c's.
+
+=============================================  ================================
+Figure                                         E3d
+=============================================  ================================
+round 1 router markers by pass                 520, 69, 46, 22, 18, 18, 4, 4, 3
+round 1 check                                  74 markers pairing a held net;
+                                               60 nets released
+round 2 router markers by pass                 27, 27, 27, 0
+round 2 check                                  3 markers pairing a held net;
+                                               3 nets released
+round 3 router markers by pass                 0
+round 3 check                                  0 markers pairing a held net
+                                               (341 on held nets alone, 3 on
+                                               routed nets alone)
+pin access by round                            5 min 23 s, 6 min 40 s, 7 min 8 s
+detailed routing by round                      18 min 11 s, 12 min 2 s, 5 min 41 s
+whole ``make eco-layout`` (from the patch)     1 h 22 min 43 s
+=============================================  ================================
+
+``signoff run signoff/mst_eco.toml`` of E3d ended ``SIGNOFF FAIL mst_eco``
+on ``record`` alone (``runs/signoff.csv`` has no ``mst_eco`` row; only a
+run with ``--record`` writes it): routing (0 violations, 0 opens, 0
+shorts), DRC (258 rules, 0 violations) and LVS (0 shorts, 0 opens)
+passed, and so did every other check: setup +12.7 ps at SS (the slot loop,
+``u_slot_allocator.xy[1]`` to ``avail[0]``), +137.0 ps at TT and +193.9 ps
+at FF; hold +7.3 ps at FF, +33.3 ps at SS and +24.8 ps at TT; shift setup
++740.7 ps; port registers 9.7 ps from the mean; clock-pin slew 48.2 ps;
+data slew 300.5 ps at SS; drop 2.17% (VDD) and 2.68% (VSS); power
+43.9 mW; 56,658 placed cells, 8,516.2 um2, 368,801 um of wire, 294 nets
+rerouted; the goals (71 added, 28 removed, 0 moved, 29 resized);
+equivalence against the patched RTL's netlist; the frozen base; bench
+16 of 16; coverage 99.8% and 99.7%; mutants 29 of 30 and 19 of 20;
+gate-level simulation 24 of 24. The own checks passed: four-state check
+on the patched RTL, scan shift (16 chains, 5,433 bits) and its self-test
+(150 bits wrong on the broken chain), floorplan, Vt (5.2% SLVT) and M7
+check and its self-test (6 faults found), the final netlist's lane trace
+(25,984 cycles equal to the patched RTL's) and the slot margin (+12.7 ps
+at SS, limit 0).
+
+Sign-off's last lines for E3d (cut at 110 characters)::
+
+    PASS  lvs          7 of 7 items passed, 610 s
+    PASS  routing      6 of 6 items passed, 1288 s
+    PASS  drc          3 of 3 items passed, 1487 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL mst_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, fa
+
 What is left
 ------------
 
-The ECO revision is not signed off: only corner spacing between held and
-routed wires stands between E3b and a pass. The next step keeps the held
-wires and mends what the router cannot see: before routing, release the
-held nets whose shapes lie within spacing of a new cell's pin or
-obstruction shapes (E3a's shorts), and after each round check the
-restored block with the router's own rule check around the nets it
-routed, and release both nets of each violation for the next round.
+E3d is a trial on a copy of R6's database, not the release run. The ECO
+revision is signed off once ``make signoff`` of one commit builds the base
+and the ECO on it and records both levels with ``--record``; ``record``
+is then the only check that E3d did not pass. A repeat of E3d's layout at
+8 threads (run E3e) compares the result.

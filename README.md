@@ -21,17 +21,24 @@ checkout of commit `906d0e2`, ended `SIGNOFF PASS mst` with 28 checks
 passed, and `make own-checks` passed in full. `signoff/pending` is empty
 and `runs/signoff.csv` holds R6's figures.
 
-The **ECO revision is not signed off**. Run E3a routed it on R6's
-database with every kept wire held (the scripts of commit `dc245d6`), and
-`signoff run signoff/mst_eco.toml` ended `SIGNOFF FAIL mst_eco`: routing
-(72 violations), DRC (10 corner-to-corner spacings on M2 and M3) and LVS
-(4 shorts) failed, and so did `record`, since `runs/signoff.csv` has no
-row for `mst_eco` until a run with `--record` writes one; every other check
-passed. Each routing, DRC and LVS violation lies between a held wire and a
-new wire or a new flag flop. Run E3b, which leaves the nets near the ECO
-unheld, passed LVS and failed routing (105) and DRC (23), all corner
-spacings between held and routed wires, and `record` for the same reason.
-Release 1.0 is not tagged.
+The **ECO revision passes every sign-off check but `record`** in trial
+E3d, which is not yet the release run. E3d ran `make eco-layout` of
+commit `0d57d6f` on a copy of R6's database (each round of routing is
+followed by the router's rule checker on the restored block, and held
+nets next to a marker are given back as routed nets), then `make
+eco-signoff-run` of `09a9b60`: routing, DRC and LVS passed with no
+violation, and every other check passed except `record`, which fails
+until a run with `--record` writes the `mst_eco` row of
+`runs/signoff.csv`. The ECO's own checks passed. Runs E3a and E3b, with
+held wires only, had failed routing (72 and 105), DRC (10 and 23) and, in
+E3a, LVS (4 shorts).
+
+Release 1.0 is not tagged: `make signoff` of one commit, with
+`--record`, has not yet built and signed off both levels. Run R7 ran it at
+`a942cf5` (the ECO scripts of E3a): its base flow gave R6's final
+database, netlist and DEF byte for byte, and its GDS with equal geometry
+(the files differ only in time stamps); its ECO part was stopped, since
+its scripts were those that E3a showed to fail.
 
 Figures are sign-off's unless the run column says otherwise, and
 [runs/runs.rst](runs/runs.rst) gives every run's commit and record. A
@@ -39,39 +46,39 @@ dash means not measured.
 
 | Target | Specification | Base revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| `core_clk` setup, func, SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +16.5 ps (`ingress_valid` to `u_ingress.fifo_tail[112]`) | R6 | +12.6 ps (`u_slot_allocator.xy[1]` to `avail[0]`) | E3a |
-| hold, func and shift, FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | R6 | +7.3 ps | E3a |
-| hold at SS and TT | slack >= 0 | +32.1 and +24.8 ps | R6 | +33.3 and +24.8 ps | E3a |
-| shift mode at 100 MHz | slack >= 0 | +740.6 ps setup at SS | R6 | +740.7 ps | E3a |
-| slot decision paths | base: 40 ps kept for the ECO; ECO: slack >= 0 | +106.0 ps on sign-off's SS parasitics (`make slot-margin`) | R6 | +12.6 ps on sign-off's SS parasitics (`make eco-slot-margin`) | E3a |
-| port registers against the mean clock arrival | within 30 ps | 9.7 ps over 403 port registers at SS | R6 | 9.7 ps | E3a |
-| clock-pin slew at TT | at most 60 ps | 48.2 ps | R6 | 48.2 ps | E3a |
-| data slew | Liberty's 320 ps | 300.4 ps at SS | R6 | 300.5 ps at SS | E3a |
-| port budgets: ingress, timestamp, lane, ring | 400, 400, 550, 4000 ps | met in both modes at every corner | R6 | met | E3a |
-| static IR drop per rail | at most 3% | VDD 2.17%, VSS 2.68% | R6 | VDD 2.17%, VSS 2.68% | E3a |
-| SRAM power | 3 mW per 128x64, 2 mW per 64x64 (32 mW) | 32.0 mW (the specification's estimates) | R6 | 32.0 mW | E3a |
-| power on the workload, TT | not set | 43.8 mW | R6 | 43.9 mW | E3a |
-| SLVT share of cells | at most 32% | 5.2% | R6, `make check-final` | passes `make eco-check-final` | E3a |
-| outline | die 20,340 to 20,350 um2, fixed at RTL freeze | die 179.01 x 113.67 um (20,348 um2) | R6 | unchanged | E3a |
-| placed cells | about 50,000 | 56,615 (8,027 hold buffers on scan inputs) | R6 | 56,658 (71 added, 28 removed) | E3a |
-| ECO budget | at most 150 cells added, 400 moved or resized | room for 3,700 cells within 5 um of the slot state (`make eco-room`) | R6 | 71 added, 0 moved, 29 resized | E3a |
-| routing | no violation | 0 after 4 passes | R6 | **fails**: the router ended with 0, sign-off's check found 72 between held and new wires | E3a |
-| DRC and LVS | no class beyond a stock block's | pass, and pass on three further draws of windows | R6 | **fail**: 10 corner-to-corner spacings (M2, M3), 4 shorts at the flag flops | E3a |
-| equivalence | netlist against RTL | pass | R6 | pass against the patched RTL's netlist | E3a |
-| frozen base | the rest of the netlist, tree, macros and pins | not applicable | | pass | E3a |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24 | R6 | 24 of 24 | E3a |
+| `core_clk` setup, func, SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +16.5 ps (`ingress_valid` to `u_ingress.fifo_tail[112]`) | R6 | +12.7 ps (`u_slot_allocator.xy[1]` to `avail[0]`) | E3d |
+| hold, func and shift, FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | R6 | +7.3 ps | E3d |
+| hold at SS and TT | slack >= 0 | +32.1 and +24.8 ps | R6 | +33.3 and +24.8 ps | E3d |
+| shift mode at 100 MHz | slack >= 0 | +740.6 ps setup at SS | R6 | +740.7 ps | E3d |
+| slot decision paths | base: 40 ps kept for the ECO; ECO: slack >= 0 | +106.0 ps on sign-off's SS parasitics (`make slot-margin`) | R6 | +12.7 ps on sign-off's SS parasitics (`make eco-slot-margin`) | E3d |
+| port registers against the mean clock arrival | within 30 ps | 9.7 ps over 403 port registers at SS | R6 | 9.7 ps | E3d |
+| clock-pin slew at TT | at most 60 ps | 48.2 ps | R6 | 48.2 ps | E3d |
+| data slew | Liberty's 320 ps | 300.4 ps at SS | R6 | 300.5 ps at SS | E3d |
+| port budgets: ingress, timestamp, lane, ring | 400, 400, 550, 4000 ps | met in both modes at every corner | R6 | met | E3d |
+| static IR drop per rail | at most 3% | VDD 2.17%, VSS 2.68% | R6 | VDD 2.17%, VSS 2.68% | E3d |
+| SRAM power | 3 mW per 128x64, 2 mW per 64x64 (32 mW) | 32.0 mW (the specification's estimates) | R6 | 32.0 mW | E3d |
+| power on the workload, TT | not set | 43.8 mW | R6 | 43.9 mW | E3d |
+| SLVT share of cells | at most 32% | 5.2% | R6, `make check-final` | passes `make eco-check-final` | E3d |
+| outline | die 20,340 to 20,350 um2, fixed at RTL freeze | die 179.01 x 113.67 um (20,348 um2) | R6 | unchanged | E3d |
+| placed cells | about 50,000 | 56,615 (8,027 hold buffers on scan inputs) | R6 | 56,658 (71 added, 28 removed) | E3d |
+| ECO budget | at most 150 cells added, 400 moved or resized | room for 3,700 cells within 5 um of the slot state (`make eco-room`) | R6 | 71 added, 0 moved, 29 resized | E3d |
+| routing | no violation | 0 after 4 passes | R6 | 0 (E3a and E3b, held wires only: 72 and 105) | E3d |
+| DRC and LVS | no class beyond a stock block's | pass, and pass on three further draws of windows | R6 | pass (E3a failed on 10 corner-to-corner spacings and 4 shorts) | E3d |
+| equivalence | netlist against RTL | pass | R6 | pass against the patched RTL's netlist | E3d |
+| frozen base | the rest of the netlist, tree, macros and pins | not applicable | | pass | E3d |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24 | R6 | 24 of 24 | E3d |
 | throughput, sustained workload | 1000 slots per 1000 ready cycles | 1000 | R6 | 1000 on RTL | E1 |
 | decision to lane bus | at most 4 cycles | 4, checked against the model in every run | R6 | 4 on RTL | E1 |
-| lane trace of the final netlist | equal to the recorded trace | 25,984 cycles equal (`make trace-netlist`) | R6 | 25,984 cycles equal to the patched RTL's (`make eco-trace-netlist`) | E3a |
+| lane trace of the final netlist | equal to the recorded trace | 25,984 cycles equal (`make trace-netlist`) | R6 | 25,984 cycles equal to the patched RTL's (`make eco-trace-netlist`) | E3d |
 | base against ECO, sustained workload | every difference listed | -- | | 5,490 of 25,984 cycles differ, all stream 1 from cycle 2654 (`make eco-trace`) | E1 |
 | `PREFETCH_DEPTH` 4 and 12 | same lane trace | equal (`make depth-trace`) | R6 | all ECO runs pass at 4, 8 and 12 (`make eco-depth`) | E1 |
-| coverage | 90% of lines and branches | 99.8% and 99.5% | R6 | 99.8% and 99.7% | E3a |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; both survivors proved unobservable | R6 | 29 of 30, 19 of 20; the survivors are E1's two (21 and 108), both proved (`make eco-mutant-proofs`) | E3a, E1 |
-| scan shift through every chain | every bit out as shifted in | 16 chains, 5,421 bits (`make scan`) | R6 | 16 chains, 5,433 bits (`make eco-scan`) | E3a |
+| coverage | 90% of lines and branches | 99.8% and 99.5% | R6 | 99.8% and 99.7% | E3d |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; both survivors proved unobservable | R6 | 29 of 30, 19 of 20; the survivors are E1's two (21 and 108), both proved (`make eco-mutant-proofs`) | E3d, E1 |
+| scan shift through every chain | every bit out as shifted in | 16 chains, 5,421 bits (`make scan`) | R6 | 16 chains, 5,433 bits (`make eco-scan`) | E3d |
 
 R6's bench is that of `906d0e2`. Commit `3d8c5c1` strengthened the bench
 after other draws of mutants (record B3); it raises branch coverage to
-99.7% on both revisions. It has run in E3a's sign-off of the ECO
+99.7% on both revisions. It has run in E3a's and E3d's sign-off of the ECO
 revision, and not yet in a full sign-off of the base.
 
 ## Status
@@ -100,36 +107,29 @@ Closed:
 
 Open:
 
-- The ECO revision's layout (record E3). `make eco-layout` now routes
-  only the changed nets, with every kept wire held as a fixed special
-  wire, in 49 minutes on 8 threads (E3a). The router ended with no
-  marker, but sign-off's routing check found 72 violations between held
-  wires and new wires or cells (corner and end-of-line spacings, and
-  shorts where held M2 wires cross the new SDFH flag flops' M2 pins), the
-  deck 10 corner-to-corner spacings and LVS 4 shorts. Every other check of
-  `mst_eco` passed but `record` (no `mst_eco` row in `runs/signoff.csv`
-  yet), and so did the ECO's own checks (four-state check,
-  scan shift and its self-test, floorplan, Vt and M7 check and its
-  self-test, lane trace of the final netlist). Keeping the 15,136 nets
-  near the ECO as routed nets instead (E3b, `ECO_HOLD_HALO=1140`) took
-  1 h 21 min, passed LVS, every other check but `record` and its own
-  checks, and failed routing (105) and DRC (23) on corner spacings
-  between held wires and the wires that the router moved: the router does not enforce corner
-  spacing against special wires. Next: release the held nets that overlap
-  a new cell's shapes before routing, and those that the router's own
-  rule check finds against a routed net after each round.
-- The ECO's slot loop keeps +12.6 ps at SS on sign-off's parasitics
-  (E3a; +11.9 ps in E3b); the patch and its repair used 93.4 of the
-  base's 106.0 ps.
+- The ECO revision's sign-off (record E3). `make eco-layout` routes only
+  the changed nets while every kept wire is held as a fixed special wire;
+  after each round the router's rule checker runs on the restored block
+  around the routed nets, and held nets that a marker pairs with a routed
+  net or a cell get their own wires back as routed nets for the next
+  round (`flow/eco/eco_check.tcl`, `flow/eco/hold_wires.py`). In trial
+  E3d this took three rounds (74, then 3, then 0 such markers) and 1 h
+  23 min on 8 threads beside another run, and sign-off passed every check
+  but `record`. What is left is the release run below, whose `--record`
+  writes the `mst_eco` row. Held wires alone had failed: the router does
+  not enforce corner spacing against special wires (E3a: 72 routing, 10
+  DRC, 4 LVS; E3b: 105 and 23), and routing released nets again whole
+  left 0.6 new corner spacings per net (E3c, stopped).
+- The ECO's slot loop keeps +12.7 ps at SS on sign-off's parasitics
+  (E3d); the patch and its repair used 93.3 of the base's 106.0 ps.
 - ECO views: `make views-eco` and `make views-compare VIEW_REVISION=eco`
-  ran on E3a's database, which is not signed off (record E3).
-- Release time: in R6 the base flow took 3 h 28 min to its final
-  database, and sign-off and the own checks 1 h more. `make signoff` now
-  runs the ECO's layout (49 minutes in E3a) beside the base's sign-off,
-  so a release run takes about 5 hours and has to start at the beginning
-  of a working session.
-- Release 1.0: `make signoff` now builds both revisions, and the release
-  run at one commit has not been made. No tag exists.
+  ran on E3a's database (record E3), not yet on E3d's.
+- Release 1.0: the release run, `make signoff SIGNOFF_ARGS=--record` from
+  a clean checkout of one commit, has not been made with E3d's scripts,
+  and no tag exists. From R7 and E3d, it takes about 5 hours 10 minutes
+  (base flow 3 h 4 min to GDS, the ECO's patch 8 min, its layout 1 h 23
+  min, its sign-off 27 min with the own checks beside it), so it has to
+  start at the beginning of a working session.
 - 56,615 placed cells against about 50,000 planned: 8,027 of the 9,565
   hold buffers drive scan inputs. The ceiling of the specification's
   limits is 100,000.
@@ -156,9 +156,9 @@ holds every generated file.
 | `make cases` | regenerates the bench's stimulus and expected traces from the reference model |
 | `make -f flow/flow.mk place` | synthesis, floorplan and placement in `build/orfs` |
 | `make -f flow/flow.mk finish` | the base flow to the final database, GDS and netlist |
-| `make signoff` | the base revision from synthesis to GDS; then `signoff run signoff/mst.toml` and `make own-checks` beside the ECO revision's layout and bench on the base's database; then `signoff run signoff/mst_eco.toml` and `make eco-own-checks` (the ECO's output in `build/eco_signoff.log`) |
+| `make signoff` | the base revision from synthesis to GDS; then `signoff run signoff/mst.toml` and `make own-checks` beside the ECO revision's layout and bench on the base's database; then `signoff run signoff/mst_eco.toml` with the ECO's own checks beside it, and its slot margin (the ECO's output in `build/eco_signoff.log`) |
 | `make own-checks` | four-state reset check, scan shift and its self-test, the floorplan, Vt and M7 check on the routed block and its self-test, the lane traces of the RTL, the final netlist and depths 4 and 12, the slot loop's setup margin on sign-off's parasitics, and the ECO room beside the slot state |
-| `make eco-layout` | the underflow-hysteresis ECO on the base's final database: the patched RTL synthesized, its changed cones patched into the base netlist, placed with the base cells locked, and only the changed nets routed while every kept wire is held (`flow/eco/hold_wires.py`), in `build/eco` |
+| `make eco-layout` | the underflow-hysteresis ECO on the base's final database: the patched RTL synthesized, its changed cones patched into the base netlist, placed with the base cells locked, and only the changed nets routed while every kept wire is held (`flow/eco/hold_wires.py`), in rounds that each end with the router's rule checker around the routed nets (`flow/eco/eco_check.tcl`), in `build/eco` |
 | `make eco-own-checks` | the ECO revision's scan shift and its self-test, the floorplan, Vt and M7 check, the final netlist's lane trace against the patched RTL, and the slot margin |
 | `make eco-function`, `make eco-depth`, `make eco-trace` | the ECO revision's bench, coverage and mutants, its runs at depths 4, 8 and 12, and the base against the ECO revision on the sustained workload |
 | `make slot-margin` | setup slack of the slot decision registers at SS from sign-off's SPEF (at least 40 ps), and the block's ten worst endpoints with the units they cross |
