@@ -263,13 +263,15 @@ SLOT_ODB ?= $(ORFS_RESULTS)/6_final.odb
 SLOT_SPEF_DIR ?= build/signoff/mst/parasitics
 SLOT_OUT ?= build/slot_margin
 SLOT_LIMIT_PS ?= 40
+# Slot-loop registers that a revision adds to the base's
+SLOT_EXTRA ?=
 STA_THREADS ?= 4
 
 slot-margin:
 	mkdir -p $(SLOT_OUT)
 	MST_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MST_MACRO_LIB_DIR=$(MACRO_LIB_DIR) \
 	  MST_SLOT_ODB=$(abspath $(SLOT_ODB)) MST_SLOT_SPEF=$(abspath $(SLOT_SPEF_DIR))/SS.spef \
-	  MST_SLOT_OUT=$(abspath $(SLOT_OUT)) MST_SLOT_LIMIT_PS=$(SLOT_LIMIT_PS) \
+	  MST_SLOT_OUT=$(abspath $(SLOT_OUT)) MST_SLOT_LIMIT_PS=$(SLOT_LIMIT_PS) MST_SLOT_EXTRA="$(SLOT_EXTRA)" \
 	  openroad -no_init -no_splash -threads $(STA_THREADS) -exit scripts/slot_margin.tcl
 
 # Free room for the underflow-hysteresis ECO beside the slot loop's state registers

@@ -154,7 +154,7 @@ ECO_SLOT_LIMIT_PS ?= 0
 
 eco-slot-margin:
 	$(MAKE) --no-print-directory slot-margin SLOT_ODB=$(ECO_RESULTS)/6_final.odb SLOT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
-	  SLOT_OUT=$(ECO_WORK)/slot_margin SLOT_LIMIT_PS=$(ECO_SLOT_LIMIT_PS)
+	  SLOT_OUT=$(ECO_WORK)/slot_margin SLOT_LIMIT_PS=$(ECO_SLOT_LIMIT_PS) SLOT_EXTRA=underflow_hold
 
 # The project's own checks on the ECO's database and netlist; the lane trace
 # compares the final netlist with the patched RTL. All but the slot margin

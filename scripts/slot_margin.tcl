@@ -9,10 +9,14 @@ set macro_lib_dir $::env(MST_MACRO_LIB_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Registers that the slot decision writes: per-stream slot state, the
-# underflow counters, the decision register, the owner lookahead and, in
-# the ECO revision, the underflow hold flags
+# underflow counters, the decision register and the owner lookahead, and
+# those that a revision adds (MST_SLOT_EXTRA: the ECO revision's underflow
+# hold flags). Each listed register must be found.
 set loop_registers {acc avail read_entry read_slot words secondary_head_word packet_open bytes_left half
-  underflow_count decision_* video_slot_sent slot owner owner_stream underflow_hold}
+  underflow_count decision_* video_slot_sent slot owner owner_stream}
+if {[info exists ::env(MST_SLOT_EXTRA)]} {
+  lappend loop_registers {*}$::env(MST_SLOT_EXTRA)
+}
 
 proc plain_name {object} {
   string map {\\ {}} [get_full_name $object]
