@@ -420,18 +420,21 @@ so the base revision ships without it and both are delivered. Its exact
 behaviour is given in the Underflow-hysteresis revision section of the
 Monoceros-MST specification.
 
-The ECO revision's layout has been built once on R6's database (run E3a,
-record E3 in ``runs/``), and it is not signed off: sign-off found 72
-routing violations, 10 DRC markers and 4 LVS shorts, each between a wire
-that the ECO kept and a new wire or a new flag flop. Do not use its views
-in a chip yet. What that run measured, with sign-off's extraction: setup
-+12.6 ps at SS (on the slot loop), hold +7.3 ps at FF, port registers
-9.7 ps from the mean clock arrival at SS, the same static drop as the
-base (VDD 2.17%, VSS 2.68%), 16 scan chains with 730 to 732 flops in the
-core chains and 120 in the ring chain (5,433 bits checked by the scan
-shift), and six SDC files that matched the flow's SDC on every port. Its
-timing models, compared with sign-off's timing of the same ports as for
-the base, differed by at most 113.7 ps, on ``lane_valid`` clock to
-output, max, at SS, as the base's did. The outline, pins, power grid and
-M7 reservation are the base's by construction, and sign-off's frozen check
-passed on them. The other figures in this guide are the base revision's.
+The ECO revision's layout has been built on a copy of R6's database by the
+scripts that ``make signoff`` runs (trial E3d, record E3 in ``runs/``).
+Sign-off passed every check on it but ``record``, which a release run's
+``--record`` satisfies; that release run has not been made, so do not use
+its views in a chip yet. What E3d measured, with sign-off's extraction:
+setup +12.7 ps at SS (on the slot loop), hold +7.3 ps at FF, port
+registers 9.7 ps from the mean clock arrival at SS, the same static drop
+as the base (VDD 2.17%, VSS 2.68%), no routing, DRC or LVS violation, and
+16 scan chains with 730 to 732 flops in the core chains and 120 in the
+ring chain (5,433 bits checked by the scan shift). ``make views-eco`` on
+E3d's database wrote six SDC files that gave the flow's slacks on every
+port (312 rows each, largest difference 0.0005 ps), and SRAM cells
+without shapes in the GDS, as for the base. Its timing models, compared
+with E3d's sign-off timing of the same ports as for the base (84 arcs,
+12 of them without a path in sign-off's own rows), differed by at most
+113.7 ps, on ``lane_valid`` clock to output, max, at SS, as the base's
+did. The outline, pins, power grid and M7 reservation are the base's by
+construction, and sign-off's frozen check passed on them. The other figures in this guide are the base revision's.

@@ -276,6 +276,17 @@ Sign-off's last lines for E3d (cut at 110 characters)::
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL mst_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, fa
 
+E3d's views
+-----------
+
+``make views-eco`` and ``make views-compare VIEW_REVISION=eco
+VIEW_TIMING=build/signoff/mst_eco/timing/func`` ran on E3d's database and
+sign-off in its clone: the six SDC files gave the flow's slacks on all 312
+port rows (largest difference 0.0005 ps, shift at TT and FF), the SRAM
+cells of the GDS have no shapes, and the comparison of 84 arcs (12 without
+a path in sign-off's own rows) found its largest difference, -113.7 ps, on
+``lane_valid`` clock to output, max, at SS, as for E3a and the base.
+
 What is left
 ------------
 

@@ -26,6 +26,9 @@ R6     906d0e2    full sign-off run       +16.5   0       +7.2    0         0   
 E2     2d01432*   ECO placed on R6        +25.1   --      +18.5   --        --     --          +71      ``e2_eco_placed.rst``
 E3a    dc245d6    ECO sign-off run        +12.6   0       +7.3    0         72     8,516       56,658   ``e3_eco_routed.rst``
 E3b    72bf71e    ECO sign-off run        +11.9   0       +7.2    0         105    8,516       56,658   ``e3_eco_routed.rst``
+R7     a942cf5    base sign-off run       +16.5   0       +7.2    0         0      8,512       56,615   ``r7_release_rehearsal.rst``
+E3c    5517371    ECO route, round 3      --      --      --      --        36     --          56,658   ``e3_eco_routed.rst``
+E3d    0d57d6f*   ECO sign-off run        +12.7   0       +7.3    0         0      8,516       56,658   ``e3_eco_routed.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -76,3 +79,17 @@ with ``ECO_HOLD_HALO=1140`` (in the working tree before that commit) and
 then sign-off, which failed on routing, DRC and ``record``; its DRC figure is the
 router check's count in sign-off (the deck found 23 more, all corner
 spacings).
+
+R7 ran ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+``a942cf5``. Its base flow wrote R6's final database, netlist, DEF and
+SPEF again byte for byte (the SPEF but its date line), and a GDS with
+equal geometry; ``signoff run signoff/mst.toml`` passed. Its ECO part, with
+E3a's scripts, was stopped after the patch. E3c ran ``make eco-layout``
+of ``5517371`` on a copy of R6's database and was stopped in its third
+round; its DRC figure counts the router checker's markers between
+released and held nets after the second round. E3d ran ``make
+eco-layout`` of ``0d57d6f`` and then ``make eco-bench`` and ``make
+eco-signoff-run`` of ``09a9b60`` (the same layout scripts) on R6's
+database; its figures are sign-off's, which passed every check but
+``record``.
+

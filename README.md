@@ -35,10 +35,15 @@ E3a, LVS (4 shorts).
 
 Release 1.0 is not tagged: `make signoff` of one commit, with
 `--record`, has not yet built and signed off both levels. Run R7 ran it at
-`a942cf5` (the ECO scripts of E3a): its base flow gave R6's final
-database, netlist and DEF byte for byte, and its GDS with equal geometry
-(the files differ only in time stamps); its ECO part was stopped, since
-its scripts were those that E3a showed to fail.
+`a942cf5` (the ECO scripts of E3a; record
+[r7_release_rehearsal](runs/r7_release_rehearsal.rst)): its base flow gave
+R6's final database, netlist and DEF byte for byte, and its GDS with equal
+geometry (the files differ only in time stamps), and the base's sign-off
+passed again. Its own checks passed but `make slot-margin`, which since
+`0621712` required the ECO's hold flags in the base too; `57a5fc5` mends
+that, and the check then passed on R7's database (+106.0 ps). R7's ECO
+part was stopped after the patch, since its layout scripts were those
+that E3a showed to fail.
 
 Figures are sign-off's unless the run column says otherwise, and
 [runs/runs.rst](runs/runs.rst) gives every run's commit and record. A
@@ -79,7 +84,8 @@ dash means not measured.
 R6's bench is that of `906d0e2`. Commit `3d8c5c1` strengthened the bench
 after other draws of mutants (record B3); it raises branch coverage to
 99.7% on both revisions. It has run in E3a's and E3d's sign-off of the ECO
-revision, and not yet in a full sign-off of the base.
+revision and in R7's sign-off of the base (bench 16 of 16, mutants 29 of
+30 and 19 of 20, power 43.88 mW on R6's database).
 
 ## Status
 
@@ -123,7 +129,9 @@ Open:
 - The ECO's slot loop keeps +12.7 ps at SS on sign-off's parasitics
   (E3d); the patch and its repair used 93.3 of the base's 106.0 ps.
 - ECO views: `make views-eco` and `make views-compare VIEW_REVISION=eco`
-  ran on E3a's database (record E3), not yet on E3d's.
+  ran on E3a's and on E3d's database (record E3): six SDCs matched the
+  flow on every port, and 84 arcs differed from sign-off by at most
+  113.7 ps (`lane_valid` clock to output, max, SS), as for the base.
 - Release 1.0: the release run, `make signoff SIGNOFF_ARGS=--record` from
   a clean checkout of one commit, has not been made with E3d's scripts,
   and no tag exists. From R7 and E3d, it takes about 5 hours 10 minutes
