@@ -287,11 +287,26 @@ cells of the GDS have no shapes, and the comparison of 84 arcs (12 without
 a path in sign-off's own rows) found its largest difference, -113.7 ps, on
 ``lane_valid`` clock to output, max, at SS, as for E3a and the base.
 
+E3e: repeat of E3d's layout
+---------------------------
+
+Run E3e ran ``make eco-layout`` of ``09a9b60`` (the layout scripts of
+E3d) again from a clean clone, on the same copy of R6's database and the
+same patch, 8 threads, beside R7's sign-off and own checks and a CI run.
+It took 1 h 18 min 32 s. Its databases (``5_eco_grt.odb``,
+``5_eco_held.odb``, ``5_eco_route.odb``, ``6_1_fill.odb``,
+``6_final.odb``), netlist and DEF are E3d's byte for byte, its SPEF is
+E3d's but for the date line, and KLayout's ``LayoutDiff`` finds the two
+GDS layouts equal. The router's and the checker's counts in the log are
+E3d's line for line. R7's ECO part, from a clean checkout, wrote the same
+patch edits, netlists and scan chains as those that E3d and E3e used.
+
 What is left
 ------------
 
 E3d is a trial on a copy of R6's database, not the release run. The ECO
 revision is signed off once ``make signoff`` of one commit builds the base
 and the ECO on it and records both levels with ``--record``; ``record``
-is then the only check that E3d did not pass. A repeat of E3d's layout at
-8 threads (run E3e) compares the result.
+is then the only check that E3d did not pass. Since R7 repeated R6's base
+database and E3e repeated E3d's layout, the release run is expected to
+write E3d's database again.

@@ -29,6 +29,7 @@ E3b    72bf71e    ECO sign-off run        +11.9   0       +7.2    0         105 
 R7     a942cf5    base sign-off run       +16.5   0       +7.2    0         0      8,512       56,615   ``r7_release_rehearsal.rst``
 E3c    5517371    ECO route, round 3      --      --      --      --        36     --          56,658   ``e3_eco_routed.rst``
 E3d    0d57d6f*   ECO sign-off run        +12.7   0       +7.3    0         0      8,516       56,658   ``e3_eco_routed.rst``
+E3e    09a9b60    ECO layout repeat       --      --      --      --        0      --          56,658   ``e3_eco_routed.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -91,5 +92,7 @@ released and held nets after the second round. E3d ran ``make
 eco-layout`` of ``0d57d6f`` and then ``make eco-bench`` and ``make
 eco-signoff-run`` of ``09a9b60`` (the same layout scripts) on R6's
 database; its figures are sign-off's, which passed every check but
-``record``.
-
+``record``. E3e ran ``make eco-layout`` of ``09a9b60`` again on the
+same inputs and wrote E3d's databases, netlist and DEF byte for byte; its
+DRC figure is the router's and checker's count, and sign-off did not run
+on it.

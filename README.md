@@ -121,7 +121,8 @@ Open:
   round (`flow/eco/eco_check.tcl`, `flow/eco/hold_wires.py`). In trial
   E3d this took three rounds (74, then 3, then 0 such markers) and 1 h
   23 min on 8 threads beside another run, and sign-off passed every check
-  but `record`. What is left is the release run below, whose `--record`
+  but `record`. Run E3e repeated the layout and wrote E3d's databases,
+  netlist and DEF byte for byte. What is left is the release run below, whose `--record`
   writes the `mst_eco` row. Held wires alone had failed: the router does
   not enforce corner spacing against special wires (E3a: 72 routing, 10
   DRC, 4 LVS; E3b: 105 and 23), and routing released nets again whole
