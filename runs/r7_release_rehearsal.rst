@@ -4,7 +4,7 @@ R7: make signoff of a942cf5, base level
 Run R7: ``make signoff JOBS=7 SIGNOFF_ARGS=--record`` from a clean clone
 of commit ``a942cf5``, with ``build/`` an empty folder of its own. Trials
 E3c, E3d and E3e ran beside it on 8 threads each, so its times are those
-of a shared machine.
+of a busy machine.
 
 Repeat of the base
 ------------------
