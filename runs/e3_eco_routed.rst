@@ -8,7 +8,8 @@ scripts of commit ``dc245d6``. E3b ran those of commit ``72bf71e`` with
 ``ECO_HOLD_HALO=1140``, from the working tree before that commit, when
 1140 was still the default; the commit made a negative halo (E3a's
 behaviour) the default. Trials E3c, E3d and E3e, further below, ran later
-scripts the same way, each from a clean clone of its commit. The patch,
+scripts the same way (E3c in a checkout at its commit, E3d and E3e from
+clean clones of theirs). The patch,
 placement and timing repair of all five are those of run E2 (71 cells
 added, 28 removed, 0 moved, 29 resized; setup +25.1 ps and hold +18.5 ps
 on the placement estimate).
