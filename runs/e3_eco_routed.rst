@@ -185,8 +185,10 @@ nets get their wires back in a copy of the block (``hold_wires.py
 restore``), and the router's rule checker (``drt::check_drc``) runs in
 boxes around the guides of the routed nets, each box a run of 10 um tiles
 in one row. A held net that a marker pairs with a routed net or a cell is
-released for the next round; markers on held nets alone (tile edges of
-the checker, and the base's own wiring) are counted and left. Held nets
+released for the next round; markers on held nets alone are counted and
+left, since the base's wiring passed sign-off and the bare checker also
+reports false markers at its tiles' edges (their locations were not
+read; there were 265 to 341 of them in each round). Held nets
 are compared by name without escapes, since the checker writes some with
 and some without. On E3a's restored block (6 threads beside the release
 run) the check took 4 min in 12 boxes, named 60 held nets in 73 markers,
