@@ -165,6 +165,12 @@ def wire_touches(wire, zone):
     return False
 
 
+def gcell_edges(block):
+    """The global routing cells' edges in x and in y, for cut_off."""
+    grid = block.getGCellGrid()
+    return set(grid.getGridX()), set(grid.getGridY())
+
+
 def cut_off(wire, edges_x, edges_y):
     """A wire end without extension on a global routing cell's edge.
 
@@ -204,9 +210,7 @@ def hold(block, held_path, halo):
     so this is not the default.
     """
     zone = eco_zone(block, halo) if halo >= 0 else None
-    grid = block.getGCellGrid()
-    edges_x = set(grid.getGridX())
-    edges_y = set(grid.getGridY())
+    edges_x, edges_y = gcell_edges(block)
     held = 0
     shapes = 0
     kept = 0
@@ -294,9 +298,7 @@ def release(block, held_path, names_path):
     missing = names - held_names
     if missing:
         sys.exit(f"hold_wires: cannot release nets that are not held: {' '.join(sorted(missing))}")
-    grid = block.getGCellGrid()
-    edges_x = set(grid.getGridX())
-    edges_y = set(grid.getGridY())
+    edges_x, edges_y = gcell_edges(block)
     rerouted = []
     for name, wire_id in held:
         if name not in names:
