@@ -292,6 +292,11 @@ cells of the GDS have no shapes, and the comparison of 84 arcs (12 without
 a path in sign-off's own rows) found its largest difference, -113.7 ps, on
 ``lane_valid`` clock to output, max, at SS, as for E3a and the base.
 
+``e3d_layout.png`` is E3d's routed GDS drawn by ``flow/layout_image.py``
+(``make layout-image``'s script, M8 and M9 hidden). The placement map by
+unit (``scripts/unit_map.py``) of E3d's final database is byte for byte
+``e3b_unit_map.png``, since both runs kept E2's placement.
+
 E3e: repeat of E3d's layout
 ---------------------------
 
