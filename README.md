@@ -19,7 +19,7 @@ monitor vendor's interoperability approval.
 The **base revision is signed off**. Run R6, `make signoff` from a clean
 checkout of commit `906d0e2`, ended `SIGNOFF PASS mst` with 28 checks
 passed, and `make own-checks` passed in full. `runs/signoff.csv` holds
-R6's figures. `signoff/pending` lists one row, `mst_eco:record`, below.
+R6's figures. `signoff/pending` is empty at the release commit (see below).
 
 The **ECO revision passes every sign-off check but `record`** in trial
 E3d, which is not yet the release run. E3d ran `make eco-layout` of
@@ -29,9 +29,9 @@ nets next to a marker are given back as routed nets), then `make
 eco-signoff-run` of `09a9b60`: routing, DRC and LVS passed with no
 violation, and every other check passed except `record`, which fails
 until a run with `--record` writes the `mst_eco` row of
-`runs/signoff.csv`; that miss stands in `signoff/pending` until the
-release run, whose commit drops the row (a pending row under which
-nothing fails fails its check). The ECO's own checks passed. Its routed
+`runs/signoff.csv`; the release commit dropped that miss's row from
+`signoff/pending` (a pending row under which nothing fails fails its
+check) so that the release run, R8, decides it. The ECO's own checks passed. Its routed
 layout is [runs/e3d_layout.png](runs/e3d_layout.png). Runs E3a and E3b, with
 held wires only, had failed routing (72 and 105), DRC (10 and 23) and, in
 E3a, LVS (4 shorts).
@@ -138,8 +138,8 @@ Open:
   113.7 ps (`lane_valid` clock to output, max, SS), as for the base.
 - Release 1.0: the release run, `make signoff SIGNOFF_ARGS=--record` from
   a clean checkout of one commit, has not been made with E3d's scripts,
-  and no tag exists. The release commit first drops the `mst_eco:record`
-  row from `signoff/pending`. From R7 and E3d, it takes about 5 hours 10 minutes
+  and no tag exists. The release commit drops the `mst_eco:record`
+  row from `signoff/pending`; run R8 is that release run. From R7 and E3d, it takes about 5 hours 10 minutes
   (base flow 3 h 4 min to GDS, the ECO's patch 8 min, its layout 1 h 23
   min, its sign-off 27 min with the own checks beside it), so it has to
   start at the beginning of a working session.
