@@ -46,9 +46,14 @@ and DRC with no violation, 56,615 placed cells, 8,511.5 um2. The bench of
 ``3d8c5c1`` (record B3) ran in a full sign-off of the base here for the
 first time: bench 16 of 16, coverage 99.8% of lines and 99.7% of
 branches, mutants 29 of 30 and 19 of 20. Power on the workload was
-43.88 mW against R6's 43.76 mW on the same database; the bench's files
-differ between the two commits and the power check takes its activity
-from a bench run, and the cause of the 0.12 mW was not traced further.
+43.88 mW against R6's 43.76 mW on the same database. The power check
+takes its switching activity from a run of the bench's workload case, and
+``3d8c5c1`` made the idle input buses of every case carry well-formed
+words that the design must ignore. Sign-off's activity files of R6 and R7
+(``activity/activity.tcl``, read after R7) differ in 1,255 of 199,806
+lines: the summed toggle rate of the 308 input ports rose from 2.75e10 to
+6.97e10 per second and that of the 195,560 internal pins by 2.7%, which
+is the cause of the 0.12 mW (0.3%).
 R7's ``runs/signoff.csv`` differs from the committed one (R6's) only in
 that figure; it is not committed, since R7 is not the release run.
 

@@ -88,7 +88,8 @@ R6's bench is that of `906d0e2`. Commit `3d8c5c1` strengthened the bench
 after other draws of mutants (record B3); it raises branch coverage to
 99.7% on both revisions. It has run in E3a's and E3d's sign-off of the ECO
 revision and in R7's sign-off of the base (bench 16 of 16, mutants 29 of
-30 and 19 of 20, power 43.88 mW on R6's database).
+30 and 19 of 20, power 43.88 mW on R6's database: its idle input buses
+toggle, which raised the workload's switching activity; record R7).
 
 ## Status
 
