@@ -13,7 +13,11 @@ checkout of commit ``906d0e2``) and from ``make views-base`` run on R6's
 final database, unless a table or a sentence names another run.
 The sign-off command ended R6 with ``SIGNOFF PASS`` (28 checks passed, six
 not applicable), and the project's own checks, which ``make signoff`` runs
-after the command, passed in full (the run's record gives them).
+after the command, passed in full (the run's record gives them). The
+release run R8 (commit ``ab5a264``, tag ``v1.0``) wrote R6's final
+database, netlist and DEF again byte for byte and passed sign-off and the
+own checks again; run R9 repeated it on another machine, and its base
+views gave the table below again in all 28 rows.
 
 Views
 -----
@@ -420,21 +424,24 @@ so the base revision ships without it and both are delivered. Its exact
 behaviour is given in the Underflow-hysteresis revision section of the
 Monoceros-MST specification.
 
-The ECO revision's layout has been built on a copy of R6's database by the
-scripts that ``make signoff`` runs (trial E3d, record E3 in ``runs/``).
-Sign-off passed every check on it but ``record``, which a release run's
-``--record`` satisfies; that release run has not been made, so do not use
-its views in a chip yet. What E3d measured, with sign-off's extraction:
-setup +12.7 ps at SS (on the slot loop), hold +7.3 ps at FF, port
-registers 9.7 ps from the mean clock arrival at SS, the same static drop
-as the base (VDD 2.17%, VSS 2.68%), no routing, DRC or LVS violation, and
-16 scan chains with 730 to 732 flops in the core chains and 120 in the
-ring chain (5,433 bits checked by the scan shift). ``make views-eco`` on
-E3d's database wrote six SDC files that gave the flow's slacks on every
-port (312 rows each, largest difference 0.0005 ps), and SRAM cells
-without shapes in the GDS, as for the base. Its timing models, compared
-with E3d's sign-off timing of the same ports as for the base (84 arcs,
-12 of them without a path in sign-off's own rows), differed by at most
-113.7 ps, on ``lane_valid`` clock to output, max, at SS, as the base's
-did. The outline, pins, power grid and M7 reservation are the base's by
-construction, and sign-off's frozen check passed on them. The other figures in this guide are the base revision's.
+The ECO revision's layout is built on the base's final database by the
+scripts that ``make signoff`` runs. Run R8, the release run of release
+1.0 (``make signoff`` from a clean checkout of commit ``ab5a264``, record
+R8 in ``runs/``), built it and ended ``SIGNOFF PASS`` for both revisions
+(29 checks passed for the ECO revision), and run R9 repeated it on
+another machine with the same verdicts and sign-off figures (record R9).
+What they measured on the ECO revision, with sign-off's extraction: setup
++12.7 ps at SS (on the slot loop), hold +7.3 ps at FF, port registers
+9.7 ps from the mean clock arrival at SS, the same static drop as the
+base (VDD 2.17%, VSS 2.68%), no routing, DRC or LVS violation, 71 cells
+added, 28 removed and 29 resized, and 16 scan chains with 730 to 732
+flops in the core chains and 120 in the ring chain (5,433 bits checked
+by the scan shift). ``make views-eco`` on R9's database wrote six SDC
+files that gave the flow's slacks on every port (312 rows each, largest
+difference 0.0005 ps), and SRAM cells without shapes in the GDS, as for
+the base. Its timing models, compared with R9's sign-off timing of the
+same ports as for the base (84 arcs, 12 of them without a path in
+sign-off's own rows), differed by at most 113.7 ps, on ``lane_valid``
+clock to output, max, at SS, as the base's did. The outline, pins, power
+grid and M7 reservation are the base's by construction, and sign-off's
+frozen check passed on them. The other figures in this guide are the base revision's.

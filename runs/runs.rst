@@ -30,6 +30,10 @@ R7     a942cf5    base sign-off run       +16.5   0       +7.2    0         0   
 E3c    5517371    ECO route, round 3      --      --      --      --        36     --          56,658   ``e3_eco_routed.rst``
 E3d    0d57d6f*   ECO sign-off run        +12.7   0       +7.3    0         0      8,516       56,658   ``e3_eco_routed.rst``
 E3e    09a9b60    ECO layout repeat       --      --      --      --        0      --          56,658   ``e3_eco_routed.rst``
+R8     ab5a264    release run, base       +16.5   0       +7.2    0         0      8,512       56,615   ``r8_release_run.rst``
+R8     ab5a264    release run, ECO        +12.7   0       +7.3    0         0      8,516       56,658   ``r8_release_run.rst``
+R9     ab5a264    release repeat, base    +16.5   0       +7.2    0         0      8,512       56,615   ``r9_release_repeat.rst``
+R9     ab5a264    release repeat, ECO     +12.7   0       +7.3    0         0      8,516       56,658   ``r9_release_repeat.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -96,3 +100,17 @@ database; its figures are sign-off's, which passed every check but
 same inputs and wrote E3d's databases, netlist and DEF byte for byte; its
 DRC figure is the router's and checker's count, and sign-off did not run
 on it.
+
+R8 is the release run: ``make signoff JOBS=7 SIGNOFF_ARGS=--record``
+from a clean checkout of ``ab5a264``, which built the base, signed it
+off, ran its own checks, then built the ECO on the base's final database
+and signed it off with its own checks. Both levels ended ``SIGNOFF
+PASS`` (28 and 29 checks passed), every own check passed, and its
+figures are sign-off's. Its base databases, netlist and DEF were R6's byte
+for byte, and its ECO databases, netlist and DEF E3d's. ``runs/signoff.csv`` holds R8's rows.
+
+R9 ran the same target at ``ab5a264`` on the machine that replaced R8's,
+then ``make views`` and both comparisons. Its ``runs/signoff.csv`` was
+R8's byte for byte and its verdicts and own checks were R8's; R8's files
+were lost with its machine, so R9's were not compared with them byte for
+byte, and its record lists their MD5 sums.

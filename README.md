@@ -12,41 +12,36 @@ underflow-hysteresis revision adds one flag flop per stream in the slot
 loop as a functional ECO on the base's routed database; it waits for a
 monitor vendor's interoperability approval.
 
-![Routed base block of run R6, placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r6_unit_map.png)
+![Routed base block of run R6 (R8's base database is the same byte for byte), placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r6_unit_map.png)
 
 ## Targets and results
 
-The **base revision is signed off**. Run R6, `make signoff` from a clean
-checkout of commit `906d0e2`, ended `SIGNOFF PASS mst` with 28 checks
-passed, and `make own-checks` passed in full. `runs/signoff.csv` holds
-R6's figures. `signoff/pending` is empty at the release commit (see below).
+**Both revisions are signed off, and release 1.0 is tagged.** Run R8,
+`make signoff JOBS=7 SIGNOFF_ARGS=--record` from a clean checkout of the
+release commit `ab5a264` (tag `v1.0`), built the base revision, ended
+`SIGNOFF PASS mst` with 28 checks passed, then built the ECO revision on
+the base's final database and ended `SIGNOFF PASS mst_eco` with 29
+checks passed; every own check of both levels passed, and
+`signoff/pending` is empty. `runs/signoff.csv` holds R8's rows, and its
+record is [runs/r8_release_run.rst](runs/r8_release_run.rst). The target
+took 5 h 15 min on 7 sign-off jobs and the flow's 8 threads.
 
-The **ECO revision passes every sign-off check but `record`** in trial
-E3d, which is not yet the release run. E3d ran `make eco-layout` of
-commit `0d57d6f` on a copy of R6's database (each round of routing is
-followed by the router's rule checker on the restored block, and held
-nets next to a marker are given back as routed nets), then `make
-eco-signoff-run` of `09a9b60`: routing, DRC and LVS passed with no
-violation, and every other check passed except `record`, which fails
-until a run with `--record` writes the `mst_eco` row of
-`runs/signoff.csv`; the release commit dropped that miss's row from
-`signoff/pending` (a pending row under which nothing fails fails its
-check) so that the release run, R8, decides it. The ECO's own checks passed. Its routed
-layout is [runs/e3d_layout.png](runs/e3d_layout.png). Runs E3a and E3b, with
-held wires only, had failed routing (72 and 105), DRC (10 and 23) and, in
-E3a, LVS (4 shorts).
-
-Release 1.0 is not tagged: `make signoff` of one commit, with
-`--record`, has not yet built and signed off both levels. Run R7 ran it at
-`a942cf5` (the ECO scripts of E3a; record
-[r7_release_rehearsal](runs/r7_release_rehearsal.rst)): its base flow gave
-R6's final database, netlist and DEF byte for byte, and its GDS with equal
-geometry (the files differ only in time stamps), and the base's sign-off
-passed again. Its own checks passed but `make slot-margin`, which since
-`0621712` required the ECO's hold flags in the base too; `57a5fc5` mends
-that, and the check then passed on R7's database (+106.0 ps). R7's ECO
-part was stopped after the patch, since its layout scripts were those
-that E3a showed to fail.
+R8 repeated earlier runs exactly: its base databases, netlist and DEF
+were those of R6 (`906d0e2`) and R7 (`a942cf5`) byte for byte, and its ECO
+databases, netlist and DEF those of trial E3d byte for byte, so the
+layout picture above (drawn from R6) shows R8's base. R8's build folder
+was lost with its machine; run R9 repeated the same target at `ab5a264`
+on the machine that replaced it, in 2 h 9 min, and ended with both
+verdicts again, every own check passed and a `runs/signoff.csv` equal
+to R8's byte for byte, then wrote and compared the hand-off views of
+both revisions (record [runs/r9_release_repeat.rst](runs/r9_release_repeat.rst)).
+Figures marked R9 were read from R9's reports, which give R8's figures
+wherever both were read. The ECO revision's routed layout is
+[runs/e3d_layout.png](runs/e3d_layout.png). `make eco-layout` routes only
+the changed nets while every kept wire is held, and gives held nets next
+to a rule-checker marker back to the router (three rounds in E3d, R8
+and R9: 74, 3, then 0 markers); held wires alone had failed routing (E3a:
+72, E3b: 105), DRC and LVS.
 
 Figures are sign-off's unless the run column says otherwise, and
 [runs/runs.rst](runs/runs.rst) gives every run's commit and record. A
@@ -54,42 +49,41 @@ dash means not measured.
 
 | Target | Specification | Base revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| `core_clk` setup, func, SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +16.5 ps (`ingress_valid` to `u_ingress.fifo_tail[112]`) | R6 | +12.7 ps (`u_slot_allocator.xy[1]` to `avail[0]`) | E3d |
-| hold, func and shift, FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | R6 | +7.3 ps | E3d |
-| hold at SS and TT | slack >= 0 | +32.1 and +24.8 ps | R6 | +33.3 and +24.8 ps | E3d |
-| shift mode at 100 MHz | slack >= 0 | +740.6 ps setup at SS | R6 | +740.7 ps | E3d |
-| slot decision paths | base: 40 ps kept for the ECO; ECO: slack >= 0 | +106.0 ps on sign-off's SS parasitics (`make slot-margin`) | R6 | +12.7 ps on sign-off's SS parasitics (`make eco-slot-margin`) | E3d |
-| port registers against the mean clock arrival | within 30 ps | 9.7 ps over 403 port registers at SS | R6 | 9.7 ps | E3d |
-| clock-pin slew at TT | at most 60 ps | 48.2 ps | R6 | 48.2 ps | E3d |
-| data slew | Liberty's 320 ps | 300.4 ps at SS | R6 | 300.5 ps at SS | E3d |
-| port budgets: ingress, timestamp, lane, ring | 400, 400, 550, 4000 ps | met in both modes at every corner | R6 | met | E3d |
-| static IR drop per rail | at most 3% | VDD 2.17%, VSS 2.68% | R6 | VDD 2.17%, VSS 2.68% | E3d |
-| SRAM power | 3 mW per 128x64, 2 mW per 64x64 (32 mW) | 32.0 mW (the specification's estimates) | R6 | 32.0 mW | E3d |
-| power on the workload, TT | not set | 43.8 mW | R6 | 43.9 mW | E3d |
-| SLVT share of cells | at most 32% | 5.2% | R6, `make check-final` | passes `make eco-check-final` | E3d |
-| outline | die 20,340 to 20,350 um2, fixed at RTL freeze | die 179.01 x 113.67 um (20,348 um2) | R6 | unchanged | E3d |
-| placed cells | about 50,000 | 56,615 (8,027 hold buffers on scan inputs) | R6 | 56,658 (71 added, 28 removed) | E3d |
-| ECO budget | at most 150 cells added, 400 moved or resized | room for 3,700 cells within 5 um of the slot state (`make eco-room`) | R6 | 71 added, 0 moved, 29 resized | E3d |
-| routing | no violation | 0 after 4 passes | R6 | 0 (E3a and E3b, held wires only: 72 and 105) | E3d |
-| DRC and LVS | no class beyond a stock block's | pass, and pass on three further draws of windows | R6 | pass (E3a failed on 10 corner-to-corner spacings and 4 shorts) | E3d |
-| equivalence | netlist against RTL | pass | R6 | pass against the patched RTL's netlist | E3d |
-| frozen base | the rest of the netlist, tree, macros and pins | not applicable | | pass | E3d |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24 | R6 | 24 of 24 | E3d |
-| throughput, sustained workload | 1000 slots per 1000 ready cycles | 1000 | R6 | 1000 on RTL | E1 |
-| decision to lane bus | at most 4 cycles | 4, checked against the model in every run | R6 | 4 on RTL | E1 |
-| lane trace of the final netlist | equal to the recorded trace | 25,984 cycles equal (`make trace-netlist`) | R6 | 25,984 cycles equal to the patched RTL's (`make eco-trace-netlist`) | E3d |
-| base against ECO, sustained workload | every difference listed | -- | | 5,490 of 25,984 cycles differ, all stream 1 from cycle 2654 (`make eco-trace`) | E1 |
-| `PREFETCH_DEPTH` 4 and 12 | same lane trace | equal (`make depth-trace`) | R6 | all ECO runs pass at 4, 8 and 12 (`make eco-depth`) | E1 |
-| coverage | 90% of lines and branches | 99.8% and 99.5% | R6 | 99.8% and 99.7% | E3d |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; both survivors proved unobservable | R6 | 29 of 30, 19 of 20; the survivors are E1's two (21 and 108), both proved (`make eco-mutant-proofs`) | E3d, E1 |
-| scan shift through every chain | every bit out as shifted in | 16 chains, 5,421 bits (`make scan`) | R6 | 16 chains, 5,433 bits (`make eco-scan`) | E3d |
+| `core_clk` setup, func, SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +16.5 ps (`ingress_valid` to `u_ingress.fifo_tail[112]`) | R8 | +12.7 ps (`u_slot_allocator.xy[1]` to `avail[0]`) | R8 |
+| hold, func and shift, FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | R8 | +7.3 ps | R8 |
+| hold at SS and TT | slack >= 0 | +32.1 and +24.8 ps | R8 | +33.3 and +24.8 ps | R8 |
+| shift mode at 100 MHz | slack >= 0 | +740.6 ps setup at SS | R8 | +740.7 ps | R8 |
+| slot decision paths | base: 40 ps kept for the ECO; ECO: slack >= 0 | +106.0 ps on sign-off's SS parasitics (`make slot-margin`) | R8 | +12.7 ps on sign-off's SS parasitics (`make eco-slot-margin`) | R8 |
+| port registers against the mean clock arrival | within 30 ps | 9.7 ps over 403 port registers at SS | R8 | 9.7 ps | R8 |
+| clock-pin slew at TT | at most 60 ps | 48.2 ps | R8 | 48.2 ps | R8 |
+| data slew | Liberty's 320 ps | 300.4 ps at SS | R9 | 300.5 ps at SS | R9 |
+| port budgets: ingress, timestamp, lane, ring | 400, 400, 550, 4000 ps | met in both modes at every corner | R8 | met | R8 |
+| static IR drop per rail | at most 3% | VDD 2.17%, VSS 2.68% | R9 (VSS also R8) | VDD 2.17%, VSS 2.68% | R9 (VSS also R8) |
+| SRAM power | 3 mW per 128x64, 2 mW per 64x64 (32 mW) | 32.0 mW (the specification's estimates) | R8 | 32.0 mW | R8 |
+| power on the workload, TT | not set | 43.88 mW | R8 | 43.89 mW | R8 |
+| SLVT share of cells | at most 32% | 5.2% (`make check-final`) | R9 | 5.2% (`make eco-check-final`) | R9 |
+| outline | die 20,340 to 20,350 um2, fixed at RTL freeze | die 179.01 x 113.67 um (20,348 um2) | R8 | unchanged | R8 |
+| placed cells | about 50,000 | 56,615 (8,027 hold buffers on scan inputs) | R8 | 56,658 (71 added, 28 removed) | R8 |
+| ECO budget | at most 150 cells added, 400 moved or resized | room for 3,700 cells within 5 um of the slot state (`make eco-room`) | R8 | 71 added, 0 moved, 29 resized | R8 |
+| routing | no violation | 0 after 4 passes | R8 | 0 (E3a and E3b, held wires only: 72 and 105) | R8 |
+| DRC and LVS | no class beyond a stock block's | pass (R8), and pass on three further draws of windows (R6) | R8, R6 | pass (E3a failed on 10 corner-to-corner spacings and 4 shorts) | R8 |
+| equivalence | netlist against RTL | pass | R8 | pass against the patched RTL's netlist | R8 |
+| frozen base | the rest of the netlist, tree, macros and pins | not applicable |  | pass | R8 |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24 | R8 | 24 of 24 | R8 |
+| throughput, sustained workload | 1000 slots per 1000 ready cycles | 1000 | R8 | 1000 | R8 |
+| decision to lane bus | at most 4 cycles | 4, checked against the model in every run | R8 | 4 on RTL | E1 |
+| lane trace of the final netlist | equal to the recorded trace | 25,984 cycles equal (`make trace-netlist`) | R8 | 25,984 cycles equal to the patched RTL's (`make eco-trace-netlist`) | R8 |
+| base against ECO, sustained workload | every difference listed | -- |  | 5,490 of 25,984 cycles differ, all stream 1 from cycle 2654 (`make eco-trace`) | E1 |
+| `PREFETCH_DEPTH` 4 and 12 | same lane trace | equal (`make depth-trace`) | R8 | all ECO runs pass at 4, 8 and 12 (`make eco-depth`) | E1 |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | R8 | 99.8% and 99.7% | R8 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; both survivors proved unobservable | R8 | 29 of 30, 19 of 20; the survivors are E1's two (21 and 108), both proved (`make eco-mutant-proofs`) | R8, E1 |
+| scan shift through every chain | every bit out as shifted in | 16 chains, 5,421 bits (`make scan`) | R8 | 16 chains, 5,433 bits (`make eco-scan`) | R8 |
 
-R6's bench is that of `906d0e2`. Commit `3d8c5c1` strengthened the bench
-after other draws of mutants (record B3); it raises branch coverage to
-99.7% on both revisions. It has run in E3a's and E3d's sign-off of the ECO
-revision and in R7's sign-off of the base (bench 16 of 16, mutants 29 of
-30 and 19 of 20, power 43.88 mW on R6's database: its idle input buses
-toggle, which raised the workload's switching activity; record R7).
+R8 ran the bench of `3d8c5c1`, which was strengthened after other draws
+of mutants (record B3); it raises branch coverage from R6's 99.5% to
+99.7%. Its idle input buses toggle, which raised the workload's
+switching activity and the base's power from R6's 43.76 mW to 43.88 mW
+on the same database (record R7).
 
 ## Status
 
@@ -100,9 +94,21 @@ is also a goal of the specification's limits.
 
 Closed:
 
-- The base revision: `SIGNOFF PASS` and `make own-checks` in R6, from a
-  clean checkout, with room kept for the ECO (+106.0 ps in the slot loop,
-  3,133 um2 of filler beside its state).
+- Release 1.0 (tag `v1.0` on `ab5a264`): run R8, `make signoff
+  SIGNOFF_ARGS=--record` from a clean checkout, signed off both levels
+  (`SIGNOFF PASS mst`, 28 passed; `SIGNOFF PASS mst_eco`, 29 passed) and
+  passed every own check of both; `signoff/pending` is empty.
+- The base revision: `SIGNOFF PASS` and `make own-checks` in R6 and R8
+  (and sign-off again in R7), from clean checkouts, with the same final database each time and
+  room kept for the ECO (+106.0 ps in the slot loop, 3,133 um2 of filler
+  beside its state).
+- The ECO revision: 71 cells added, 0 moved and 29 resized against 150
+  and 400, the frozen check against the base's final database, the
+  equivalence of its netlist with the patched RTL's, routing, DRC and LVS
+  with no violation, +12.7 ps in the slot loop at SS, and its own checks
+  (scan shift through 16 chains, four-state check, floorplan, Vt and M7
+  check, lane trace of its netlist), in R8; E3d and R8 wrote the same
+  databases.
 - The review findings R3.1 to R3.6, each with its run in
   `doc/design_review.rst`. R5's settings closed R4's three misses: a
   fanout limit of 64 (data slew), leaves of 20 um and 20 sinks (clock-pin
@@ -111,48 +117,35 @@ Closed:
   interface, the model, twelve bench runs, coverage, mutants, the proofs
   of its survivors, the four-state check with the flag, depth runs and
   the trace comparison against the base (record E1), all in CI.
-- Hand-off views of the base from R6 (`make views-base`): GDS, LEF, netlist,
-  scan chains, self-contained SDCs by mode and corner, Liberty and SPEF at
-  slow, typical and fast, compared with sign-off in `doc/integration.rst`.
+- Hand-off views of the base (`make views-base`) from R6 and again from
+  R8 and R9: GDS, LEF, netlist, scan chains, self-contained SDCs by mode
+  and corner, Liberty and SPEF at slow, typical and fast, compared with
+  sign-off in `doc/integration.rst` (R8 and R9: 84 arcs, largest
+  difference 113.3 ps, `lane_valid` clock to output, max, SS; R9's table
+  equals the integration notes' 28 rows).
+- Hand-off views of the ECO revision (`make views-eco`) on R9's ECO
+  database: six SDCs matched the flow on every port (312 rows, at most
+  0.0005 ps apart), and 84 arcs differed from sign-off by at most
+  113.7 ps (`lane_valid` clock to output, max, SS), as for the base. R8's
+  own run of `make views-eco` was not read before its machine was lost.
 
 Open:
 
-- The ECO revision's sign-off (record E3). `make eco-layout` routes only
-  the changed nets while every kept wire is held as a fixed special wire;
-  after each round the router's rule checker runs on the restored block
-  around the routed nets, and held nets that a marker pairs with a routed
-  net or a cell get their own wires back as routed nets for the next
-  round (`flow/eco/eco_check.tcl`, `flow/eco/hold_wires.py`). In trial
-  E3d this took three rounds (74, then 3, then 0 such markers) and 1 h
-  23 min on 8 threads beside another run, and sign-off passed every check
-  but `record`. Run E3e repeated the layout and wrote E3d's databases,
-  netlist and DEF byte for byte. What is left is the release run below, whose `--record`
-  writes the `mst_eco` row. Held wires alone had failed: the router does
-  not enforce corner spacing against special wires (E3a: 72 routing, 10
-  DRC, 4 LVS; E3b: 105 and 23), and routing released nets again whole
-  left 0.6 new corner spacings per net (E3c, stopped).
-- The ECO's slot loop keeps +12.7 ps at SS on sign-off's parasitics
-  (E3d); the patch and its repair used 93.3 of the base's 106.0 ps.
-- ECO views: `make views-eco` and `make views-compare VIEW_REVISION=eco`
-  ran on E3a's and on E3d's database (record E3): six SDCs matched the
-  flow on every port, and 84 arcs differed from sign-off by at most
-  113.7 ps (`lane_valid` clock to output, max, SS), as for the base.
-- Release 1.0: the release run, `make signoff SIGNOFF_ARGS=--record` from
-  a clean checkout of one commit, has not been made with E3d's scripts,
-  and no tag exists. The release commit drops the `mst_eco:record`
-  row from `signoff/pending`; run R8 is that release run. From R7 and E3d, it takes about 5 hours 10 minutes
-  (base flow 3 h 4 min to GDS, the ECO's patch 8 min, its layout 1 h 23
-  min, its sign-off 27 min with the own checks beside it), so it has to
-  start at the beginning of a working session.
 - 56,615 placed cells against about 50,000 planned: 8,027 of the 9,565
   hold buffers drive scan inputs. The ceiling of the specification's
   limits is 100,000.
+- The ECO's slot loop keeps +12.7 ps at SS on sign-off's parasitics; the
+  patch and its repair used 93.3 of the base's 106.0 ps, so a further
+  change in the slot loop has little room left.
 - Mutants of other draws: seed 2 passes the bar by one mutant, and five
   of its survivors are unobservable by reasoning only (record B3).
 - `flow/eco_repair.tcl`, a repair on extracted wires after routing, is
-  not part of the flow. R6 needed none.
+  not part of the flow. R6 and R8 needed none.
 - The allocator's region is not placed at lower density, as the plan
   asks. The free area beside the slot state is measured instead.
+- `make signoff` takes 2 h 9 min (R9) to 5 h 15 min (R8, a slower
+  machine shared with CI for half an hour), most of it the base's
+  detailed routing and the ECO's layout.
 
 The block is one flat level, so no timing across a hierarchy is needed.
 
