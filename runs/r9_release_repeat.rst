@@ -133,3 +133,11 @@ revision, both on ``lane_valid`` clock to output, max, at SS. The 28
 rows of the comparison table in the integration notes (14 ports, two
 arcs each, SS, TT and FF) were compared by a script with R9's
 ``liberty_compare_base.rst`` and all were equal.
+
+Pictures
+--------
+
+``make unit-map`` on R9's base final database wrote a file equal byte for
+byte to ``r6_unit_map.png``, and ``flow/layout_image.py`` on R9's ECO GDS
+wrote a file equal byte for byte to ``e3d_layout.png``, so the committed
+pictures show R9's layouts too.

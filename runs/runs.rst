@@ -106,8 +106,9 @@ from a clean checkout of ``ab5a264``, which built the base, signed it
 off, ran its own checks, then built the ECO on the base's final database
 and signed it off with its own checks. Both levels ended ``SIGNOFF
 PASS`` (28 and 29 checks passed), every own check passed, and its
-figures are sign-off's. Its base databases, netlist and DEF were R6's byte
-for byte, and its ECO databases, netlist and DEF E3d's. ``runs/signoff.csv`` holds R8's rows.
+figures are sign-off's. Its base databases, netlist and DEF were R6's
+byte for byte, and its ECO databases, netlist and DEF E3d's.
+``runs/signoff.csv`` holds R8's rows.
 
 R9 ran the same target at ``ab5a264`` on the machine that replaced R8's,
 then ``make views`` and both comparisons. Its ``runs/signoff.csv`` was

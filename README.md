@@ -12,7 +12,7 @@ underflow-hysteresis revision adds one flag flop per stream in the slot
 loop as a functional ECO on the base's routed database; it waits for a
 monitor vendor's interoperability approval.
 
-![Routed base block of run R6 (R8's base database is the same byte for byte), placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r6_unit_map.png)
+![Routed base block of run R6 (`make unit-map` on R9's final database draws this file byte for byte), placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r6_unit_map.png)
 
 ## Targets and results
 
@@ -37,7 +37,9 @@ to R8's byte for byte, then wrote and compared the hand-off views of
 both revisions (record [runs/r9_release_repeat.rst](runs/r9_release_repeat.rst)).
 Figures marked R9 were read from R9's reports, which give R8's figures
 wherever both were read. The ECO revision's routed layout is
-[runs/e3d_layout.png](runs/e3d_layout.png). `make eco-layout` routes only
+[runs/e3d_layout.png](runs/e3d_layout.png), drawn from E3d's GDS;
+`flow/layout_image.py` draws R9's ECO GDS to the same file byte for
+byte. `make eco-layout` routes only
 the changed nets while every kept wire is held, and gives held nets next
 to a rule-checker marker back to the router (three rounds in E3d, R8
 and R9: 74, 3, then 0 markers); held wires alone had failed routing (E3a:
@@ -98,10 +100,10 @@ Closed:
   SIGNOFF_ARGS=--record` from a clean checkout, signed off both levels
   (`SIGNOFF PASS mst`, 28 passed; `SIGNOFF PASS mst_eco`, 29 passed) and
   passed every own check of both; `signoff/pending` is empty.
-- The base revision: `SIGNOFF PASS` and `make own-checks` in R6 and R8
-  (and sign-off again in R7), from clean checkouts, with the same final database each time and
-  room kept for the ECO (+106.0 ps in the slot loop, 3,133 um2 of filler
-  beside its state).
+- The base revision: `SIGNOFF PASS` and `make own-checks` in R6, R8 and
+  R9 (and sign-off again in R7), from clean checkouts, with room kept for
+  the ECO (+106.0 ps in the slot loop, 3,133 um2 of filler beside its
+  state).
 - The ECO revision: 71 cells added, 0 moved and 29 resized against 150
   and 400, the frozen check against the base's final database, the
   equivalence of its netlist with the patched RTL's, routing, DRC and LVS
