@@ -48,9 +48,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	eco-slot-margin eco-own-checks eco-frozen eco-signoff eco-signoff-run eco-clean
 
 # Synthesize the patched RTL with the base flow's script and settings
+# Synthesis runs inside ECO_DIR because the slang frontend writes each src
+# attribute as the source's resolved path relative to the working folder.
+# From the repository root, a build folder that is a link would put its
+# target's name into the netlist.
 eco-synth: eco-rtl $(MACRO_LIBS)
 	rm -f $(ECO_RESULTS)/1_*
-	$(ECO_ORFS) $(abspath $(ECO_RESULTS))/1_2_yosys.v
+	cd $(ECO_DIR) && $(ECO_ORFS) $(abspath $(ECO_RESULTS))/1_2_yosys.v
 
 # Patch the base netlist to the patched one, with the budget of added
 # cells from the ECO's sign-off goals
