@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(MACRO_LIB_DIR)/fakeregfile_128x64.lib $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: macro-libs synth floorplan place cts grt route finish report-cts report-final route-repair layout-image ci-place check-floorplan check-floorplan-selftest check-final check-final-selftest flow-clean
+.PHONY: macro-libs synth floorplan place cts grt route finish report-cts report-final layout-image ci-place check-floorplan check-floorplan-selftest check-final check-final-selftest flow-clean
 
 # Strip internal power from the SRAM Liberty
 macro-libs: $(MACRO_LIBS)
@@ -117,15 +117,6 @@ report-cts:
 
 report-final:
 	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/report_stage.tcl MST_REPORT_ODB=6_final.odb RUN_LOG_NAME_STEM=mst_report_final
-
-# Repair on extracted wires after routing, as a trial on 5_2_route.odb
-# Extraction has a session of its own, because it rewrites the wires that
-# the repair session routes around.
-route-repair:
-	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/route_repair_trial.tcl RUN_LOG_NAME_STEM=mst_route_repair_extract \
-	  MST_ECO_STEP=extract
-	$(ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/route_repair_trial.tcl RUN_LOG_NAME_STEM=mst_route_repair \
-	  MST_ECO_STEP=repair MST_ECO_HOLD_MARGIN=10 MST_ECO_CLOCK_BUFFER=BUFx24_ASAP7_75t_L MST_ECO_CLOCK_SLEW_PS=60
 
 # Picture of the routed block
 layout-image:
