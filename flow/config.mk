@@ -87,13 +87,17 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # falls with the square of the leaf's length.
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_CLUSTER_SIZE = 20
-# Hold margin at both corners. In run R4 one endpoint missed hold at FF by
-# 0.9 ps after a repair with 15 ps on estimated wires; its capturing leaf
-# (30 sinks on M2 and M3) had 54.5 ps of delay in sign-off's extraction.
+# Hold margins at both corners, by endpoint class (flow/repair_timing.tcl).
+# In run R4 one endpoint missed hold at FF by 0.9 ps after a repair with
+# 15 ps on estimated wires; its capturing leaf (30 sinks on M2 and M3) had
+# 54.5 ps of delay in sign-off's extraction. A scan input launched from its
+# own clock leaf has no such error, so it gets the smaller margin.
 export HOLD_SLACK_MARGIN = 20
-# Repair setup to 20 ps over the target, because extracted wires differ
-# from the estimate and the slot loop must keep room for the ECO
-export SETUP_SLACK_MARGIN = 20
+export MST_HOLD_MARGIN_LEAF ?= 5
+# Repair setup to 40 ps over the target, because sign-off's setup slack
+# came 19 ps below the flow's figure at global route in R1 and 6 ps below
+# it in R6, and the block must keep 30 ps at sign-off
+export SETUP_SLACK_MARGIN = 40
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(MST_ROOT)/flow/grt_layers.tcl

@@ -90,6 +90,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup and hold at both corners, then legalize
+source $::env(MST_ROOT)/flow/repair_timing.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment M7 0.10
 
 # Split nets of more than 64 loads in the repair after global routing too
 source $::env(MST_ROOT)/flow/max_fanout.tcl
+
+# Repair hold by endpoint class after global routing too
+source $::env(MST_ROOT)/flow/repair_timing.tcl

@@ -129,6 +129,139 @@ proc move_flop {block names from to scan_out} {
   return [concat $names [list $moved]]
 }
 
+# Regroup each chain by clock leaf
+# Stitching orders the flops by clock-gate branch and location before the
+# tree exists, and the tree's leaves of 20 sinks then split that order: in
+# run R11a 3,906 of 10,695 scan inputs were launched from another leaf,
+# and at the hold margin that such paths need they took 3,412 hold buffers.
+# Each chain keeps its flops, and the flops of one leaf are made
+# consecutive, with the leaves in the order of their members' mean place in
+# the chain. Within a leaf the flops follow the nearest neighbour from the
+# previous one, because a long scan wire loads the flop's functional output.
+proc flop_place {block name} {
+  set box [[[$block findInst $name] findITerm CLK] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_order {block members} {
+  set groups [dict create]
+  set index 0
+  foreach member $members {
+    set leaf [[[iterm_of $block [lindex $member 0] CLK] getNet] getName]
+    dict lappend groups $leaf [list $index $member [flop_place $block [lindex $member 0]]]
+    incr index
+  }
+  set keyed {}
+  dict for {leaf entries} $groups {
+    set sum 0
+    foreach entry $entries {
+      incr sum [lindex $entry 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $entries]}] $entries]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set order {}
+  set here [lindex $keyed 0 1 0 2]
+  foreach item $keyed {
+    set left [lindex $item 1]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance -1
+      for {set position 0} {$position < [llength $left]} {incr position} {
+        lassign [lindex $left $position 2] x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+      }
+      set entry [lindex $left $best]
+      lappend order [lindex $entry 1]
+      set here [lindex $entry 2]
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $order
+}
+
+# Scan wire length of a chain order, flop to flop, in um
+proc scan_length {block members} {
+  set length 0
+  set previous ""
+  foreach member $members {
+    lassign [flop_place $block [lindex $member 0]] x y
+    if {$previous ne ""} {
+      set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    }
+    set previous [list $x $y]
+  }
+  return [expr {$length / double([$block getDbUnitsPerMicron])}]
+}
+
+proc leaf_crossings {block members} {
+  set crossings 0
+  set previous ""
+  foreach member $members {
+    set leaf [[iterm_of $block [lindex $member 0] CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr crossings
+    }
+    set previous $leaf
+  }
+  return $crossings
+}
+
+# Connect a chain's scan inputs in a new order, and its scan output buffer
+proc restitch {block members order scan_out} {
+  set first_net [[iterm_of $block [lindex $members 0 0] SI] getNet]
+  set old_nets {}
+  set previous $first_net
+  foreach member $order {
+    set input [iterm_of $block [lindex $member 0] SI]
+    lappend old_nets [[$input getNet] getName]
+    $input disconnect
+    $input connect $previous
+    set previous [[iterm_of $block [lindex $member 0] QN] getNet]
+  }
+  set port_net [$scan_out getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::error FLW 965 "[$scan_out getName] is not driven by an output buffer"
+  }
+  set buffer_in [$driver findITerm A]
+  lappend old_nets [[$buffer_in getNet] getName]
+  $buffer_in disconnect
+  $buffer_in connect $previous
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      drop_idle_buffer $net
+    }
+  }
+}
+
+set before 0
+set after 0
+set length_before 0
+set length_after 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lassign [lindex $chains $index] number clock members
+  set order [leaf_order $block $members]
+  incr before [leaf_crossings $block $members]
+  incr after [leaf_crossings $block $order]
+  set length_before [expr {$length_before + [scan_length $block $members]}]
+  set length_after [expr {$length_after + [scan_length $block $order]}]
+  restitch $block $members $order [$block findBTerm "scan_out\[$number\]"]
+  lset chains $index 2 $order
+}
+utl::info FLW 966 [format "Scan chains cross clock leaves %d times, %d before regrouping; flop to flop length %.0f um, %.0f um before." \
+  $after $before $length_after $length_before]
+
 # Pick each chain's ends and move them into place
 set report [open $chain_report w]
 foreach chain $chains {

@@ -97,3 +97,12 @@ reason = "the held access is stable while the request is high and is loaded only
 scheme = "qualified"
 from = ["u_ring_node.result_data", "u_ring_node.result_error"]
 reason = "the result is stable while the acknowledge is high and is captured only on the synchronized acknowledge"
+
+# Release 1.1 targets for the area and power that hold repair had spent
+[[goal]]
+figure = "cell_area_um2"
+max = 8100
+
+[[goal]]
+figure = "power_mw"
+max = 43.4

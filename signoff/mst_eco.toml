@@ -122,3 +122,12 @@ max = 150
 figure = "cells_moved_or_resized"
 value = "cells_moved + cells_resized"
 max = 400
+
+# Release 1.1 targets, as for the base revision
+[[goal]]
+figure = "cell_area_um2"
+max = 8100
+
+[[goal]]
+figure = "power_mw"
+max = 43.4
