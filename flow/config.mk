@@ -94,9 +94,6 @@ export CTS_CLUSTER_SIZE = 20
 # own clock leaf has no such error, so it gets the smaller margin.
 export HOLD_SLACK_MARGIN = 20
 export MST_HOLD_MARGIN_LEAF ?= 5
-# Flops with this much setup slack move to RVT before hold repair
-# (flow/flop_vt.tcl); empty keeps every flop LVT
-export MST_FLOP_VT_SLACK ?=
 # Repair setup to 40 ps over the target, because sign-off's setup slack
 # came 19 ps below the flow's figure at global route in R1 and 6 ps below
 # it in R6, and the block must keep 30 ps at sign-off

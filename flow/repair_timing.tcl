@@ -109,11 +109,6 @@ proc ::repair_timing_helper {args} {
   # Repair setup
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$options
 
-  # Move flops with setup room to RVT ahead of hold repair
-  if {[info exists ::env(MST_FLOP_VT_SLACK)] && $::env(MST_FLOP_VT_SLACK) ne ""} {
-    source $::env(MST_ROOT)/flow/flop_vt.tcl
-  }
-
   # Repair hold on every endpoint to the shift paths' margin
   set same_leaf [mst_same_leaf_scan_inputs]
   utl::info FLW 951 "[llength $same_leaf] scan inputs share their launching flop's clock leaf."
