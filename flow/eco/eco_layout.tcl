@@ -168,20 +168,29 @@ dict for {name state} $base_cells {
 # The patch's gates come at the sizes that synthesis chose without the
 # base's loads. On R6's globally routed database they left the slot loop
 # 54 ps short at SS on placement wires, where the base had 31 ps in hand.
-# The repair works on the same estimate with the base flow's setup margin,
-# which takes up only paths that the patch made slower. Sizes, Vt swaps and
-# buffers are its moves: pin swaps, cloning and buffer removal would rewire
-# or remove base cells for no gain here.
+# The repair works on the same estimate with a setup margin of 20 ps,
+# which takes up only paths that the patch made slower. The base flow's own
+# margin of 40 ps was met on global routing wires, and on this estimate 35
+# base endpoints of R11c sat below it. Sizes, Vt swaps and buffers are its
+# moves: pin swaps, cloning and buffer removal would rewire or remove base
+# cells for no gain here.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp -verbose
 
 # Repair hold below 15 ps on the same estimate
 # A flag flop's scan output drives the next flop of its chain directly, on
 # a leaf that can arrive 28 ps later (10 ps of hold on R6's estimate). The
 # base's own paths are at 18 ps or more on this estimate, so the margin
-# stays below the flow's 20 ps to leave them alone.
+# stays below the flow's 20 ps to leave them alone. Scan inputs launched
+# from their own clock leaf keep the base's smaller margin, as in the base
+# flow (flow/repair_timing.tcl); at 15 ps R11c's ECO buffered 281 of them.
+source $::env(MST_ROOT)/flow/repair_timing.tcl
+set same_leaf [get_pins [mst_same_leaf_scan_inputs]]
+repair_timing -hold -hold_margin $::env(MST_HOLD_MARGIN_LEAF) -verbose
+set_false_path -hold -to $same_leaf
 repair_timing -hold -hold_margin 15 -verbose
+unset_path_exceptions -hold -to $same_leaf
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
