@@ -12,7 +12,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 include flow/flow.mk
 include flow/eco.mk
 
-.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin eco-room eco-rtl eco-bench clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin hold-census power-groups eco-room eco-rtl eco-bench clean
 
 # RTL lint, every warning fatal
 lint:
@@ -273,6 +273,28 @@ slot-margin:
 	  MST_SLOT_ODB=$(abspath $(SLOT_ODB)) MST_SLOT_SPEF=$(abspath $(SLOT_SPEF_DIR))/SS.spef \
 	  MST_SLOT_OUT=$(abspath $(SLOT_OUT)) MST_SLOT_LIMIT_PS=$(SLOT_LIMIT_PS) MST_SLOT_EXTRA="$(SLOT_EXTRA)" \
 	  openroad -no_init -no_splash -threads $(STA_THREADS) -exit scripts/slot_margin.tcl
+
+# Hold buffers of the routed block by the endpoints they serve, and hold
+# slack at FF on the flow's wire estimate against sign-off's extraction
+HOLD_CENSUS_ODB ?= $(ORFS_RESULTS)/6_final.odb
+HOLD_CENSUS_SPEF_DIR ?= build/signoff/mst/parasitics
+HOLD_CENSUS_OUT ?= build/hold_census
+HOLD_CENSUS = MST_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MST_MACRO_LIB_DIR=$(abspath $(MACRO_LIB_DIR)) \
+  MST_CENSUS_ODB=$(abspath $(HOLD_CENSUS_ODB)) MST_CENSUS_SPEF=$(abspath $(HOLD_CENSUS_SPEF_DIR))/FF.spef \
+  MST_CENSUS_OUT=$(abspath $(HOLD_CENSUS_OUT)) openroad -no_init -no_splash -threads $(STA_THREADS) -exit scripts/hold_census.tcl
+
+hold-census:
+	mkdir -p $(HOLD_CENSUS_OUT)
+	MST_CENSUS_PARASITICS=estimate $(HOLD_CENSUS)
+	MST_CENSUS_PARASITICS=extracted $(HOLD_CENSUS)
+
+# Sign-off's power on the workload in groups, by the instance classes
+# that hold-census writes
+POWER_GROUPS_SIGNOFF ?= build/signoff/mst
+
+power-groups:
+	$(PYTHON) scripts/power_groups.py $(POWER_GROUPS_SIGNOFF) $(HOLD_CENSUS_OUT)/instance_classes.tsv \
+	  --limits signoff/mst.limits.toml --out $(HOLD_CENSUS_OUT)
 
 # Free room for the underflow-hysteresis ECO beside the slot loop's state registers
 ECO_ROOM_ODB ?= $(ORFS_RESULTS)/6_final.odb

@@ -266,3 +266,80 @@ These cases come from run R1's sign-off reports and R2's flow reports.
        no judged marker (19,208 to 20,353 markers in the rules that stock
        blocks break), and passed drc and lvs. The overlap between draws
        was not measured.
+
+Fourth round, from release 1.0's runs
+-------------------------------------
+
+These cases come from the runs of release 1.0 (R4 to R9) and from R10,
+its rebuild on this flow's machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R4-1
+     - A hold margin of 20 ps on every endpoint fixed one endpoint that R4
+       missed by 0.9 ps with 5,412 more hold buffers. In R10, 5,042 of
+       the 9,856 buffers sat on scan inputs whose launching flop shares
+       their clock leaf, a class that loses at most 9.1 ps from the
+       flow's estimate to sign-off's extraction and that no buffer was
+       needed for.
+     - serious
+     - Hold is repaired by endpoint class (``flow/repair_timing.tcl``):
+       same-leaf scan inputs to 5 ps, every other endpoint to 20 ps. The
+       scan chains are regrouped by clock leaf after the tree
+       (``flow/scan_ends.tcl``), which halves the leaf crossings.
+     - ``make hold-census`` on R10; R11c: 3,218 hold buffers and 50,042
+       cells at global route, and sign-off's hold at FF, SS and TT
+       (record R11).
+   * - R4-2
+     - The post-route repair on extracted wires was a trial outside the
+       flow, with two scripts and a make target left unused.
+     - minor
+     - Removed. Its detailed routing restarted over the whole block on
+       R4, and hold is now judged before routing against the measured
+       loss of each endpoint class.
+     - Record R11.
+   * - R4-3
+     - The Liberty views gave the minimum clock to output of
+       ``ring_out_*`` 5.6 to 8.1 ps later than the block, so a receiving
+       register's hold check was optimistic, and some differences were
+       not traced.
+     - serious
+     - See the integration notes, views comparison.
+     - ``make views-compare`` for both revisions.
+   * - R4-4
+     - A clone of the repository lists no tags, so ``v1.0`` on
+       ``ab5a264`` was known only from the README.
+     - minor
+     - The README keeps a table of releases with commit, date, both
+       verdicts and the run, and says how to rebuild one.
+     - README, Releases.
+   * - R4-5
+     - The ECO's synthesized netlist of a clean rebuild differed from
+       R9's recorded MD5 sum while every later ECO file was equal.
+     - minor
+     - The slang frontend writes each ``src`` attribute as the source's
+       resolved path relative to the working folder, and the ECO's
+       patched RTL lies under ``build/``, so a build folder that is a
+       link put its target's name into the netlist (R9:
+       ``../../var/cache/mst-rel-r9/eco/rtl/``, the rebuild:
+       ``build/eco/rtl/``). The patch reader strips attributes, so
+       nothing after synthesis changed. ECO synthesis now runs inside
+       the ECO folder, and its ``src`` reads ``rtl/FILE``.
+     - Three checkouts (two behind links of different names, one with a
+       plain build folder) gave the same ECO netlist,
+       ``b7188ffbaa6fed53bdcd8fbbf90aa3fa``.
+   * - R4-6
+     - The ECO revision's picture was a plain drawing of its GDS and
+       did not show where the ECO's cells went.
+     - minor
+     - ``make eco-unit-map`` draws the ECO's added and resized cells over
+       the unit map of its final database, with the slot loop's state
+       registers marked.
+     - R11c's ECO revision.

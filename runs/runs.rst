@@ -34,6 +34,11 @@ R8     ab5a264    release run, base       +16.5   0       +7.2    0         0   
 R8     ab5a264    release run, ECO        +12.7   0       +7.3    0         0      8,516       56,658   ``r8_release_run.rst``
 R9     ab5a264    release repeat, base    +16.5   0       +7.2    0         0      8,512       56,615   ``r9_release_repeat.rst``
 R9     ab5a264    release repeat, ECO     +12.7   0       +7.3    0         0      8,516       56,658   ``r9_release_repeat.rst``
+R10    1a81441    base, timing and power  +16.5   0       +7.2    0         0      8,512       56,615   ``r11_hold_recovery.rst``
+R11a   233a921*   clock tree              --      --      --      --        --     --          --       ``r11_hold_recovery.rst``
+R11b   233a921*   global route            +20.9   0       +12.0   0         --     8,032       49,993   ``r11_hold_recovery.rst``
+R11c   233a921    full sign-off run base  +22.1   0       +9.7    0         0      8,036       50,042   ``r11_hold_recovery.rst``
+R13    f071a0e    global route            +37.3   0       +14.4   0         --     7,989       49,344   ``r11_hold_recovery.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -115,3 +120,13 @@ then ``make views`` and both comparisons. Its ``runs/signoff.csv`` was
 R8's byte for byte and its verdicts and own checks were R8's; R8's files
 were lost with its machine, so R9's were not compared with them byte for
 byte, and its record lists their MD5 sums.
+
+R10 rebuilt release 1.0's base from a clean checkout of ``1a81441`` and
+ran sign-off's timing and power checks only; its databases equal R9's.
+R11a, R11b, R11c and R13 started from R10's placement, which their flows
+share. R11a and R11b ran uncommitted versions of ``233a921``'s repair
+and scan-order scripts (see the R11 record): R11a was stopped after the
+tree, and R11b's slack and hold are the flow's at global route. R11c ran
+``make signoff JOBS=7`` in a working checkout of ``233a921``, and its
+figures are sign-off's; it failed the power goal and the record of
+release 1.0's figures. R13's figures are the flow's at global route.

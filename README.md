@@ -14,9 +14,62 @@ monitor vendor's interoperability approval.
 
 ![Routed base block of run R6 (`make unit-map` on R9's final database draws this file byte for byte), placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r6_unit_map.png)
 
-## Targets and results
+## Releases
 
-**Both revisions are signed off, and release 1.0 is tagged.** Run R8,
+| Version | Commit | Date | Base revision | ECO revision | Run |
+|---|---|---|---|---|---|
+| 1.0 | `ab5a264` (tag `v1.0`) | 2026-12-22 | `SIGNOFF PASS mst`, 28 passed | `SIGNOFF PASS mst_eco`, 29 passed | R8, repeated by R9; base rebuilt by R10 |
+| 1.1 | not released | | `SIGNOFF FAIL mst` in R11c: power goal (43.885 mW against 43.4) and the record of 1.0's figures | not yet signed off | R11c, development run |
+
+A clone may not carry the tags, so the table gives each release's
+commit. To rebuild a release, check out its commit in a clean checkout
+(`git checkout ab5a264`) and run `make signoff JOBS=7
+SIGNOFF_ARGS=--record`; R9 and R10 rebuilt release 1.0 so, and their
+databases equal R8's byte for byte.
+
+## Release 1.1 in progress
+
+Release 1.1 recovers the area and power that release 1.0 spent on hold
+repair, with the RTL, outline, macros, pins and power grid unchanged.
+Run R10 rebuilt 1.0 and measured where its 9,856 hold buffers went
+(record [runs/r11_hold_recovery.rst](runs/r11_hold_recovery.rst)): 5,042
+of them sat on scan inputs launched from the same clock leaf, whose
+slack loses at most 9.1 ps from the flow's estimate to sign-off's
+extraction. The flow now repairs hold by endpoint class and regroups the
+scan chains by clock leaf after the tree. Run R11c is `make signoff
+JOBS=7` in a working checkout of `233a921` that continued from R10's
+placement, which the two flows share; it is a development run, not a
+release run.
+
+| Target of release 1.1 | Goal | 1.0 (R8) | 1.1 work (R11c) |
+|---|---|---|---|
+| hold buffers | at most 4,000 | 9,856 | 3,218 (1,568 on scan inputs from another leaf, 1,650 on other endpoints) |
+| placed cells | at most 51,000 (about 50,000 planned) | 56,615 | 50,042 |
+| cell area (sign-off goal) | at most 8,100 um2 | 8,511.5 um2 | 8,036.1 um2 |
+| power on the workload, TT (sign-off goal) | at most 43.4 mW | 43.88 mW | **43.885 mW, missed** |
+| setup, func, SS | at least +30 ps | +16.5 ps | **+22.1 ps, missed** (`ingress_valid` to `u_ingress.fifo_tail[117]`) |
+| slot loop's margin for the ECO (`make slot-margin`) | at least +106.0 ps | +106.0 ps | **+87.0 ps, missed** (`xy[31]` to `read_entry[6]`) |
+| hold at FF, SS and TT | slack >= 0 | +7.2, +32.1, +24.8 ps | +9.7, +35.5, +21.6 ps |
+| clock-pin slew at TT | at most 60 ps | 48.2 ps | 45.1 ps |
+| data slew at SS | at most 320 ps | 300.4 ps | 286.4 ps |
+| port registers against the mean, SS | within 30 ps | 9.7 ps | 9.9 ps |
+| static drop, VDD and VSS | at most 3% | 2.17%, 2.68% | 2.17%, 2.69% |
+| wire length | | 368,020 um | 380,903 um |
+| router markers by pass | 0 at the end | 16,477, 1,844, 1,241, 15, 0 | 17,075, 1,844, 1,105, 46, 4, 4, 0 |
+| sign-off, base | `SIGNOFF PASS mst` | pass (28 passed) | fail: goals (power) and record; the other 27 checks passed |
+| own checks, base | pass | pass | pass (scan shift 16 chains, 5,421 bits; lane traces; slot margin's own 40 ps bar) |
+
+The misses stand in `signoff/pending` with their figures. The hold
+buffers drew only 0.19 mW in R10, so removing them could not meet the
+power goal: registers and the clock tree draw 10.4 of the block's
+11.9 mW of logic. Trial R13, which moves flops with setup room to RVT
+before hold repair, estimated 0.27 mW less at global route; it is not
+yet routed or signed off.
+
+## Release 1.0 targets and results
+
+**Release 1.0 signed off both revisions; the flow at the head of `main`
+is release 1.1 work and is not signed off.** Run R8,
 `make signoff JOBS=7 SIGNOFF_ARGS=--record` from a clean checkout of the
 release commit `ab5a264` (tag `v1.0`), built the base revision, ended
 `SIGNOFF PASS mst` with 28 checks passed, then built the ECO revision on
@@ -130,19 +183,37 @@ Closed:
   0.0005 ps apart), and 84 arcs differed from sign-off by at most
   113.7 ps (`lane_valid` clock to output, max, SS), as for the base. R8's
   own run of `make views-eco` was not read before its machine was lost.
+- Release 1.1 work, R11c: hold buffers (3,218 against at most 4,000),
+  placed cells (50,042 against 51,000) and cell area (8,036.1 um2
+  against the 8,100 um2 goal), with every timing, clock, layout,
+  function and power-grid check of sign-off passing on the base.
+- The ECO's synthesis repeats byte for byte in any checkout (review
+  finding R4-5): it runs inside the ECO's folder, so that no build
+  link's target reaches the netlist's `src` attributes.
+- The post-route repair trial is removed (review finding R4-2).
 
 Open:
 
-- 56,615 placed cells against about 50,000 planned: 8,027 of the 9,565
-  hold buffers drive scan inputs. The ceiling of the specification's
-  limits is 100,000.
-- The ECO's slot loop keeps +12.7 ps at SS on sign-off's parasitics; the
-  patch and its repair used 93.3 of the base's 106.0 ps, so a further
-  change in the slot loop has little room left.
+- The flow at the head of `main` (release 1.1 work) is not signed off.
+  Its development run R11c missed three of release 1.1's targets, each
+  in `signoff/pending` with its figure: power on the workload (43.885 mW
+  against 43.4), setup at SS (+22.1 ps against +30) and the slot loop's
+  margin for the ECO (+87.0 ps against 106.0). The power goal needs a
+  lever on the registers or the clock tree (record R11, trial R13).
+- The ECO revision on R11c's base had not been signed off when these
+  figures were written (see the R11 record for what was run).
+- The hand-off views of release 1.1 and its release run from a clean
+  checkout.
+- `make slot-margin` times the functional SDC with `scan_en` free,
+  because the Makefile includes the flow's settings, which set
+  `MST_SCAN_FREE`. Sign-off holds `scan_en` at 0, so the target also
+  times shift paths into the slot loop; the figure can only be lower
+  than sign-off's.
+- Same-leaf scan inputs are repaired to 5 ps, below their class's worst
+  measured loss of 9.1 ps (R10). It stands on their estimated slack of
+  at least +11.8 ps at global route in R11c, not on the margin.
 - Mutants of other draws: seed 2 passes the bar by one mutant, and five
   of its survivors are unobservable by reasoning only (record B3).
-- `flow/eco_repair.tcl`, a repair on extracted wires after routing, is
-  not part of the flow. R6 and R8 needed none.
 - The allocator's region is not placed at lower density, as the plan
   asks. The free area beside the slot state is measured instead.
 - `make signoff` takes 2 h 9 min (R9) to 5 h 15 min (R8, a slower
