@@ -294,9 +294,10 @@ its rebuild on this flow's machine.
        same-leaf scan inputs to 5 ps, every other endpoint to 20 ps. The
        scan chains are regrouped by clock leaf after the tree
        (``flow/scan_ends.tcl``), which halves the leaf crossings.
-     - ``make hold-census`` on R10; R11c: 3,218 hold buffers and 50,042
-       cells at global route, and sign-off's hold at FF, SS and TT
-       (record R11).
+     - ``make hold-census`` on R10; R11c: 3,218 hold buffers, 50,042
+       cells, and sign-off's hold at FF, SS and TT of +9.7, +35.5 and
+       +21.6 ps (record R11). Release 1.1's power, setup and slot-loop
+       targets are still missed.
    * - R4-2
      - The post-route repair on extracted wires was a trial outside the
        flow, with two scripts and a make target left unused.
@@ -311,8 +312,12 @@ its rebuild on this flow's machine.
        register's hold check was optimistic, and some differences were
        not traced.
      - serious
-     - See the integration notes, views comparison.
-     - ``make views-compare`` for both revisions.
+     - Open. The views are to be bounded by the block's own paths,
+       timed from the clock pin without drivers and derates as the model
+       is, for both revisions; the change is not in this revision of the
+       repository.
+     - None yet; the views comparison of release 1.0 stands in the
+       integration notes.
    * - R4-4
      - A clone of the repository lists no tags, so ``v1.0`` on
        ``ab5a264`` was known only from the README.
@@ -339,7 +344,8 @@ its rebuild on this flow's machine.
      - The ECO revision's picture was a plain drawing of its GDS and
        did not show where the ECO's cells went.
      - minor
-     - ``make eco-unit-map`` draws the ECO's added and resized cells over
-       the unit map of its final database, with the slot loop's state
-       registers marked.
-     - R11c's ECO revision.
+     - Open. The picture is to overlay the ECO's added and resized
+       cells on the unit map of its final database, with the slot loop's
+       state registers marked; the script is not in this revision of the
+       repository.
+     - None yet.

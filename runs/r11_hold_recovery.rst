@@ -223,6 +223,31 @@ Three of release 1.1's targets are missed:
   ``read_entry[6]``. R11b's lesson (a scan wire on a slot flop's output)
   suggests the same cause, but the path was not read.
 
+ECO revision on R11c's base
+---------------------------
+
+``make signoff`` built the ECO revision on R11c's final database with the
+ECO scripts of release 1.0. Its repair added 351 cells against the
+budget of 150::
+
+    [INFO RSZ-0032] Inserted 281 hold buffers.
+    [INFO FLW-0986] ECO cells: 351 added, 28 removed, 0 moved, 9 resized.
+
+The ECO's hold repair used a blanket 15 ps margin, set when every base
+endpoint had 18 ps or more on its estimate; R11c leaves its same-leaf
+scan inputs at 5 ps and more, so the repair buffered 281 of them. Its
+setup repair used the flow's setup margin, now 40 ps, and took up 35 base
+endpoints. That run was stopped, and the ECO's repair now keeps a 20 ps
+setup margin of its own and the base's hold classes (``705473f``). The
+rebuilt ECO layout, with ``signoff/mst_eco.frozen.toml`` written from it
+by ``make eco-frozen``::
+
+    [INFO FLW-0986] ECO cells: 70 added, 28 removed, 0 moved, 15 resized.
+    [INFO FLW-0987] ECO reroutes 94 nets whose pins changed or moved, and the new ones.
+
+Its routing rounds left 4 and then 0 markers. The ECO revision's
+sign-off had not ended when this record was written.
+
 Trial R13: RVT flops by setup slack
 -----------------------------------
 
@@ -257,5 +282,6 @@ Not run
 -------
 
 * ``make power-groups`` and ``make hold-census`` on R11c.
+* The ECO revision's sign-off and own checks on R11c's base.
 * The views of either revision on R11c's databases.
 * A release run of 1.1 from a clean checkout.

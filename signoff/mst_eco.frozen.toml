@@ -70,11 +70,11 @@ except = [
   "_80216_",
   "_80217_",
   "_80369_",
-  "place6965",
-  "u_ingress.fifo_count[0]$_SDFF_PN0_",
+  "u_ingress.packet_stream[1]$_SDFFE_PN0P_",
+  "u_slot_allocator.acc[40]$_SDFFE_PP0P_",
   "u_slot_allocator.avail[0]$_SDFF_PP0_",
   "u_slot_allocator.stream_epoch[2]$_SDFFE_PN0P_",
-  "u_slot_allocator.xy[68]$_SDFFE_PN0P_",
+  "u_slot_allocator.words[4]$_SDFF_PP0_",
   # Flag flops, on existing clock leaves
   "u_slot_allocator.underflow_hold[0]$_SDFF_PP0_",
   "u_slot_allocator.underflow_hold[1]$_SDFF_PP0_",
@@ -83,37 +83,22 @@ except = [
   # Gates of the patch
   "eco_cell_*",
   # Base cells that the timing repair resized, moved or buffered
-  "_65080_",
-  "_66827_",
-  "_66828_",
   "_66837_",
   "_66841_",
   "_66842_",
   "_66845_",
-  "_66857_",
-  "_66861_",
-  "_66862_",
-  "_66864_",
-  "_66874_",
-  "_66876_",
   "_66877_",
   "_66878_",
   "_66879_",
-  "_66882_",
   "_66885_",
-  "_66888_",
   "_66890_",
-  "_66891_",
   "_66893_",
   "_66898_",
   "_66899_",
   "_67170_",
-  "_76216_",
+  "_76223_",
   "_76365_",
-  "_80414_",
-  "hold10092",
   # Buffers of the timing repair
-  "hold17316",
-  "rebuffer17314",
-  "rebuffer17315",
+  "rebuffer10747",
+  "rebuffer10748",
 ]
