@@ -284,4 +284,7 @@ Not run
 * ``make power-groups`` and ``make hold-census`` on R11c.
 * The ECO revision's sign-off and own checks on R11c's base.
 * The views of either revision on R11c's databases.
-* A release run of 1.1 from a clean checkout.
+* A release run of 1.1 from a clean checkout. A ``make signoff`` from a
+  clean checkout of ``233a921`` was started and stopped in its clock
+  tree step, because it would have repeated R11c's databases while R11c
+  had already shown the power miss.
