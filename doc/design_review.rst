@@ -344,8 +344,10 @@ its rebuild on this flow's machine.
      - The ECO revision's picture was a plain drawing of its GDS and
        did not show where the ECO's cells went.
      - minor
-     - Open. The picture is to overlay the ECO's added and resized
-       cells on the unit map of its final database, with the slot loop's
-       state registers marked; the script is not in this revision of the
-       repository.
-     - None yet.
+     - ``make eco-unit-map`` draws the ECO's added cells (magenta) and
+       resized cells (yellow) over the dimmed unit map of its final
+       database, with the slot loop's state registers in white and the
+       four flag flops ringed, plus a close-up of the ECO region.
+     - R11c's ECO revision: ``runs/r11c_eco_unit_map.png``, 70 added and
+       15 resized cells. The script stops on a patch list that names a
+       cell the database lacks.

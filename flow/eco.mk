@@ -45,7 +45,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: eco-synth eco-netlist eco-layout eco-scan eco-scan-selftest eco-check-final eco-check-final-selftest \
-	eco-slot-margin eco-own-checks eco-frozen eco-signoff eco-signoff-run eco-clean
+	eco-slot-margin eco-own-checks eco-frozen eco-unit-map eco-signoff eco-signoff-run eco-clean
 
 # Synthesize the patched RTL with the base flow's script and settings
 # Synthesis runs inside ECO_DIR because the slang frontend writes each src
@@ -113,6 +113,15 @@ eco-layout: eco-netlist
 	MST_ECO_ROUTE_ODB=$(abspath $(ECO_RESULTS))/5_eco_route.odb \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(MST_ROOT)/flow/eco/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish
 	$(ECO_ORFS) do-6_report do-gds
+
+# Placement map by unit of the ECO's database, with the patch's and the
+# repair's added and resized cells and the slot loop's registers marked
+ECO_UNIT_MAP ?= build/picture/eco_unit_map.png
+
+eco-unit-map:
+	mkdir -p $(dir $(ECO_UNIT_MAP))
+	openroad -python -no_splash -exit scripts/unit_map.py $(ECO_RESULTS)/6_final.odb $(ECO_UNIT_MAP) \
+	  --patch $(ECO_PATCH_DIR) --frozen $(ECO_RESULTS)/frozen.toml --loop-extra underflow_hold
 
 # Scan shift through the ECO's chains, and its check on a copy whose first
 # new flop is cut off from its chain

@@ -245,7 +245,10 @@ by ``make eco-frozen``::
     [INFO FLW-0986] ECO cells: 70 added, 28 removed, 0 moved, 15 resized.
     [INFO FLW-0987] ECO reroutes 94 nets whose pins changed or moved, and the new ones.
 
-Its routing rounds left 4 and then 0 markers. The ECO revision's
+Its routing rounds left 4, 0 and 0 markers. ``runs/r11c_eco_unit_map.png``
+(``make eco-unit-map``) shows its 70 added cells (magenta) and 15
+resized cells (yellow) over the unit map, with the slot loop's state
+registers in white and the four flag flops ringed. The ECO revision's
 sign-off had not ended when this record was written.
 
 Trial R13: RVT flops by setup slack

@@ -66,6 +66,12 @@ power goal: registers and the clock tree draw 10.4 of the block's
 before hold repair, estimated 0.27 mW less at global route; it is not
 yet routed or signed off.
 
+The ECO revision on R11c's base, drawn by `make eco-unit-map`:
+[runs/r11c_eco_unit_map.png](runs/r11c_eco_unit_map.png) (added cells
+magenta, resized cells yellow, the slot loop's state registers white,
+the four flag flops ringed; 70 added and 15 resized). Its sign-off had
+not ended when this was written.
+
 ## Release 1.0 targets and results
 
 **Release 1.0 signed off both revisions; the flow at the head of `main`
@@ -246,6 +252,8 @@ holds every generated file.
 | `make mutant-proofs`, `make eco-mutant-proofs` | k-induction proofs that the surviving mutants change no output after reset, with self-tests that must find a counterexample on observable mutants |
 | `make views` | for each revision, GDS, LEF, netlist, scan chains, the SDC of each mode, and Liberty and SPEF at slow, typical and fast in `build/views` |
 | `make unit-map` | the placement map by unit of the routed block |
+| `make eco-unit-map` | the ECO revision's unit map with its added and resized cells and the slot loop's registers marked |
+| `make hold-census`, `make power-groups` | hold buffers by endpoint class and clock leaf, the hold slack lost from the flow's estimate to sign-off's extraction by class, and sign-off's power by group |
 
 The documents are in `doc/`: the specification, the interface, the design
 review and the integration notes. `runs/runs.rst` lists every run with its
