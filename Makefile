@@ -154,6 +154,7 @@ scan-selftest:
 VIEWS ?= build/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
+VIEW_EDGES = ideal clock_driven data_driven
 ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
 ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
 ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
@@ -174,7 +175,9 @@ SRAM_SHAPES = import sys, klayout.db as db; layout = db.Layout(); layout.read(sy
 # $(call write-views,revision,database,netlist,GDS,scan chains)
 # The SDC of each mode is written from the flow's own by resolving the port
 # budgets at the corner, then read afresh, and must give every port the
-# slacks of the flow's SDC.
+# slacks of the flow's SDC. The max and min Liberty views are the timing
+# model with every arc moved to where it is no better than the block's own
+# paths, timed without drivers and derates as the model is.
 define write-views
 	for file in $(2) $(3) $(4) $(5); do \
 	  test -f $$file || { echo "views: the $(1) revision has no $$file; build it or name it on the command line" >&2; exit 1; }; \
@@ -185,7 +188,7 @@ define write-views
 	  echo "views: $(1) $$corner, parasitics and timing model"; \
 	  $(call view-session,$(1),$(2),model,$$corner,$(VIEWS)/$(1)/$$corner.log) \
 	    || { echo "views: $(1) $$corner failed, see $(VIEWS)/$(1)/$$corner.log" >&2; exit 1; }; \
-	  grep -q "^views: wrote mst_$$corner.spef and mst_$$corner.lib" $(VIEWS)/$(1)/$$corner.log \
+	  grep -q "^views: wrote mst_$$corner.spef and model_$$corner.lib" $(VIEWS)/$(1)/$$corner.log \
 	    || { echo "views: $(1) $$corner wrote no Liberty, see $(VIEWS)/$(1)/$$corner.log" >&2; exit 1; }; \
 	  for mode in $(VIEW_MODES); do \
 	    echo "views: $(1) $$corner, $$mode SDC"; \
@@ -197,6 +200,15 @@ define write-views
 	    grep "^views: mst_$${mode}_$$corner.sdc gives the same slacks" $(VIEWS)/$(1)/check_$${mode}_$$corner.log \
 	      || { echo "views: $(1) $$corner $$mode SDC was not checked, see $(VIEWS)/$(1)/check_$${mode}_$$corner.log" >&2; exit 1; }; \
 	  done; \
+	  for edges in $(VIEW_EDGES); do \
+	    echo "views: $(1) $$corner, block with $$edges edges"; \
+	    MST_VIEW_EDGES=$$edges MST_VIEW_SDC=$(abspath $(VIEWS))/$(1)/mst_func_$$corner.sdc \
+	      $(call view-session,$(1),$(2),block,$$corner,$(VIEWS)/$(1)/block_$${edges}_$$corner.log) \
+	      || { echo "views: $(1) $$corner block with $$edges edges failed, see $(VIEWS)/$(1)/block_$${edges}_$$corner.log" >&2; exit 1; }; \
+	    grep "^views: wrote ports_$${edges}_$$corner.tsv" $(VIEWS)/$(1)/block_$${edges}_$$corner.log \
+	      || { echo "views: $(1) $$corner block with $$edges edges wrote no slacks" >&2; exit 1; }; \
+	  done; \
+	  $(PYTHON) scripts/bound_liberty.py $(VIEWS)/$(1) $$corner || exit 1; \
 	done
 	cp $(3) $(VIEWS)/$(1)/mst.v
 	cp $(4) $(VIEWS)/$(1)/mst.gds
@@ -216,8 +228,9 @@ views-base:
 views-eco:
 	$(call write-views,eco,$(ECO_ODB),$(ECO_NETLIST),$(ECO_GDS),$(ECO_CHAINS))
 
-# Port arcs of one revision's Liberty views against sign-off's timing of the
-# same ports, from a finished sign-off run of that revision
+# Port arcs of one revision's Liberty views against the block's own timing
+# and sign-off's timing of the same ports, from a finished sign-off run of
+# that revision
 VIEW_REVISION ?= base
 VIEW_TIMING ?= build/signoff/mst/timing/func
 VIEW_TABLE ?= $(VIEWS)/liberty_compare_$(VIEW_REVISION).rst
@@ -239,16 +252,28 @@ views-sdc-selftest:
 	! grep -q "gives the same slacks" $(VIEW_BAD)/check_func_slow.log
 
 # The comparison must stop on a view that has lost its clock to output arcs,
-# and on one that has lost its hold arcs
+# on one that has lost its hold arcs, and on one whose minimum clock to
+# output at ring_out_valid is 1 ps later than the block's
+VIEW_LATER = import re, sys; path, pin = sys.argv[1:]; text = open(path).read(); \
+  start = text.index('pin(\"' + pin + '\")'); at = text.index('values(', text.index('cell_rise', start)); end = text.index(')', at); \
+  table = re.sub(r'[-0-9.]+', lambda number: format(float(number[0]) + 1.0, '.5f'), text[at + 7:end]); \
+  open(path, 'w').write(text[:at + 7] + table + text[end:])
+
 views-compare-selftest:
 	rm -rf $(VIEW_BAD)/compare
 	mkdir -p $(VIEW_BAD)/compare
-	cp $(VIEWS)/base/mst_*.lib $(VIEWS)/base/mst_func_*.sdc $(VIEWS)/base/ports_func_*.tsv $(VIEW_BAD)/compare/
+	cp $(VIEWS)/base/mst_*.lib $(VIEWS)/base/mst_func_*.sdc $(VIEWS)/base/ports_*.tsv $(VIEW_BAD)/compare/
+	$(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING) > $(VIEW_BAD)/compare.log 2>&1
 	sed '/timing_type : rising_edge/s/rising_edge/falling_edge/' $(VIEWS)/base/mst_fast.lib > $(VIEW_BAD)/compare/mst_fast.lib
 	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING)
 	cp $(VIEWS)/base/mst_fast.lib $(VIEW_BAD)/compare/
-	sed '/timing_type : hold_rising/s/hold_rising/hold_falling/' $(VIEWS)/base/mst_typical.lib > $(VIEW_BAD)/compare/mst_typical.lib
+	sed '/timing_type : hold_rising/s/hold_rising/hold_falling/' $(VIEWS)/base/mst_typical_min.lib > $(VIEW_BAD)/compare/mst_typical_min.lib
 	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING)
+	cp $(VIEWS)/base/mst_typical_min.lib $(VIEW_BAD)/compare/
+	$(PYTHON) -c "$(VIEW_LATER)" $(VIEW_BAD)/compare/mst_slow_min.lib ring_out_valid
+	! cmp -s $(VIEWS)/base/mst_slow_min.lib $(VIEW_BAD)/compare/mst_slow_min.lib
+	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING) > $(VIEW_BAD)/later.log 2>&1
+	grep "^compare: MISS SS ring_out_valid rising_edge rise in the min view" $(VIEW_BAD)/later.log
 
 # Placement map of the routed block by unit
 UNIT_MAP ?= build/picture/unit_map.png

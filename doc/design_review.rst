@@ -312,12 +312,15 @@ its rebuild on this flow's machine.
        register's hold check was optimistic, and some differences were
        not traced.
      - serious
-     - Open. The views are to be bounded by the block's own paths,
-       timed from the clock pin without drivers and derates as the model
-       is, for both revisions; the change is not in this revision of the
-       repository.
-     - None yet; the views comparison of release 1.0 stands in the
-       integration notes.
+     - Each corner now gets a max view for setup and a min view for
+       hold. ``scripts/bound_liberty.py`` moves every arc that is better
+       than the block, timed as the model is used (no drivers or
+       derates, ideal and BUFx2 edges), past the block's figure. The
+       causes of the differences are in the integration notes.
+     - R10's base: ``make views-compare`` checks 1,220 arcs a corner and
+       finds none better; its self-test fails on a min view made 1 ps
+       later. The ECO revision's comparison has not passed yet, because
+       its sign-off timing was not run.
    * - R4-4
      - A clone of the repository lists no tags, so ``v1.0`` on
        ``ab5a264`` was known only from the README.

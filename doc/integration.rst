@@ -42,15 +42,20 @@ File                                           Content
                                                ``mst.gds``
 ``mst_func_slow.sdc``, ``mst_shift_slow.sdc``  constraints of the functional and scan shift modes
                                                at SS, and likewise ``_typical`` and ``_fast``
-``mst_slow.lib``                               timing model at SS, 0.63 V, 100 C
-``mst_typical.lib``                            timing model at TT, 0.70 V, 25 C
-``mst_fast.lib``                               timing model at FF, 0.77 V, 0 C
+``mst_slow.lib``, ``mst_slow_min.lib``         max and min timing views at SS, 0.63 V, 100 C
+``mst_typical.lib``, ``mst_typical_min.lib``   max and min timing views at TT, 0.70 V, 25 C
+``mst_fast.lib``, ``mst_fast_min.lib``         max and min timing views at FF, 0.77 V, 0 C
+``model_slow.lib`` and the like                the timing model from which both views are made
 ``mst_slow.spef``,                             extracted parasitics of each corner
 ``mst_typical.spef``, ``mst_fast.spef``
-``ports_func_slow.tsv`` and the like           port slacks with the flow's own SDC, for the
-                                               SDC check and the comparison below
+``ports_func_slow.tsv`` and the like           port slacks and transitions with the flow's own
+                                               SDC, for the SDC check and the comparison below
+``ports_ideal_slow.tsv``,                      port slacks of the block timed as the model is,
+``ports_clock_driven_slow.tsv``,               for the views and the comparison below
+``ports_data_driven_slow.tsv`` and the like
 ``slow.log``, ``sdc_func_slow.log``,           session logs of each corner and mode
-``check_func_slow.log`` and the like
+``check_func_slow.log``,
+``block_ideal_slow.log`` and the like
 =============================================  ====================================================
 
 The SRAM cells in ``mst.gds`` are empty. The kit's ``fakeregfile_128x64``
@@ -112,30 +117,79 @@ then stops.
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner is written in its own OpenROAD session, because with several
-corners loaded the timing model gives every corner the slow corner's
-clock to output. The timing models are written in the functional mode
-from a copy of the flow's SDC without ``set_driving_cell``, so no arc
-contains a driver. Add your real drivers at the top. The shift mode has no
-timing model, and ``scan_en`` has no arc, because both modes hold it
-constant. Note the following about the models:
+Each corner has two Liberty views of the functional mode. The max view
+(``mst_slow.lib`` and the like) is for setup and the min view
+(``mst_slow_min.lib``) for hold. Read both, in OpenSTA the max view with
+``read_liberty -max`` and the min view with ``read_liberty -min``. The
+two views have the same setup and hold arcs and differ in the clock to
+output, which is the block's longest path in the max view and its
+shortest in the min view. If you read one view for both checks, the
+other check is optimistic.
 
-- They contain no on-chip variation. A model written from the same SDC
-  without its ``set_timing_derate`` lines came out identical (tried on
-  R6's global-route database with estimated parasitics), so apply your
-  own derates at the top.
-- Each clock to output has one table per edge, the longest path, and no
-  table of its own for the shortest path. A hold check at the top that
-  uses the model therefore sees the output change later than it can
-  (see Port timing).
+Both views are made from the timing model that OpenROAD's
+``write_timing_model`` writes (``model_slow.lib`` and the like). Each
+corner's model is written in its own session, because with several
+corners loaded the timing model gives every corner the slow corner's
+clock to output. The model is written from a copy of the flow's SDC
+without ``set_driving_cell`` and carries no derates. ``make views`` then
+times the block at the same corner in the same way, without drivers and
+derates, three times:
+
+- with an ideal edge at every input,
+- with the clock pins driven as slowly as a ``BUFx2_ASAP7_75t_R`` drives
+  them (the budget driver of Port timing), which delays every register's
+  clock,
+- with the data inputs driven that way, which delays the data.
+
+``scripts/bound_liberty.py`` then moves every arc of the model that is
+better than the block's worst figure of the three, rise and fall
+separately, past that figure to the next multiple of 0.1 ps. A setup,
+hold or maximum clock to output is better when it is smaller than the
+block's, and a minimum clock to output when it is larger. The clock to
+output is compared at the budget load of 3 fF, and its whole table moves
+by the same amount.
+
+The views therefore hold for any transition at an input pin from an
+ideal edge up to the budget driver's. The last two columns of
+``ports_func_slow.tsv`` and the like give every input's rise and fall
+transition. Those of the clock pins in run R10 (see Port timing) were the
+following:
+
+==========  ========================  ========================
+Corner      ``core_clk`` (ps)         ``ring_clk`` (ps)
+==========  ========================  ========================
+SS          145.6 rise, 108.7 fall    28.8 rise, 23.7 fall
+TT          92.0 rise, 74.9 fall      18.6 rise, 16.2 fall
+FF          63.9 rise, 55.4 fall      13.6 rise, 12.3 fall
+==========  ========================  ========================
+
+Keep the edge at each clock pin within these, because a slower edge
+delays the block's clock beyond what the views allow for. Note the
+following about the views:
+
+- They contain no on-chip variation, so apply your own derates at the
+  top. A model written from the same SDC without its
+  ``set_timing_derate`` lines came out identical (tried on R6's
+  global-route database with estimated parasitics).
+- The block was timed only at the two ends of that range of transitions,
+  and its figures are taken to change steadily between them.
+- Only the clock to output at 3 fF was compared with the block. At other
+  loads the slope of each table is the model's own.
+- ``core_rst_n`` and ``ring_rst_n`` have a setup arc that
+  ``write_timing_model`` derives from their ``set_max_delay`` bound. It
+  was not compared with the block, so bound both pins at the top with the
+  written SDC's ``set_max_delay`` of 1.0 ns.
+- The shift mode has no timing model, and ``scan_en`` has no arc,
+  because both modes hold it constant.
+- ``VDD`` and ``VSS`` appear as input pins without arcs.
 
 The kit's extraction rules have one corner, so the three SPEF files
 are equal apart from their date line. In R6 they were also equal, apart
 from that line, to sign-off's own extraction of each corner.
 
-``make views-compare`` compares the port arcs of one revision's timing
-models (``VIEW_REVISION``, the base by default) with sign-off's timing of
-the same ports in ``VIEW_TIMING`` (see Port timing).
+``make views-compare`` holds one revision's views (``VIEW_REVISION``, the
+base by default) to the block and compares them with sign-off's timing
+of the same ports in ``VIEW_TIMING`` (see Port timing).
 
 Outline and pins
 ----------------
@@ -276,82 +330,140 @@ Each budget has a ``-min`` of 0, so a hold check at a port counts from the
 same mean arrival. ``core_rst_n`` and ``ring_rst_n`` are bounded to 1.0 ns
 into their reset synchronizers and have no hold check.
 
-The table compares the timing models of R6 with the block's timing of
-the same ports, from ``make views-compare`` run on R6's views and R6's
-sign-off timing folder. For an input the figures are the setup or hold
-time at the pin, and for an output the clock to output at 3 fF, all in
-ps. The block's figure is what the port's worst slack leaves of the
-resolved delay in the views' SDC of that corner. A negative difference
-means that the model gives less than the block.
+The figures below come from run R10, the rebuild of release 1.0 at
+``1a81441``, with ``make views-base`` on its final database and ``make
+views-compare`` on its sign-off timing folder. They will be taken again
+on release 1.1. For an input they are the setup or hold time at the pin,
+and for an output the clock to output at 3 fF, all in ps. A block figure
+is what the port's worst slack leaves of the resolved delay in the views'
+SDC of that corner.
 
-The slack comes from the views' own session, which reads the flow's SDC
-and the same SPEF as sign-off, because sign-off lists a path only where
-it is the worst at its endpoint. R6's sign-off lists no path of their own
-for the setup of ``ingress_data[0]``, the hold of ``timestamp_valid`` and
-either check of ``timestamp_value[0]``. Where sign-off does list one, the
-comparison stops unless the two agree: an output's slack must be equal
-within 0.05 ps, and an input's slack in sign-off may only be better. It
-also stops unless sign-off counts from the same reference registers at
-the same mean arrival, within 0.5 ps. In R6 every output slack that
-sign-off listed was equal.
+``make views-compare`` holds every arc of both views, rise and fall
+separately, to the block's worst figure of the three timings of Timing
+models, and fails if an arc is better by more than 0.05 ps. It leaves out
+the clock pins, ``scan_en``, ``core_rst_n``, ``ring_rst_n``, ``VDD`` and
+``VSS``, and names them in its output. In R10 it held 1,220 arcs at each
+corner, rise and fall counted apart, and none was better than the block.
+Because of the rounding, the views were up to 0.1 ps worse. R10 built no
+ECO layout, so the ECO revision's views have not been held to the block
+yet.
 
-======================  ====================  ========  ========  ========  ========  ========
-Port                    Arc                   SS model  SS block  SS diff.  TT diff.  FF diff.
-======================  ====================  ========  ========  ========  ========  ========
-``ingress_valid``       setup                 162.9     165.1     -2.1      -9.5      -12.1
-                        hold                  130.3     203.1     -72.9     -41.8     -26.4
-``ingress_data[0]``     setup                 -34.5     -70.5     +36.1     +15.0     +5.2
-                        hold                  143.7     236.6     -92.9     -55.5     -35.4
-``ingress_ready``       clock to output, max  497.7     602.1     -104.4    -61.8     -40.0
-                        clock to output, min  481.1     510.4     -29.3     -9.4      -0.1
-``timestamp_valid``     setup                 47.7      13.2      +34.5     +12.8     +2.6
-                        hold                  110.0     208.3     -98.3     -58.2     -38.0
-``timestamp_value[0]``  setup                 -38.1     -76.3     +38.2     +16.5     +5.5
-                        hold                  83.5      182.7     -99.2     -58.8     -38.1
-``lane_ready``          setup                 9.0       2.6       +6.4      -2.5      -7.7
-                        hold                  195.8     266.3     -70.5     -40.3     -25.5
-``lane_valid``          clock to output, max  455.5     568.9     -113.3    -67.8     -44.3
-                        clock to output, min  454.2     486.1     -31.9     -12.6     -2.7
-``lane_data[0]``        clock to output, max  479.7     575.1     -95.4     -55.9     -35.8
-                        clock to output, min  466.2     490.8     -24.6     -6.3      +1.8
-``ring_in_valid``       setup                 42.7      42.5      +0.2      -1.2      -1.4
-                        hold                  -12.4     10.3      -22.7     -14.7     -10.1
-``ring_in_data[0]``     setup                 43.3      43.1      +0.1      -1.3      -1.4
-                        hold                  -13.2     9.4       -22.6     -14.6     -10.0
-``ring_out_valid``      clock to output, max  194.0     215.7     -21.8     -14.6     -10.0
-                        clock to output, min  192.1     184.5     +7.6      +6.7      +5.6
-``ring_out_data[0]``    clock to output, max  196.6     218.3     -21.6     -14.5     -9.9
-                        clock to output, min  194.5     186.4     +8.1      +7.0      +5.8
-``scan_in[0]``          setup                 -148.6    -185.1    +36.5     +15.2     +6.4
-                        hold                  208.6     297.1     -88.5     -51.6     -34.1
-``scan_out[0]``         clock to output, max  534.5     639.6     -105.1    -62.5     -42.0
-                        clock to output, min  520.4     545.9     -25.5     -6.3      +1.1
-======================  ====================  ========  ========  ========  ========  ========
+The table shows the first bit of each group's ports. The model column is
+``write_timing_model``'s own figure, the block column the block timed as
+the model is with ideal edges, the view column the max view for setup
+and the maximum clock to output and the min view for hold and the
+minimum, and the sign-off column the block timed with the flow's SDC in
+the views' session. The model and sign-off columns at SS are those of R6
+in all 28 rows.
 
-Most of the differences come from what the model leaves out and sign-off's
-SDC puts in: a ``BUFx2_ASAP7_75t_R`` driver on each clock pin, which
-delays every register's clock (51.8 to 74.0 ps from the clock edge to the
-``core_clk`` pin in R6's SS setup report), a driver on each data input,
-and the 5% derates. The later clock in sign-off raises the block's hold
-times and clock to output and lowers its setup times, which gives the
-pattern of most ``core_clk`` ports above. The rest of the differences,
-among them the setup of ``ingress_valid``, were not traced to their
-causes. Note the following before you use the models:
+======================  ====================  ========  ========  =======  ===========  ========  ========  =======  ===========
+Port                    Arc                   SS model  SS block  SS view  SS sign-off  FF model  FF block  FF view  FF sign-off
+======================  ====================  ========  ========  =======  ===========  ========  ========  =======  ===========
+``ingress_valid``       setup                 162.9     162.9     175.2    165.1        86.8      86.8      90.7     98.9
+                        hold                  130.3     130.3     157.1    203.1        101.6     101.6     110.3    128.0
+``ingress_data[0]``     setup                 -34.5     -34.5     -29.3    -70.5        -53.5     -53.5     -51.4    -58.7
+                        hold                  143.7     143.7     170.5    236.6        111.9     111.9     120.6    147.2
+``ingress_ready``       clock to output, max  497.7     498.1     524.9    602.1        281.9     282.0     290.8    321.9
+                        clock to output, min  481.1     464.2     464.1    510.4        280.7     271.7     271.6    280.8
+``timestamp_valid``     setup                 47.7      47.7      50.9     13.2         15.4      15.4      16.8     12.8
+                        hold                  110.0     110.0     136.8    208.3        85.9      85.9      94.6     123.8
+``timestamp_value[0]``  setup                 -38.1     -38.1     -34.5    -76.3        -46.0     -46.0     -44.5    -51.6
+                        hold                  83.5      83.5      110.3    182.7        67.2      67.2      75.9     105.3
+``lane_ready``          setup                 9.0       9.0       21.5     2.6          -0.2      -0.2      5.1      7.6
+                        hold                  195.8     195.8     222.6    266.3        135.1     135.1     143.8    160.5
+``lane_valid``          clock to output, max  455.5     466.5     493.2    568.9        264.8     269.8     278.5    309.1
+                        clock to output, min  454.2     438.6     438.6    486.1        264.6     257.5     257.4    267.3
+``lane_data[0]``        clock to output, max  479.7     472.4     499.2    575.1        270.0     266.7     275.4    305.8
+                        clock to output, min  466.2     443.6     443.5    490.8        269.3     257.6     257.6    267.5
+``ring_in_valid``       setup                 42.7      42.7      47.0     42.5         12.2      12.2      14.2     13.6
+                        hold                  -12.4     -12.4     -3.9     10.3         8.1       8.1       11.3     18.2
+``ring_in_data[0]``     setup                 43.3      43.3      47.6     43.1         12.9      12.9      14.9     14.3
+                        hold                  -13.2     -13.2     -4.7     9.4          7.3       7.3       10.5     17.3
+``ring_out_valid``      clock to output, max  194.0     186.3     194.8    215.7        106.4     102.8     106.4    116.3
+                        clock to output, min  192.1     176.6     176.5    184.5        105.7     97.9      97.9     100.1
+``ring_out_data[0]``    clock to output, max  196.6     188.7     197.1    218.3        107.6     103.9     107.6    117.5
+                        clock to output, min  194.5     178.6     178.6    186.4        106.9     99.0      99.0     101.1
+``scan_in[0]``          setup                 -148.6    -148.6    -143.4   -185.1       -104.2    -104.2    -102.1   -110.6
+                        hold                  208.6     208.6     229.4    297.1        131.1     131.1     136.8    165.2
+``scan_out[0]``         clock to output, max  534.5     537.8     558.6    639.6        305.2     306.7     312.4    347.2
+                        clock to output, min  520.4     505.6     505.5    545.9        305.0     296.6     296.6    303.9
+======================  ====================  ========  ========  =======  ===========  ========  ========  =======  ===========
 
-- The hold times of the ``core_clk`` inputs are 70 to 99 ps below the
-  block's at SS. The model counts from the clock pin, so your own clock
-  tree's delay to ``core_clk`` takes the place of sign-off's driver, and
-  your hold check is only as good as that delay.
-- The model has one clock-to-output table per edge, taken from the
-  longest path, and the minimum above is the smaller of its rise and fall.
-  At ``ring_out_*`` it is 5.6 to 8.1 ps later than the block's at every
-  corner, and at FF it is 1.8 ps later at ``lane_data[0]`` and 1.1 ps at
-  ``scan_out[0]``. A hold check at your receiving register that uses the
-  model is optimistic by that much.
-- The model's load table of ``scan_out[0]`` starts at 11.52 fF, so its
-  figure at 3 fF is extended from the first two points of the table.
-- The first bit of each input bus stands for the bus. The other bits
-  were not compared.
+The comparison also stops unless the views' session and sign-off count
+from the same reference registers at the same mean arrival, within 0.5
+ps, and unless every output slack that sign-off lists equals the views'
+session within 0.05 ps. An input's slack in sign-off may only be better,
+because sign-off lists a path only where it is the worst at its endpoint.
+R10's sign-off lists no path of its own for the setup of
+``ingress_data[0]``, the hold of ``timestamp_valid`` and either check of
+``timestamp_value[0]``, as in R6. ``make views-compare-selftest`` shows
+that the comparison fails on a max view without its clock-to-output arcs,
+on a min view without its hold arcs, and on a min view whose clock to
+output at ``ring_out_valid`` is 1 ps later (0.99 ps better than the block
+at SS in R10).
+
+Differences and their causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At every input the model equals the block timed as the model is with
+ideal edges, to 0.005 ps at every corner in R10. At the outputs it
+differs in two ways, and the views correct both:
+
+- ``write_timing_model`` builds each clock-to-output table from the
+  output driver's own delay table over a lumped load, and the block's own
+  output net is lost. At 3 fF the model's maximum differed from the
+  block's longest path by -31.6 to +8.7 ps over the 87 outputs at SS
+  (-14.5 to +3.9 ps at FF). It was earliest at ``scan_out[3]``, whose
+  output buffer drives 15.2 fF of its own wire, and latest at
+  ``lane_data[27]``. How the tool arrives at each figure was not traced
+  further.
+- The model gives the minimum clock to output the tables of the longest
+  path. The block's shortest path was up to 26.0 ps earlier at SS and
+  13.1 ps at FF (``lane_data[10]``). At ``ring_out_valid`` the model was
+  15.5 ps later at SS. The earlier comparison with sign-off's timing
+  showed only 7.6 ps there, because sign-off's clock driver raised the
+  block's figure by 17.6 ps and its derates lowered it by 8.8 ps. At FF
+  the model was 11.7 ps later at ``lane_data[0]`` and 8.4 ps at
+  ``scan_out[0]``, where that comparison showed 1.8 and 1.1 ps.
+
+The views also allow for the transitions at the input pins. With the
+clock pins driven by the budget driver, the block's hold times and clock
+to output grew by 8.5 to 26.9 ps at SS (3.2 to 8.7 ps at FF), and with the
+data inputs driven that way its setup times grew by 3.1 to 19.4 ps (1.2
+to 8.0 ps at FF). Together with the two corrections above, these make up
+the difference between the model and view columns.
+
+The sign-off column differs from the block column in three items of the
+flow's SDC. Each was measured for the ports of the table by timing the
+block in the views' session with that item alone:
+
+- The ``BUFx2_ASAP7_75t_R`` on each clock pin delays every register's
+  clock, by 69.1 to 75.3 ps at SS (23.3 to 24.5 ps at FF) at the
+  ``core_clk`` ports and by 17.6 to 19.2 ps (7.4 to 8.0 ps) at the
+  ``ring_clk`` ports. It lowers the setup times and raises the hold times
+  and the clock to output by that much.
+- The same driver on each data input raises the setup times by 5.4 to
+  34.7 ps at SS (2.6 to 13.3 ps at FF) and lowers the hold times by 5.0
+  to 30.6 ps (2.4 to 13.2 ps). It is slowest at ``ingress_valid`` and
+  ``lane_ready``, whose pins carry about 7 fF against about 1 fF at the
+  others.
+- The 5% derates raise the setup and hold times and the maximum clock to
+  output by 8.8 to 35.1 ps at SS (4.6 to 21.3 ps at FF), and lower the
+  minimum clock to output by 8.8 to 25.3 ps (4.9 to 14.8 ps).
+
+The rest, 0.9 to 5.6 ps at SS and 0.4 to 1.9 ps at FF, is about 5% of
+the drivers' effect, because the derates also scale the drivers' own
+delays. For example, the setup
+of ``ingress_valid`` at SS is 162.9 ps in the block, and sign-off's
+figure of 165.1 ps is that less 73.0 ps for the clock driver, plus 34.7
+ps for the data driver, 35.1 ps for the derates and 5.4 ps for the
+derates on the drivers.
+
+Because the views count from the clock pin, your clock tree's delay to
+each clock pin takes the place of sign-off's clock driver, and your own
+drivers and derates take the place of the others. The load table of
+``scan_out[0]`` starts at 11.52 fF, so its figure at 3 fF is extended
+from the first two points of the table.
 
 Scan
 ----

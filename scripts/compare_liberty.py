@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Liberty views against sign-off port timing"""
+"""Liberty views against the block's port timing"""
 
 import argparse
 import os
@@ -27,9 +27,26 @@ PORTS = (
 )
 
 # The views' resolved reference arrival must match sign-off's within this,
-# and a port's slack in the views' session must match sign-off's own row
+# and a port's slack in the views' session must match sign-off's own row.
+# An arc of a view may be better than the block by the slack tolerance at
+# most.
 REFERENCE_TOLERANCE_PS = 0.5
 SLACK_TOLERANCE_PS = 0.05
+
+EDGES = ("rise", "fall")
+
+# The block without drivers and derates, with ideal edges at its inputs,
+# with the budget driver's transitions at its clock pins, and at its data
+# inputs
+CONDITIONS = ("ideal", "clock_driven", "data_driven")
+
+# The view that the top reads for each check, the arc and its tables
+ARCS = {
+    ("input", "max"): ("max", "setup_rising", ("rise_constraint", "fall_constraint")),
+    ("input", "min"): ("min", "hold_rising", ("rise_constraint", "fall_constraint")),
+    ("output", "max"): ("max", "rising_edge", ("cell_rise", "cell_fall")),
+    ("output", "min"): ("min", "rising_edge", ("cell_rise", "cell_fall")),
+}
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 
@@ -106,47 +123,75 @@ def at_load(table, load):
     return values[left] + share * (values[left + 1] - values[left]), outside
 
 
-def liberty_arc(pin, kind, load, pick):
-    """The arc's rise and fall values at the load, reduced by pick, and whether a table was extended"""
+def liberty_edges(pin, kind, tables):
+    """The arc's related pin and its table for each edge at the pin, None where it has none"""
     timings = [group for group in pin.groups if group.kind == "timing" and group.attrs.get("timing_type") == kind]
     if len(timings) != 1:
         raise ValueError(f"pin {pin.args[0]} has {len(timings)} {kind} arcs")
-    tables = ("cell_rise", "cell_fall") if kind == "rising_edge" else ("rise_constraint", "fall_constraint")
-    values = [at_load(table, load) for table in timings[0].groups if table.kind in tables]
-    if len(values) != 2:
-        raise ValueError(f"pin {pin.args[0]}: {kind} arc lacks a rise or fall table")
-    return pick(value for value, _ in values), any(outside for _, outside in values), timings[0].attrs.get("related_pin")
+    found = {table.kind: table for table in timings[0].groups if table.kind in tables}
+    if not found:
+        raise ValueError(f"pin {pin.args[0]}: {kind} arc has no table")
+    return timings[0].attrs.get("related_pin"), {edge: found.get(name) for edge, name in zip(EDGES, tables)}
+
+
+def has_arc(pin, kind):
+    return any(group.kind == "timing" and group.attrs.get("timing_type") == kind for group in pin.groups)
+
+
+def read_view(path):
+    """The pins of a timing model, after checking its units"""
+    library = parse_liberty(path)
+    units = library.groups[0]
+    if units.attrs.get("time_unit") != "1ps" or units.attrs.get("capacitive_load_unit") != ["1", "fF"]:
+        raise ValueError(f"{path}: units are not ps and fF")
+    return find_pins(library, {})
 
 
 def read_views_sdc(path):
-    """Clock periods and uncertainties, resolved port delays and loads of the views' own SDC"""
-    facts = {"period": {}, "setup": {}, "hold": {}, "delay": {}, "load": {}}
+    """Clock periods and uncertainties, resolved port delays, loads, and the ports under set_max_delay or
+    set_case_analysis, of the views' own SDC"""
+    facts = {"period": {}, "setup": {}, "hold": {}, "delay": {}, "load": {}, "bounded": set(), "constant": set()}
     port = r"\[get_ports \{([^}]+)\}\]$"
     with open(path) as handle:
-        for line in handle:
-            if match := re.match(r"create_clock -name (\S+) -period (\S+) ", line):
-                facts["period"][match[1]] = float(match[2])
-            elif match := re.match(r"set_clock_uncertainty -(setup|hold) (\S+) (\S+)$", line):
-                facts[match[1]][match[3]] = float(match[2])
-            elif match := re.match(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*" + port, line):
-                facts["delay"][(match[5], match[4])] = (float(match[2]), match[3])
-            elif match := re.match(r"set_load -pin_load (\S+) " + port, line):
-                facts["load"][match[2]] = float(match[1])
+        text = handle.read().replace("\\\n", " ")
+    for line in text.split("\n"):
+        if match := re.match(r"create_clock -name (\S+) -period (\S+) ", line):
+            facts["period"][match[1]] = float(match[2])
+        elif match := re.match(r"set_clock_uncertainty -(setup|hold) (\S+) (\S+)$", line):
+            facts[match[1]][match[3]] = float(match[2])
+        elif match := re.match(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*" + port, line):
+            facts["delay"][(match[5], match[4])] = (float(match[2]), match[3])
+        elif match := re.match(r"set_load -pin_load (\S+) " + port, line):
+            facts["load"][match[2]] = float(match[1])
+        elif line.startswith("set_max_delay "):
+            facts["bounded"].update(re.findall(r"get_ports \{([^}]+)\}", line))
+        elif line.startswith("set_case_analysis "):
+            facts["constant"].update(re.findall(r"get_ports \{([^}]+)\}", line))
     return facts
 
 
-def read_views_ports(path):
+def read_views_ports(path, referenced=True):
+    """Port slacks by check and edge, as text, and the reference registers"""
     slacks, references = {}, {}
+    columns = (("max", "min") + tuple(f"{side}_{edge}" for side in ("max", "min") for edge in EDGES)
+               + tuple(f"slew_{edge}" for edge in EDGES))
     with open(path) as handle:
         for line in handle:
             field = line.rstrip("\n").split("\t")
             if field[0] == "port":
-                slacks[field[1]] = {"max": field[3], "min": field[4]}
+                if len(field) != 3 + len(columns):
+                    raise ValueError(f"{path}: cannot read '{line.strip()}'")
+                slacks[field[1]] = dict(zip(columns, field[3:]))
+                slacks[field[1]]["direction"] = field[2]
             elif field[0] == "reference":
                 references[field[1]] = (field[2], float(field[3]), float(field[4]))
-    if not slacks or not references:
+    if not slacks or (referenced and not references):
         raise ValueError(f"{path} holds no port slacks or no reference register")
     return slacks, references
+
+
+def finite(text):
+    return text not in ("INF", "-INF")
 
 
 def read_signoff(path):
@@ -180,22 +225,97 @@ def block_figure(direction, side, slack, delay, period, setup, hold):
     return slack + hold - delay
 
 
+def read_blocks(views, corner):
+    """The block's port slacks under each condition"""
+    blocks = {}
+    for condition in CONDITIONS:
+        path = os.path.join(views, f"ports_{condition}_{corner}.tsv")
+        if not os.path.isfile(path):
+            raise ValueError(f"{path} is missing")
+        blocks[condition], _ = read_views_ports(path, referenced=False)
+    return blocks
+
+
+def hold_to_block(pins, constraints, blocks):
+    """Each arc of the max and min views by edge, with the block's worst figure over the conditions; the arcs that
+    are better than the block; those that cannot be held to it; and the ports left out, with the reason"""
+    arcs, better_arcs, unheld, left_out = {}, [], [], []
+    for port in sorted(pins["max"]):
+        direction = pins["max"][port].attrs.get("direction")
+        timed = any(group.kind == "timing" for view in ("max", "min") for group in pins[view][port].groups)
+        rows = [block.get(port) for block in blocks.values()]
+        if None in rows and not timed:
+            left_out.append(f"{port} (no timed port)")
+            continue
+        if None in rows or any(row["direction"] != direction for row in rows):
+            raise ValueError(f"the block has no {direction} row for {port} under every condition")
+
+        # Leave out the clock pins, the constants and the ports under a bound,
+        # which a clocked arc cannot stand for
+        exception = ("clock" if pins["max"][port].attrs.get("clock") == "true" else
+                     "set_case_analysis" if port in constraints["constant"] else
+                     "set_max_delay" if port in constraints["bounded"] else None)
+        if exception:
+            left_out.append(f"{port} ({exception})")
+            continue
+
+        for side in ("max", "min"):
+            view, kind, tables = ARCS[(direction, side)]
+            pin = pins[view][port]
+            paths = {edge: [row[f"{side}_{edge}"] for row in rows] for edge in EDGES}
+            if not has_arc(pin, kind):
+                if any(finite(slack) for slacks in paths.values() for slack in slacks):
+                    unheld.append(f"{port} {kind}: the block has a path, the {view} view no arc")
+                continue
+            related, edge_tables = liberty_edges(pin, kind, tables)
+            if (port, side) not in constraints["delay"]:
+                raise ValueError(f"no -{side} delay on {port} in the SDC")
+            delay, clock = constraints["delay"][(port, side)]
+            if clock != related:
+                raise ValueError(f"{port}: Liberty arc is related to {related}, the SDC's delay to {clock}")
+            figure = {"period": constraints["period"][clock], "setup": constraints["setup"][clock],
+                      "hold": constraints["hold"][clock]}
+            load = constraints["load"].get(port, 0.0) if direction == "output" else 0.0
+            earliest = (direction, side) == ("output", "min")
+            arcs[(port, side)] = {}
+            for edge in EDGES:
+                found = [finite(slack) for slack in paths[edge]]
+                if edge_tables[edge] is None and not any(found):
+                    continue
+                if edge_tables[edge] is None:
+                    unheld.append(f"{port} {kind} {edge}: the block has a path, the {view} view no table")
+                    continue
+                if not all(found):
+                    unheld.append(f"{port} {kind} {edge}: the {view} view has a table, the block not a path "
+                                  f"under every condition")
+                    continue
+                value, extended = at_load(edge_tables[edge], load)
+                figures = [block_figure(direction, side, float(slack), delay, **figure) for slack in paths[edge]]
+                bound = min(figures) if earliest else max(figures)
+                arcs[(port, side)][edge] = (value, bound, extended, dict(zip(CONDITIONS, figures)))
+                better = value - bound if earliest else bound - value
+                if better > SLACK_TOLERANCE_PS:
+                    better_arcs.append(f"{port} {kind} {edge} in the {view} view: {value:.2f} ps, "
+                                       f"the block {bound:.2f} ps, {better:.2f} ps better")
+    return arcs, better_arcs, unheld, left_out
+
+
 def compare_corner(views, timing, corner, tag):
-    liberty = os.path.join(views, f"mst_{corner}.lib")
+    views_max = os.path.join(views, f"mst_{corner}.lib")
+    views_min = os.path.join(views, f"mst_{corner}_min.lib")
     sdc = os.path.join(views, f"mst_func_{corner}.sdc")
     ports = os.path.join(views, f"ports_func_{corner}.tsv")
     tsv = os.path.join(timing, tag, "sta.tsv")
-    for path in (liberty, sdc, ports, tsv):
+    for path in (views_max, views_min, sdc, ports, tsv):
         if not os.path.isfile(path):
             raise ValueError(f"{path} is missing")
-    print(f"compare: {corner} view {liberty} against {tsv}", flush=True)
-    library = parse_liberty(liberty)
-    units = library.groups[0]
-    if units.attrs.get("time_unit") != "1ps" or units.attrs.get("capacitive_load_unit") != ["1", "fF"]:
-        raise ValueError(f"{liberty}: units are not ps and fF")
-    pins = find_pins(library, {})
+    print(f"compare: {corner} views {views_max} and {views_min} against {tsv}", flush=True)
+    pins = {"max": read_view(views_max), "min": read_view(views_min)}
+    if set(pins["max"]) != set(pins["min"]):
+        raise ValueError(f"{views_max} and {views_min} have different pins")
     constraints = read_views_sdc(sdc)
     session, references = read_views_ports(ports)
+    blocks = read_blocks(views, corner)
     signoff = read_signoff(tsv)
 
     # Check that sign-off counted from the same registers at the same arrival
@@ -209,35 +329,40 @@ def compare_corner(views, timing, corner, tag):
             raise ValueError(f"{clock}: mean arrival at {pin} is {(early + late) / 2:.1f} ps in the views, "
                              f"{signoff_mean:.1f} ps in sign-off")
 
+    arcs, better, unheld, left_out = hold_to_block(pins, constraints, blocks)
+    checked = sum(len(edges) for edges in arcs.values())
+    print(f"compare: {tag} {checked} arcs by edge held to the block, {len(better)} better than it, "
+          f"{len(unheld)} that cannot be held; ports left out: {', '.join(left_out) or 'none'}", flush=True)
+    misses = better + unheld
+
     rows = []
     for group, port in PORTS:
-        if port not in pins:
-            raise ValueError(f"{liberty}: no pin {port}")
-        direction = pins[port].attrs.get("direction")
-        load = constraints["load"].get(port, 0.0) if direction == "output" else 0.0
+        if port not in pins["max"]:
+            raise ValueError(f"{views_max}: no pin {port}")
+        direction = pins["max"][port].attrs.get("direction")
         for side in ("max", "min"):
+            if (port, side) not in arcs or not arcs[(port, side)]:
+                raise ValueError(f"{port}: no {side} arc to compare")
             if direction == "input":
-                kind = "setup_rising" if side == "max" else "hold_rising"
                 arc = "setup" if side == "max" else "hold"
-                view_ps, extended, related = liberty_arc(pins[port], kind, load, max)
             else:
-                kind = "rising_edge"
                 arc = "clock to output, max" if side == "max" else "clock to output, min"
-                view_ps, extended, related = liberty_arc(pins[port], kind, load, max if side == "max" else min)
-            if (port, side) not in constraints["delay"]:
-                raise ValueError(f"{sdc}: no -{side} delay on {port}")
-            delay, clock = constraints["delay"][(port, side)]
-            if clock != related:
-                raise ValueError(f"{port}: Liberty arc is related to {related}, the SDC's delay to {clock}")
-            figure = {"period": constraints["period"][clock], "setup": constraints["setup"][clock],
-                      "hold": constraints["hold"][clock]}
-            if port not in session or session[port][side] in ("INF", "-INF"):
+            pick = min if (direction, side) == ("output", "min") else max
+            edges = arcs[(port, side)].values()
+            view_ps = pick(value for value, _, _, _ in edges)
+            bound_ps = pick(bound for _, bound, _, _ in edges)
+            ideal_ps = pick(figures["ideal"] for _, _, _, figures in edges)
+            extended = any(outside for _, _, outside, _ in edges)
+            if port not in session or not finite(session[port][side]):
                 raise ValueError(f"{ports}: no {side} slack for {port}")
 
             # Take the port's worst path from the views' session, which reads
             # sign-off's parasitics and SDC. Sign-off lists a path only where
             # it is the worst at its endpoint, so its row for an input can be
             # a better path, and for an output it must be the same one.
+            delay, clock = constraints["delay"][(port, side)]
+            figure = {"period": constraints["period"][clock], "setup": constraints["setup"][clock],
+                      "hold": constraints["hold"][clock]}
             slack = float(session[port][side])
             listed = signoff[side].get(port)
             if listed is not None and direction == "output" and abs(listed - slack) > SLACK_TOLERANCE_PS:
@@ -247,32 +372,36 @@ def compare_corner(views, timing, corner, tag):
                                  f"{slack:.2f} ps in the views' session")
             block_ps = block_figure(direction, side, slack, delay, **figure)
             if extended:
-                arc += f" (table extended to {load:g} fF)"
-            rows.append((group, port, arc, tag, view_ps, block_ps, view_ps - block_ps, slack, listed))
-            print(f"compare: {tag} {port} {arc}: view {view_ps:.1f} ps, block {block_ps:.1f} ps", flush=True)
-    return rows
+                arc += f" (table extended to {constraints['load'].get(port, 0.0):g} fF)"
+            rows.append((group, port, arc, tag, view_ps, bound_ps, view_ps - bound_ps, ideal_ps, block_ps, slack, listed))
+            print(f"compare: {tag} {port} {arc}: view {view_ps:.1f} ps, block {bound_ps:.1f} ps "
+                  f"({ideal_ps:.1f} ps with ideal edges, {block_ps:.1f} ps with sign-off's SDC)", flush=True)
+    return rows, [f"{tag} {miss}" for miss in misses]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare port arcs of the Liberty views with sign-off's port paths.")
-    parser.add_argument("views", help="folder with each corner's mst_CORNER.lib, mst_func_CORNER.sdc and ports_func_CORNER.tsv")
+    parser = argparse.ArgumentParser(description="Compare port arcs of the Liberty views with the block's timing.")
+    parser.add_argument("views", help="folder with each corner's mst_CORNER.lib, mst_CORNER_min.lib, mst_func_CORNER.sdc "
+                                      "and the ports_*_CORNER.tsv of the views' sessions")
     parser.add_argument("timing", help="sign-off's timing folder of the func mode, with SS, TT and FF")
     parser.add_argument("--table", help="write the table here as reStructuredText")
     args = parser.parse_args()
 
-    rows = []
+    rows, misses = [], []
     try:
         for corner, tag in CORNERS:
-            rows += compare_corner(args.views, args.timing, corner, tag)
+            corner_rows, corner_misses = compare_corner(args.views, args.timing, corner, tag)
+            rows += corner_rows
+            misses += corner_misses
     except (ValueError, KeyError, IndexError, OSError) as error:
         print(f"compare: FAIL: {error}", file=sys.stderr)
         return 1
 
-    header = ("Group", "Port", "Arc", "Corner", "View (ps)", "Block (ps)", "Difference (ps)", "Port slack (ps)",
-              "Sign-off's row (ps)")
-    cells = [header] + [(group, f"``{port}``", arc, tag, f"{view:.1f}", f"{block:.1f}", f"{difference:+.1f}", f"{slack:.1f}",
-                         "none" if listed is None else f"{listed:.1f}")
-                        for group, port, arc, tag, view, block, difference, slack, listed in rows]
+    header = ("Group", "Port", "Arc", "Corner", "View (ps)", "Block (ps)", "Difference (ps)", "Ideal edges (ps)",
+              "Sign-off's SDC (ps)", "Port slack (ps)", "Sign-off's row (ps)")
+    cells = [header] + [(group, f"``{port}``", arc, tag, f"{view:.1f}", f"{bound:.1f}", f"{difference:+.1f}",
+                         f"{ideal:.1f}", f"{block:.1f}", f"{slack:.1f}", "none" if listed is None else f"{listed:.1f}")
+                        for group, port, arc, tag, view, bound, difference, ideal, block, slack, listed in rows]
     widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
@@ -283,10 +412,18 @@ def main():
     if args.table:
         with open(args.table, "w") as handle:
             handle.write(table + "\n")
-    worst = max(rows, key=lambda row: abs(row[6]))
-    unlisted = sum(row[8] is None for row in rows)
-    print(f"compare: {len(rows)} arcs, {unlisted} without a path in sign-off's own rows, "
-          f"largest difference {worst[6]:+.1f} ps on {worst[1]} {worst[2]} at {worst[3]}")
+    worst = max(rows, key=lambda row: abs(row[4] - row[8]))
+    unlisted = sum(row[10] is None for row in rows)
+    print(f"compare: {len(rows)} arcs in the table, {unlisted} without a path in sign-off's own rows, "
+          f"largest difference from the block with sign-off's SDC {worst[4] - worst[8]:+.1f} ps "
+          f"on {worst[1]} {worst[2]} at {worst[3]}")
+    for miss in misses:
+        print(f"compare: MISS {miss}", file=sys.stderr)
+    if misses:
+        print(f"compare: FAIL: {len(misses)} arcs of the views are better than the block or not held to it",
+              file=sys.stderr)
+        return 1
+    print("compare: no arc of the views is better than the block")
     return 0
 
 

@@ -4,7 +4,10 @@
 # write_timing_model gives every view the slow corner's clock to output.
 # MST_VIEW_TASK picks the work: model writes the parasitics, the timing
 # model and at the slow corner the abstract; sdc writes one mode's
-# self-contained SDC; check times that SDC afresh against the mode's own.
+# self-contained SDC; check times that SDC afresh against the mode's own;
+# block times the functional SDC without drivers and derates, as the timing
+# model sees the block, with the edges at its inputs that MST_VIEW_EDGES
+# names.
 set corner $::env(MST_VIEW_CORNER)
 set task $::env(MST_VIEW_TASK)
 set out $::env(MST_VIEW_OUT)
@@ -31,13 +34,19 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $::env(MST_MACRO_LIB_DIR)/$macro.lib
 }
 
-# Port slacks in ps, then the worst of the block, as rows of a table
+# Port slacks in ps, worst and by edge at the port, and the port's
+# transitions, then the worst slacks of the block, as rows of a table
 proc write_port_slacks {handle} {
   set rows {}
   foreach port [get_ports *] {
     set direction [get_property $port direction]
     if {$direction in {input output}} {
-      lappend rows [list port [get_full_name $port] $direction [get_property $port slack_max] [get_property $port slack_min]]
+      set row [list port [get_full_name $port] $direction]
+      foreach property {slack_max slack_min slack_max_rise slack_max_fall slack_min_rise slack_min_fall
+                        slew_max_rise slew_max_fall} {
+        lappend row [get_property $port $property]
+      }
+      lappend rows $row
     }
   }
   foreach row [lsort -index 1 $rows] {
@@ -216,6 +225,84 @@ if {$task eq "check"} {
   exit
 }
 
+if {$task eq "block"} {
+  set sdc $::env(MST_VIEW_SDC)
+  set edges $::env(MST_VIEW_EDGES)
+  read_spef $out/mst_$corner.spef
+
+  # Drop the drivers and derates from the written SDC
+  # write_timing_model leaves the derates out of every arc, and the model is
+  # written without drivers, so the block is timed here the same way.
+  set dropped {set_driving_cell 0 set_timing_derate 0}
+  set kept {}
+  set handle [open $sdc]
+  foreach line [split [read $handle] "\n"] {
+    set command [lindex [regexp -inline {^\S+} $line] 0]
+    if {[dict exists $dropped $command] && [string index $line end] eq "\\"} {
+      error "views: cannot drop the continued line '$line' from $sdc"
+    } elseif {[dict exists $dropped $command]} {
+      dict incr dropped $command
+    } else {
+      lappend kept $line
+    }
+  }
+  close $handle
+  dict for {command count} $dropped {
+    if {$count == 0} {
+      error "views: no $command found in $sdc"
+    }
+  }
+  set copy $out/mst_func_${edges}_$corner.sdc
+  set handle [open $copy w]
+  puts $handle [join $kept "\n"]
+  close $handle
+  read_sdc $copy
+  file delete $copy
+
+  # Give the clock or the data inputs the budget driver's transitions
+  # The model's arcs do not change with the transition at a pin, but the
+  # block's paths do. Its figures are therefore taken with ideal edges, with
+  # the clock pins as slow as the budget driver makes them (later clock),
+  # and with the data inputs that slow (later data).
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set driven 0
+  if {$edges ne "ideal"} {
+    set handle [open $out/ports_func_$corner.tsv]
+    foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] ne "port" || [lindex $fields 2] ne "input"} {
+        continue
+      }
+      set port [lindex $fields 1]
+      if {($port in $clock_ports) == ($edges eq "clock_driven")} {
+        lassign [lrange $fields end-1 end] rise fall
+        set_input_transition -rise $rise [get_ports $port]
+        set_input_transition -fall $fall [get_ports $port]
+        incr driven
+      }
+    }
+    close $handle
+    if {$driven == 0} {
+      error "views: no input of ports_func_$corner.tsv got a transition for $edges"
+    }
+  }
+  sta::worst_slack_cmd max
+
+  # Record the port slacks of the block
+  set table [open $out/ports_${edges}_$corner.tsv w]
+  write_port_slacks $table
+  close $table
+  puts "views: wrote ports_${edges}_$corner.tsv from [file tail $sdc] without its\
+    [dict get $dropped set_driving_cell] driving cells and [dict get $dropped set_timing_derate] derates,\
+    $driven inputs with the budget driver's transitions"
+  exit
+}
+
 # Extract parasitics at this corner
 source $root/flow/layer_rc.tcl
 define_process_corner -ext_model_index 0 $corner
@@ -245,8 +332,8 @@ if {$dropped == 0} {
 }
 source $out/mst_func_views_$corner.sdc
 file delete $out/mst_func_views_$corner.sdc
-write_timing_model -library_name mst_${revision}_$corner -cell_name mst_top $out/mst_$corner.lib
-puts "views: wrote mst_$corner.spef and mst_$corner.lib"
+write_timing_model -library_name mst_${revision}_$corner -cell_name mst_top $out/model_$corner.lib
+puts "views: wrote mst_$corner.spef and model_$corner.lib"
 
 # Stop here except at the slow corner, which writes the abstract
 if {$corner ne "slow"} {
@@ -335,6 +422,12 @@ puts $handle "mst_func_CORNER.sdc and mst_shift_CORNER.sdc need no other file. T
 puts $handle "port delays count from the clock edge at the clock port and hold only"
 puts $handle "at their own corner, so time each corner with its own SDC."
 puts $handle ""
-puts $handle "mst_CORNER.lib is written in the functional mode without input"
-puts $handle "drivers. Add the real drivers at the top level."
+puts $handle "Read mst_CORNER.lib for setup (read_liberty -max) and mst_CORNER_min.lib"
+puts $handle "for hold (read_liberty -min). They differ in the clock to output, which"
+puts $handle "is the longest path in the max view and the shortest in the min view."
+puts $handle "Both are written in the functional mode without input drivers or"
+puts $handle "derates, so add the real drivers and your own derates at the top level."
+puts $handle "Their arcs hold for any transition at an input pin between an ideal edge"
+puts $handle "and the one that a BUFx2_ASAP7_75t_R gives it. ports_func_CORNER.tsv lists"
+puts $handle "those transitions in its last two columns (rise, fall)."
 close $handle
