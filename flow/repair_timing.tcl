@@ -93,6 +93,22 @@ proc mst_report_hold_buffers {same_leaf} {
     [dict get $counts scan_other_leaf] scan other leaf, [dict get $counts other] functional and ports."
 }
 
+# Repair hold on every endpoint to the same-leaf margin, then on every
+# endpoint but the same-leaf scan inputs to the given margin
+proc mst_repair_hold {margin args} {
+  set same_leaf [mst_same_leaf_scan_inputs]
+  utl::info FLW 951 "[llength $same_leaf] scan inputs share their launching flop's clock leaf."
+  log_cmd repair_timing -hold -hold_margin $::env(MST_HOLD_MARGIN_LEAF) {*}$args
+  if {[llength $same_leaf] > 0} {
+    set_false_path -hold -to [get_pins $same_leaf]
+  }
+  log_cmd repair_timing -hold -hold_margin $margin {*}$args
+  if {[llength $same_leaf] > 0} {
+    unset_path_exceptions -hold -to [get_pins $same_leaf]
+  }
+  return $same_leaf
+}
+
 proc ::repair_timing_helper {args} {
   set options {}
   append_env_var options SETUP_MOVE_SEQUENCE -sequence 1
@@ -109,19 +125,8 @@ proc ::repair_timing_helper {args} {
   # Repair setup
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$options
 
-  # Repair hold on every endpoint to the shift paths' margin
-  set same_leaf [mst_same_leaf_scan_inputs]
-  utl::info FLW 951 "[llength $same_leaf] scan inputs share their launching flop's clock leaf."
-  log_cmd repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(MST_HOLD_MARGIN_LEAF) {*}$options
-
-  # Repair hold on the other endpoints to the full margin
-  if {[llength $same_leaf] > 0} {
-    set_false_path -hold -to [get_pins $same_leaf]
-  }
-  log_cmd repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$options
-  if {[llength $same_leaf] > 0} {
-    unset_path_exceptions -hold -to [get_pins $same_leaf]
-  }
+  # Repair hold by endpoint class
+  set same_leaf [mst_repair_hold $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$options]
   mst_report_hold_buffers $same_leaf
   report_worst_slack -min
 }

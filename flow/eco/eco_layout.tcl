@@ -186,11 +186,7 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning \
 # from their own clock leaf keep the base's smaller margin, as in the base
 # flow (flow/repair_timing.tcl); at 15 ps R11c's ECO buffered 281 of them.
 source $::env(MST_ROOT)/flow/repair_timing.tcl
-set same_leaf [get_pins [mst_same_leaf_scan_inputs]]
-repair_timing -hold -hold_margin $::env(MST_HOLD_MARGIN_LEAF) -verbose
-set_false_path -hold -to $same_leaf
-repair_timing -hold -hold_margin 15 -verbose
-unset_path_exceptions -hold -to $same_leaf
+mst_repair_hold 15 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
