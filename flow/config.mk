@@ -87,6 +87,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # falls with the square of the leaf's length.
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_CLUSTER_SIZE = 20
+# Register leaves are driven by a smaller buffer after the tree is built
+# (flow/cts_post.tcl): the clock tree was 4.5 of the block's 11.9 mW of
+# logic power in run R11c, and the leaves' BUFx12 most of it.
+export MST_CLOCK_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
 # Hold margins at both corners, by endpoint class (flow/repair_timing.tcl).
 # In run R4 one endpoint missed hold at FF by 0.9 ps after a repair with
 # 15 ps on estimated wires; its capturing leaf (30 sinks on M2 and M3) had
@@ -98,6 +102,13 @@ export MST_HOLD_MARGIN_LEAF ?= 5
 # came 19 ps below the flow's figure at global route in R1 and 6 ps below
 # it in R6, and the block must keep 30 ps at sign-off
 export SETUP_SLACK_MARGIN = 40
+# Extra setup margin (ps) during repair for the slot loop's registers and
+# the registers fed from the ingress inputs (flow/repair_timing.tcl). In
+# run R11c sign-off left the slot loop at 87.0 ps against the 106 ps that
+# the ECO needs, and ingress_valid's worst path had 48.8 ps after the tree,
+# 40.1 ps at global route and 22.1 ps in sign-off's extraction.
+export MST_SETUP_MARGIN_LOOP ?= 80
+export MST_SETUP_MARGIN_INGRESS ?= 30
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(MST_ROOT)/flow/grt_layers.tcl

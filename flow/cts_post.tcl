@@ -76,6 +76,48 @@ dict for {name iterms} $sram_pins {
 }
 utl::info FLW 941 "Clocked $index SRAMs from own buffers ahead of the nearest clock gates."
 
+# Drive each register leaf from a smaller buffer (MST_CLOCK_LEAF_BUFFER)
+# The tree builder uses one buffer (CTS_BUF_LIST) at every level. A leaf
+# drives about 20 clock pins over a 20 um cluster, 10 to 14 fF, where
+# BUFx6f has the delay of BUFx12 (21.3 against 24.2 ps at 11.5 fF, TT) at
+# half its internal power, and the same input capacitance (1.25 fF), so the
+# levels above keep their loads. Swapping the 480 register leaves of run
+# R11c's routed block in sign-off's TT extraction lowered the clock tree's
+# power on the workload from 4.55 to 3.89 mW and raised the worst clock-pin
+# slew from 45.1 to 49.1 ps (limit 60). The SRAMs' own buffers stay, and
+# a leaf is a tree buffer whose loads are all registers or clock gates.
+set leaf_master [[ord::get_db] findMaster $::env(MST_CLOCK_LEAF_BUFFER)]
+if {$leaf_master eq "NULL"} {
+  utl::error FLW 955 "Clock leaf buffer $::env(MST_CLOCK_LEAF_BUFFER) not found."
+}
+set tree_masters [split $::env(CTS_BUF_LIST)]
+set leaves 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $tree_masters [[$inst getMaster] getName]] < 0 || [string match sram_clock_buffer* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [[[$iterm getInst] getMaster] getName]
+    if {![string match SDF* $load] && ![string match ICG* $load]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf} {
+    $inst swapMaster $leaf_master
+    incr leaves
+  }
+}
+utl::info FLW 956 "Drove $leaves register leaves from $::env(MST_CLOCK_LEAF_BUFFER)."
+
 # Read the constraints again with the tree built, so that port budgets
 # count from the mean clock arrival at the registers
 set ::clock_tree_built 1

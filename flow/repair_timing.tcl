@@ -109,6 +109,70 @@ proc mst_repair_hold {margin args} {
   return $same_leaf
 }
 
+# Larger setup margins for two classes of endpoint, set as setup
+# uncertainty on their registers' clock pins for the length of the repair
+# and removed after it, so that the written constraints are unchanged.
+# - The slot loop's registers (flow/slot_loop.tcl): the ECO revision adds
+#   logic to the loop and needs the base's slot-loop slack at SS from
+#   sign-off's parasitics to be at least the specification's 106 ps (slot
+#   margin). Run R11c repaired every endpoint to 40 ps and left the loop at
+#   87.0 ps in sign-off (xy[31] to read_entry[6]).
+# - Registers fed from the ingress inputs: in run R11c the path from
+#   ingress_valid through two fanout buffers of 64 loads to fifo_tail had
+#   +40.1 ps at global route and +22.1 ps in sign-off's extraction, the
+#   block's worst endpoint and its ten worst.
+# MST_SETUP_MARGIN_LOOP and MST_SETUP_MARGIN_INGRESS are the extra margins in ps.
+# Endpoints of setup paths from the given ports with less than 200 ps of
+# slack, which the tree's first repair cannot leave above the margins
+proc mst_setup_ends_from {ports} {
+  set ends {}
+  foreach path_end [find_timing_paths -from $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 200] {
+    lappend ends [get_property $path_end endpoint]
+  }
+  return $ends
+}
+
+proc mst_setup_margin_pins {} {
+  source $::env(MST_ROOT)/flow/slot_loop.tcl
+  set loop_ends [dict get [mst_slot_loop_pins] loop]
+
+  # The constraints' setup uncertainty, read from one loop register's slack
+  # with and without an uncertainty of zero on its clock pin
+  set probe_end [lindex $loop_ends 0]
+  set probe_clock [get_pins "[get_full_name [get_cells -of_objects $probe_end]]/CLK"]
+  set slack [get_property $probe_end slack_max]
+  set_clock_uncertainty -setup 0 $probe_clock
+  set base [expr {[get_property $probe_end slack_max] - $slack}]
+  unset_clock_uncertainty -setup $probe_clock
+  if {$base < 1} {
+    utl::error FLW 954 "Setup uncertainty of [get_full_name $probe_clock] read as $base ps."
+  }
+
+  set pins {}
+  foreach {class extra endpoints} [list \
+    loop $::env(MST_SETUP_MARGIN_LOOP) $loop_ends \
+    ingress $::env(MST_SETUP_MARGIN_INGRESS) [mst_setup_ends_from [get_ports {ingress_*}]]] {
+    # Clock pins of the registers among the endpoints (not ports or SRAMs)
+    set clock_pins {}
+    foreach endpoint $endpoints {
+      if {[catch {get_cells -of_objects $endpoint} inst] || $inst eq ""} {
+        continue
+      }
+      set clock_pin [get_pins -quiet "[get_full_name $inst]/CLK"]
+      if {$clock_pin ne "" && [string match SDF* [get_property $inst ref_name]]} {
+        lappend clock_pins $clock_pin
+      }
+    }
+    if {[llength $clock_pins] == 0} {
+      utl::error FLW 953 "No register found for the $class setup margin."
+    }
+    utl::info FLW 952 "Setup uncertainty of [format %.1f [expr {$base + $extra}]] ps on [llength $clock_pins] registers ($class)."
+    set_clock_uncertainty -setup [expr {$base + $extra}] $clock_pins
+    lappend pins {*}$clock_pins
+  }
+  return $pins
+}
+
 proc ::repair_timing_helper {args} {
   set options {}
   append_env_var options SETUP_MOVE_SEQUENCE -sequence 1
@@ -122,11 +186,14 @@ proc ::repair_timing_helper {args} {
   append_env_var options MATCH_CELL_FOOTPRINT -match_cell_footprint 0
   lappend options {*}$args -verbose
 
-  # Repair setup
+  # Repair setup, with the larger margins kept through hold repair
+  set margin_pins [mst_setup_margin_pins]
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$options
 
   # Repair hold by endpoint class
   set same_leaf [mst_repair_hold $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$options]
   mst_report_hold_buffers $same_leaf
+  unset_clock_uncertainty -setup $margin_pins
+  report_worst_slack -max
   report_worst_slack -min
 }

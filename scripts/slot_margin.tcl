@@ -8,14 +8,13 @@ set limit $::env(MST_SLOT_LIMIT_PS)
 set macro_lib_dir $::env(MST_MACRO_LIB_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Registers that the slot decision writes: per-stream slot state, the
-# underflow counters, the decision register and the owner lookahead, and
-# those that a revision adds (MST_SLOT_EXTRA: the ECO revision's underflow
-# hold flags). Each listed register must be found.
-set loop_registers {acc avail read_entry read_slot words secondary_head_word packet_open bytes_left half
-  underflow_count decision_* video_slot_sent slot owner owner_stream}
+# Registers of the slot loop (flow/slot_loop.tcl), and those that a
+# revision adds (MST_SLOT_EXTRA: the ECO revision's underflow hold flags).
+# Each listed register must be found.
+source $root/flow/slot_loop.tcl
+set extra_registers {}
 if {[info exists ::env(MST_SLOT_EXTRA)]} {
-  lappend loop_registers {*}$::env(MST_SLOT_EXTRA)
+  set extra_registers $::env(MST_SLOT_EXTRA)
 }
 
 proc plain_name {object} {
@@ -131,41 +130,17 @@ if {[catch {
   puts "slot_margin: reading $spef_file"
   read_spef $spef_file
 
-  # Source the functional constraints with the built tree, which carry the 5% OCV derates
+  # Source the functional constraints with the built tree, which carry the 5% OCV derates,
+  # with scan_en held low as in sign-off's functional mode
   puts "slot_margin: reading constraints/mst_func.sdc"
   set ::clock_tree_built 1
+  set ::env(MST_SCAN_FREE) 0
   read_sdc $root/constraints/mst_func.sdc
 
   # Split the slot allocator's register D pins into the loop and the rest
-  set loop_pins {}
-  set other_pins {}
-  set found {}
-  foreach pin [all_registers -data_pins] {
-    set name [plain_name $pin]
-    if {![string match u_slot_allocator.* $name] || [get_property $pin lib_pin_name] ne "D"} {
-      continue
-    }
-    set base ""
-    regexp {^u_slot_allocator\.(\w+)[\[$]} $name -> base
-    set register ""
-    foreach candidate $loop_registers {
-      if {[string match $candidate $base]} {
-        set register $candidate
-        break
-      }
-    }
-    if {$register ne ""} {
-      lappend loop_pins $pin
-      dict incr found $register
-    } else {
-      lappend other_pins $pin
-    }
-  }
-  foreach register $loop_registers {
-    if {![dict exists $found $register]} {
-      error "no register u_slot_allocator.$register found"
-    }
-  }
+  set split [mst_slot_loop_pins $extra_registers]
+  set loop_pins [dict get $split loop]
+  set other_pins [dict get $split other]
   puts "slot_margin: [llength $loop_pins] slot-loop register D pins, [llength $other_pins] other D pins under u_slot_allocator"
 
   # Time the slot loop
