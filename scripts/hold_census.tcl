@@ -6,7 +6,7 @@ set out $::env(MST_CENSUS_OUT)
 set parasitics $::env(MST_CENSUS_PARASITICS)
 set macro_lib_dir $::env(MST_MACRO_LIB_DIR)
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+source $root/scripts/corner_liberty.tcl
 
 proc say {text} {
   puts "hold_census: $text"
@@ -164,20 +164,10 @@ if {[catch {
   }
   file mkdir $out
 
-  # Read the FF Liberty of the three Vt flavours and the SRAMs
-  # The file names are the platform's, because a glob would also take a
-  # second, later copy of the fast SIMPLE RVT library.
+  # Read the FF Liberty of the three Vt flavours and the SRAMs (scripts/corner_liberty.tcl)
   say "reading FF Liberty (LVT, RVT, SLVT) and the SRAM views"
   suppress_message STA 1212
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt FF]
-    }
-  }
-  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
-    read_liberty $macro_lib_dir/$macro.lib
-  }
+  mst_read_corner_liberty $::env(FLOW_HOME) $macro_lib_dir FF
 
   say "reading $odb_file"
   read_db $odb_file

@@ -6,12 +6,12 @@ set spef_file $::env(MST_SLOT_SPEF)
 set out $::env(MST_SLOT_OUT)
 set limit $::env(MST_SLOT_LIMIT_PS)
 set macro_lib_dir $::env(MST_MACRO_LIB_DIR)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Registers of the slot loop (flow/slot_loop.tcl), and those that a
 # revision adds (MST_SLOT_EXTRA: the ECO revision's underflow hold flags).
 # Each listed register must be found.
 source $root/flow/slot_loop.tcl
+source $root/scripts/corner_liberty.tcl
 set extra_registers {}
 if {[info exists ::env(MST_SLOT_EXTRA)]} {
   set extra_registers $::env(MST_SLOT_EXTRA)
@@ -107,22 +107,10 @@ if {[catch {
   }
   file mkdir $out
 
-  # Read the SS Liberty of the three Vt flavours and the SRAMs
-  # The families are named, because the folder also holds FAKE flop views.
+  # Read the SS Liberty of the three Vt flavours and the SRAMs (scripts/corner_liberty.tcl)
   puts "slot_margin: reading SS Liberty (LVT, RVT, SLVT) and the SRAM views"
   suppress_message STA 1212
-  foreach vt {LVT RVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-      if {[llength $files] != 1} {
-        error "expected one SS Liberty file for $family $vt in $lib_dir, found [llength $files]"
-      }
-      read_liberty [lindex $files 0]
-    }
-  }
-  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
-    read_liberty $macro_lib_dir/$macro.lib
-  }
+  mst_read_corner_liberty $::env(FLOW_HOME) $macro_lib_dir SS
 
   puts "slot_margin: reading $odb_file"
   read_db $odb_file

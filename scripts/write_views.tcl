@@ -14,25 +14,15 @@ set out $::env(MST_VIEW_OUT)
 set root $::env(MST_ROOT)
 set revision $::env(MST_VIEW_REVISION)
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 array set process {slow SS typical TT fast FF}
 set tag $process($corner)
 file mkdir $out
 puts "views: $revision revision, corner $corner ($tag), task $task, from $::env(MST_VIEW_ODB)"
 
-# Read the routed block and the corner's Liberty
-# The file names are those of the platform's corner lists. A glob would also
-# take a second, later copy of the fast SIMPLE RVT library.
+# Read the routed block and the corner's Liberty (scripts/corner_liberty.tcl)
 read_db $::env(MST_VIEW_ODB)
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $tag]
-  }
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $::env(MST_MACRO_LIB_DIR)/$macro.lib
-}
+source $root/scripts/corner_liberty.tcl
+mst_read_corner_liberty $::env(FLOW_HOME) $::env(MST_MACRO_LIB_DIR) $tag
 
 # Port slacks in ps, worst and by edge at the port, and the port's
 # transitions, then the worst slacks of the block, as rows of a table
