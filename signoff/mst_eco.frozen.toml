@@ -73,7 +73,7 @@ except = [
   "u_ingress.packet_stream[1]$_SDFFE_PN0P_",
   "u_slot_allocator.acc[40]$_SDFFE_PP0P_",
   "u_slot_allocator.avail[0]$_SDFF_PP0_",
-  "u_slot_allocator.stream_epoch[2]$_SDFFE_PN0P_",
+  "u_slot_allocator.owner_stream[0]$_SDFFE_PN0P_",
   "u_slot_allocator.words[4]$_SDFF_PP0_",
   # Flag flops, on existing clock leaves
   "u_slot_allocator.underflow_hold[0]$_SDFF_PP0_",
@@ -83,22 +83,31 @@ except = [
   # Gates of the patch
   "eco_cell_*",
   # Base cells that the timing repair resized, moved or buffered
-  "_66837_",
-  "_66841_",
-  "_66842_",
-  "_66845_",
-  "_66877_",
-  "_66878_",
-  "_66879_",
-  "_66885_",
-  "_66890_",
-  "_66893_",
-  "_66898_",
-  "_66899_",
-  "_67170_",
-  "_76223_",
-  "_76365_",
+  "hold8558",
+  "hold8595",
+  "hold8639",
+  "hold8670",
+  "hold8678",
+  "hold8716",
+  "u_ingress.fifo_head[99]$_SDFFE_PN0P_",
+  "u_ingress.fifo_tail[90]$_SDFFE_PN0P_",
+  "u_slot_allocator.acc[68]$_SDFFE_PP0P_",
+  "u_slot_allocator.decision_entry_select[10]$_SDFFE_PN0P_",
+  "u_slot_allocator.underflow_count[42]$_SDFFE_PP0P_",
+  "u_slot_allocator.underflow_count[49]$_SDFFE_PP0P_",
+  "u_slot_allocator.underflow_count[9]$_SDFFE_PP0P_",
   # Buffers of the timing repair
-  "rebuffer10747",
-  "rebuffer10748",
+  "hold10693",
+  "hold10694",
+  "hold10695",
+  "hold10696",
+  "hold10697",
+  "hold10698",
+  "hold10699",
+  "hold10700",
+  "hold10701",
+  "hold10702",
+  "hold10703",
+  "hold10704",
+  "hold10705",
 ]
