@@ -294,10 +294,12 @@ its rebuild on this flow's machine.
        same-leaf scan inputs to 5 ps, every other endpoint to 20 ps. The
        scan chains are regrouped by clock leaf after the tree
        (``flow/scan_ends.tcl``), which halves the leaf crossings.
-     - ``make hold-census`` on R10; R11c: 3,218 hold buffers, 50,042
-       cells, and sign-off's hold at FF, SS and TT of +9.7, +35.5 and
-       +21.6 ps (record R11). Release 1.1's power, setup and slot-loop
-       targets are still missed.
+     - ``make hold-census`` on R10 and on R14. R11c: 3,218 hold
+       buffers, 50,042 cells (record R11). R14, release 1.1: 3,132 hold
+       buffers (none on same-leaf scan inputs), 49,988 cells, 7,990.3
+       um2, hold at FF, SS and TT of +5.7, +25.6 and +19.8 ps, and
+       ``SIGNOFF PASS mst`` with the power goal met (43.196 mW) after
+       the register leaves moved to ``BUFx6f`` (record R14).
    * - R4-2
      - The post-route repair on extracted wires was a trial outside the
        flow, with two scripts and a make target left unused.
@@ -319,8 +321,10 @@ its rebuild on this flow's machine.
        causes of the differences are in the integration notes.
      - R10's base: ``make views-compare`` checks 1,220 arcs a corner and
        finds none better; its self-test fails on a min view made 1 ps
-       later. The ECO revision's comparison has not passed yet, because
-       its sign-off timing was not run.
+       later. R14's base (release 1.1): 1,220 arcs a corner, none better
+       (``runs/r14_views_compare_base.rst``). The ECO revision's
+       comparison has not passed yet: R14's ECO failed sign-off on data
+       slew, and its views were not written.
    * - R4-4
      - A clone of the repository lists no tags, so ``v1.0`` on
        ``ab5a264`` was known only from the README.

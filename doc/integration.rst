@@ -332,8 +332,11 @@ into their reset synchronizers and have no hold check.
 
 The figures below come from run R10, the rebuild of release 1.0 at
 ``1a81441``, with ``make views-base`` on its final database and ``make
-views-compare`` on its sign-off timing folder. They will be taken again
-on release 1.1. For an input they are the setup or hold time at the pin,
+views-compare`` on its sign-off timing folder. Release 1.1's base
+(run R14) passed the same comparison, 1,220 arcs a corner and none
+better; its table, written by ``make views-compare``, is
+``runs/r14_views_compare_base.rst``, and the table below keeps R10's
+figures. For an input they are the setup or hold time at the pin,
 and for an output the clock to output at 3 fF, all in ps. A block figure
 is what the port's worst slack leaves of the resolved delay in the views'
 SDC of that corner.

@@ -39,6 +39,9 @@ R11a   233a921*   clock tree              --      --      --      --        --  
 R11b   233a921*   global route            +20.9   0       +12.0   0         --     8,032       49,993   ``r11_hold_recovery.rst``
 R11c   233a921    full sign-off run base  +22.1   0       +9.7    0         0      8,036       50,042   ``r11_hold_recovery.rst``
 R13    f071a0e    global route            +37.3   0       +14.4   0         --     7,989       49,344   ``r11_hold_recovery.rst``
+R14    748cb2c    global route            +40.0   0       +12.0   0         --     --          --       ``r14_release_1_1.rst``
+R14    1df0035    release run, base       +42.2   0       +5.7    0         0      7,990       49,988   ``r14_release_1_1.rst``
+R14    1df0035    release run, ECO        +42.6   0       +5.7    0         0      7,996       50,041   ``r14_release_1_1.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -130,3 +133,14 @@ tree, and R11b's slack and hold are the flow's at global route. R11c ran
 ``make signoff JOBS=7`` in a working checkout of ``233a921``, and its
 figures are sign-off's; it failed the power goal and the record of
 release 1.0's figures. R13's figures are the flow's at global route.
+
+R14 is ``make signoff JOBS=7 SIGNOFF_ARGS=--record`` from a clean clone
+of ``748cb2c``. Its first row gives the flow's figures at global route.
+Its base sign-off at ``748cb2c`` failed only on two pending rows that
+no longer failed; ``1df0035`` cleared them and wrote the ECO's frozen
+list from R14's ECO layout, and was pulled into the checkout while the
+ECO layout routed. The base's sign-off and own checks were then run
+again at ``1df0035``, and the ECO's sign-off ran there as part of the
+same ``make signoff``. The base and ECO rows give sign-off's figures at
+``1df0035``; ``runs/signoff.csv`` holds them. The ECO failed sign-off
+on data slew at SS (327.0 ps on four pins against 320 ps).

@@ -12,14 +12,14 @@ underflow-hysteresis revision adds one flag flop per stream in the slot
 loop as a functional ECO on the base's routed database; it waits for a
 monitor vendor's interoperability approval.
 
-![Routed base block of run R6 (`make unit-map` on R9's final database draws this file byte for byte), placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r6_unit_map.png)
+![Routed base block of release 1.1 (run R14, `make unit-map` on its final database), placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r14_unit_map.png)
 
 ## Releases
 
 | Version | Commit | Date | Base revision | ECO revision | Run |
 |---|---|---|---|---|---|
 | 1.0 | `ab5a264` (tag `v1.0`) | 2026-12-22 | `SIGNOFF PASS mst`, 28 passed | `SIGNOFF PASS mst_eco`, 29 passed | R8, repeated by R9; base rebuilt by R10 |
-| 1.1 | not released | | `SIGNOFF FAIL mst` in R11c: power goal (43.885 mW against 43.4) and the record of 1.0's figures | not yet signed off | R11c, development run |
+| 1.1 | not released (candidate `1df0035`) | 2026-12-23 | `SIGNOFF PASS mst`, 28 passed | `SIGNOFF FAIL mst_eco`: 28 passed, data slew at SS (327.0 ps on 4 pins against 320) | R14 |
 
 A clone may not carry the tags, so the table gives each release's
 commit. To rebuild a release, check out its commit in a clean checkout
@@ -27,55 +27,58 @@ commit. To rebuild a release, check out its commit in a clean checkout
 SIGNOFF_ARGS=--record`; R9 and R10 rebuilt release 1.0 so, and their
 databases equal R8's byte for byte.
 
-## Release 1.1 in progress
+## Release 1.1 targets and results
 
 Release 1.1 recovers the area and power that release 1.0 spent on hold
-repair, with the RTL, outline, macros, pins and power grid unchanged.
-Run R10 rebuilt 1.0 and measured where its 9,856 hold buffers went
-(record [runs/r11_hold_recovery.rst](runs/r11_hold_recovery.rst)): 5,042
-of them sat on scan inputs launched from the same clock leaf, whose
-slack loses at most 9.1 ps from the flow's estimate to sign-off's
-extraction. The flow now repairs hold by endpoint class and regroups the
-scan chains by clock leaf after the tree. Run R11c is `make signoff
-JOBS=7` in a working checkout of `233a921` that continued from R10's
-placement, which the two flows share; it is a development run, not a
-release run.
+repair, with the RTL, outline, macros, pins and power grid unchanged
+(record [runs/r11_hold_recovery.rst](runs/r11_hold_recovery.rst) for the
+measurements and the hold repair by endpoint class, record
+[runs/r14_release_1_1.rst](runs/r14_release_1_1.rst) for the clock
+leaves, the setup margins by class and the release run). Run R14 is
+`make signoff JOBS=7 SIGNOFF_ARGS=--record` from a clean clone of
+`748cb2c`; commit `1df0035` (pending rows cleared, the ECO's frozen list
+written from R14's ECO layout, one Liberty reader for three scripts)
+changes no input of either layout, was pulled into R14's checkout while
+the ECO layout routed, and the base's sign-off and own checks were run
+again there. Figures are sign-off's at `1df0035` unless noted.
 
-| Target of release 1.1 | Goal | 1.0 (R8) | 1.1 work (R11c) |
-|---|---|---|---|
-| hold buffers | at most 4,000 | 9,856 | 3,218 (1,568 on scan inputs from another leaf, 1,650 on other endpoints) |
-| placed cells | at most 51,000 (about 50,000 planned) | 56,615 | 50,042 |
-| cell area (sign-off goal) | at most 8,100 um2 | 8,511.5 um2 | 8,036.1 um2 |
-| power on the workload, TT (sign-off goal) | at most 43.4 mW | 43.88 mW | **43.885 mW, missed** |
-| setup, func, SS | at least +30 ps | +16.5 ps | **+22.1 ps, missed** (`ingress_valid` to `u_ingress.fifo_tail[117]`) |
-| slot loop's margin for the ECO (`make slot-margin`) | at least +106.0 ps | +106.0 ps | **+87.0 ps, missed** (`xy[31]` to `read_entry[6]`) |
-| hold at FF, SS and TT | slack >= 0 | +7.2, +32.1, +24.8 ps | +9.7, +35.5, +21.6 ps |
-| clock-pin slew at TT | at most 60 ps | 48.2 ps | 45.1 ps |
-| data slew at SS | at most 320 ps | 300.4 ps | 286.4 ps |
-| port registers against the mean, SS | within 30 ps | 9.7 ps | 9.9 ps |
-| static drop, VDD and VSS | at most 3% | 2.17%, 2.68% | 2.17%, 2.69% |
-| wire length | | 368,020 um | 380,903 um |
-| router markers by pass | 0 at the end | 16,477, 1,844, 1,241, 15, 0 | 17,075, 1,844, 1,105, 46, 4, 4, 0 |
-| sign-off, base | `SIGNOFF PASS mst` | pass (28 passed) | fail: goals (power) and record; the other 27 checks passed |
-| own checks, base | pass | pass | pass (scan shift 16 chains, 5,421 bits; lane traces; slot margin's own 40 ps bar) |
+| Target | Goal | 1.0 (R8) | 1.1 base (R14) | 1.1 ECO (R14) |
+|---|---|---|---|---|
+| hold buffers | at most 4,000 | 9,856 | 3,132 (1,505 scan other leaf, 24 scan from ports, 686 functional other leaf, 915 SRAM and gate inputs, 2 mixed; none on same-leaf scan inputs) | not counted |
+| placed cells | at most 51,000 (about 50,000 planned) | 56,615 | 49,988 | 50,041 |
+| cell area (sign-off goal) | at most 8,100 um2 | 8,511.5 um2 | 7,990.3 um2 | 7,995.7 um2 |
+| power on the workload, TT (sign-off goal) | at most 43.4 mW | 43.88 mW | 43.196 mW (registers 5.895, clock tree 3.885, hold buffers 0.103, other logic 1.308, SRAMs 32.005) | 43.212 mW |
+| setup, func, SS, 5% OCV, 30 ps uncertainty | at least +30 ps | +16.5 ps | +42.2 ps (`u_ingress.fifo_head[30]` to `secondary_occupancy[27]`) | +42.6 ps |
+| slot loop at SS on sign-off's parasitics | base at least +106.0 ps (`make slot-margin`); ECO at least +12.7 ps | +106.0 ps; ECO +12.7 ps | +143.6 ps | +43.4 ps (`make eco-slot-margin`) |
+| hold at FF, SS and TT, 8 ps uncertainty | slack >= 0 | +7.2, +32.1, +24.8 ps | +5.7, +25.6, +19.8 ps | +5.7, +27.0, +20.6 ps |
+| shift mode at 100 MHz, setup at SS | slack >= 0 | +740.6 ps | +724.0 ps | +723.6 ps |
+| clock-pin slew at TT | at most 60 ps | 48.2 ps | 42.2 ps | 42.2 ps |
+| data slew at SS | at most 320 ps | 300.4 ps | 275.2 ps | **327.0 ps, missed** (4 pins on one net, see below) |
+| port registers against the mean, SS | within 30 ps | 9.7 ps | 11.7 ps | 9.8 ps |
+| static drop, VDD and VSS | at most 3% | 2.17%, 2.68% | 2.17%, 2.68% | 2.17%, 2.68% |
+| SLVT share of cells | at most 32% | 5.2% | 5.9% (`make check-final`) | 5.9% (`make eco-check-final`) |
+| wire length | | 368,020 um | 380,374 um | 381,153 um |
+| router markers by pass | 0 at the end | 16,477, 1,844, 1,241, 15, 0 | 16,829, 1,884, 1,155, 7, 0 | router and DRC 0 |
+| ECO budget | at most 150 added, 400 moved or resized | 71 added, 0 moved, 29 resized | -- | 81 added, 0 moved, 0 resized (28 removed) |
+| sign-off | `SIGNOFF PASS` | both levels | `SIGNOFF PASS mst`, 28 passed | **`SIGNOFF FAIL mst_eco`**: 28 passed, electrical failed (data slew at SS); with the pending rows, `OPEN` |
+| own checks | pass | pass | pass (`make own-checks`) | pass (scan shift 16 chains, 5,433 bits; floorplan, Vt and M7; lane trace against the patched RTL) |
 
-The misses stand in `signoff/pending` with their figures. The hold
-buffers drew only 0.19 mW in R10, so removing them could not meet the
-power goal: registers and the clock tree draw 10.4 of the block's
-11.9 mW of logic. Trial R13, which moves flops with setup room to RVT
-before hold repair, estimated 0.27 mW less at global route; it is not
-yet routed or signed off.
-
-The ECO revision on R11c's base, drawn by `make eco-unit-map`:
-[runs/r11c_eco_unit_map.png](runs/r11c_eco_unit_map.png) (added cells
-magenta, resized cells yellow, the slot loop's state registers white,
-the four flag flops ringed; 70 added and 15 resized). Its sign-off had
-not ended when this was written.
+The base revision meets every target of release 1.1 and is signed off.
+The ECO revision, rebuilt by the committed ECO scripts with no hand edit,
+met its budget, the frozen check, equivalence, its goals and the slot
+loop, but four pins of one net exceed the 320 ps data slew at SS (up to
+327.0 ps): the patch hangs its new gate `eco_cell_49` on the output of
+`u_slot_allocator.avail[4]` (an `SDFHx1`), whose net already carries a
+scan wire to `u_ingress.fifo_head[109]`, and the ECO layout repairs
+setup and hold but not slew. The two rows stand in `signoff/pending`;
+the fix (a slew repair over the ECO's nets only, with the base's nets
+held) is not yet written. Release 1.1 is therefore not tagged: `v1.1`
+waits for the ECO revision.
 
 ## Release 1.0 targets and results
 
-**Release 1.0 signed off both revisions; the flow at the head of `main`
-is release 1.1 work and is not signed off.** Run R8,
+**Release 1.0 signed off both revisions.** This section keeps its
+figures, which release 1.1's table above sets beside its own. Run R8,
 `make signoff JOBS=7 SIGNOFF_ARGS=--record` from a clean checkout of the
 release commit `ab5a264` (tag `v1.0`), built the base revision, ended
 `SIGNOFF PASS mst` with 28 checks passed, then built the ECO revision on
@@ -87,8 +90,8 @@ took 5 h 15 min on 7 sign-off jobs and the flow's 8 threads.
 
 R8 repeated earlier runs exactly: its base databases, netlist and DEF
 were those of R6 (`906d0e2`) and R7 (`a942cf5`) byte for byte, and its ECO
-databases, netlist and DEF those of trial E3d byte for byte, so the
-layout picture above (drawn from R6) shows R8's base. R8's build folder
+databases, netlist and DEF those of trial E3d byte for byte; its base
+by unit is [runs/r6_unit_map.png](runs/r6_unit_map.png), drawn from R6. R8's build folder
 was lost with its machine; run R9 repeated the same target at `ab5a264`
 on the machine that replaced it, in 2 h 9 min, and ended with both
 verdicts again, every own check passed and a `runs/signoff.csv` equal
@@ -155,76 +158,56 @@ is also a goal of the specification's limits.
 
 Closed:
 
+- Release 1.1's base revision (commit `1df0035`), run R14: the base
+  revision `SIGNOFF PASS mst` (28 passed) and `make own-checks`, with
+  every release 1.1 target met: 3,132 hold buffers, 49,988 placed cells,
+  7,990.3 um2, 43.196 mW on the workload, setup +42.2 ps at SS and the
+  slot loop +143.6 ps. The ECO revision of 1.1 is not signed off (see
+  Open).
 - Release 1.0 (tag `v1.0` on `ab5a264`): run R8, `make signoff
   SIGNOFF_ARGS=--record` from a clean checkout, signed off both levels
   (`SIGNOFF PASS mst`, 28 passed; `SIGNOFF PASS mst_eco`, 29 passed) and
-  passed every own check of both; `signoff/pending` is empty.
-- The base revision: `SIGNOFF PASS` and `make own-checks` in R6, R8 and
-  R9 (and sign-off again in R7), from clean checkouts, with room kept for
-  the ECO (+106.0 ps in the slot loop, 3,133 um2 of filler beside its
-  state).
-- The ECO revision: 71 cells added, 0 moved and 29 resized against 150
-  and 400, the frozen check against the base's final database, the
-  equivalence of its netlist with the patched RTL's, routing, DRC and LVS
-  with no violation, +12.7 ps in the slot loop at SS, and its own checks
-  (scan shift through 16 chains, four-state check, floorplan, Vt and M7
-  check, lane trace of its netlist), in R8; E3d and R8 wrote the same
-  databases.
-- The review findings R3.1 to R3.6, each with its run in
-  `doc/design_review.rst`. R5's settings closed R4's three misses: a
-  fanout limit of 64 (data slew), leaves of 20 um and 20 sinks (clock-pin
-  slew) and 20 ps of hold margin (hold), as the R5 and R6 records show.
+  passed every own check of both; R9 and R10 rebuilt it.
+- The review findings R3.1 to R3.6 and R4-1 to R4-6, each with its run
+  in `doc/design_review.rst`.
 - The ECO revision's function: the behaviour in the specification and the
   interface, the model, twelve bench runs, coverage, mutants, the proofs
   of its survivors, the four-state check with the flag, depth runs and
   the trace comparison against the base (record E1), all in CI.
-- Hand-off views of the base (`make views-base`) from R6 and again from
-  R8 and R9: GDS, LEF, netlist, scan chains, self-contained SDCs by mode
-  and corner, Liberty and SPEF at slow, typical and fast, compared with
-  sign-off in `doc/integration.rst` (R8 and R9: 84 arcs, largest
-  difference 113.3 ps, `lane_valid` clock to output, max, SS; R9's table
-  equals the integration notes' 28 rows).
-- Hand-off views of the ECO revision (`make views-eco`) on R9's ECO
-  database: six SDCs matched the flow on every port (312 rows, at most
-  0.0005 ps apart), and 84 arcs differed from sign-off by at most
-  113.7 ps (`lane_valid` clock to output, max, SS), as for the base. R8's
-  own run of `make views-eco` was not read before its machine was lost.
-- Release 1.1 work, R11c: hold buffers (3,218 against at most 4,000),
-  placed cells (50,042 against 51,000) and cell area (8,036.1 um2
-  against the 8,100 um2 goal), with every timing, clock, layout,
-  function and power-grid check of sign-off passing on the base.
+- Hand-off views of release 1.1's base (`make views-base`) from R14's
+  database, held to the block by `make views-compare`: 1,220 arcs a
+  corner, none better ([runs/r14_views_compare_base.rst](runs/r14_views_compare_base.rst)).
 - The ECO's synthesis repeats byte for byte in any checkout (review
-  finding R4-5): it runs inside the ECO's folder, so that no build
-  link's target reaches the netlist's `src` attributes.
-- The post-route repair trial is removed (review finding R4-2).
+  finding R4-5), and the post-route repair trial is removed (R4-2).
 
 Open:
 
-- The flow at the head of `main` (release 1.1 work) is not signed off.
-  Its development run R11c missed three of release 1.1's targets, each
-  in `signoff/pending` with its figure: power on the workload (43.885 mW
-  against 43.4), setup at SS (+22.1 ps against +30) and the slot loop's
-  margin for the ECO (+87.0 ps against 106.0). The power goal needs a
-  lever on the registers or the clock tree (record R11, trial R13).
-- The ECO revision on R11c's base had not been signed off when these
-  figures were written (see the R11 record for what was run).
-- The hand-off views of release 1.1 and its release run from a clean
-  checkout.
-- `make slot-margin` times the functional SDC with `scan_en` free,
-  because the Makefile includes the flow's settings, which set
-  `MST_SCAN_FREE`. Sign-off holds `scan_en` at 0, so the target also
-  times shift paths into the slot loop; the figure can only be lower
-  than sign-off's.
+- The ECO revision of release 1.1: `SIGNOFF FAIL mst_eco` in R14 on data
+  slew at SS (4 pins of net `_01438_`, up to 327.0 ps against 320), the
+  two rows in `signoff/pending`. The ECO layout has no slew repair; its
+  views, the ECO views comparison (review finding R4-3) and tag `v1.1`
+  wait for the fix.
+- R14 is not a single `make signoff` at the release commit: the flow ran
+  at `748cb2c`, and the base's sign-off and own checks and the ECO's
+  sign-off ran at `1df0035`, whose changes (pending rows, the ECO's
+  frozen list, the Liberty reader) touch no layout input. A clean
+  `make signoff` of `1df0035` would confirm it; it was not run.
+- Hold at FF is +5.7 ps on the base, the least of any release run (R8:
+  +7.2 ps): flop D inputs behind the stream contexts' gated video write
+  leaves lose up to 34 ps from the flow's estimate to sign-off's
+  extraction (record R14).
 - Same-leaf scan inputs are repaired to 5 ps, below their class's worst
-  measured loss of 9.1 ps (R10). It stands on their estimated slack of
-  at least +11.8 ps at global route in R11c, not on the margin.
+  measured loss of 8.4 ps (R14); it stands on their estimated slack,
+  not on the margin, and none needed a buffer.
 - Mutants of other draws: seed 2 passes the bar by one mutant, and five
   of its survivors are unobservable by reasoning only (record B3).
 - The allocator's region is not placed at lower density, as the plan
-  asks. The free area beside the slot state is measured instead.
-- `make signoff` takes 2 h 9 min (R9) to 5 h 15 min (R8, a slower
-  machine shared with CI for half an hour), most of it the base's
-  detailed routing and the ECO's layout.
+  asks. The free area beside the slot state is measured instead
+  (`make eco-room`).
+- `make signoff` took 4 h 21 min in R14 (00:58 to 05:19): 2 h 40 min
+  of flow to the base's final database, most of it detailed routing,
+  then the base's sign-off beside the ECO's layout, then the ECO's
+  sign-off.
 
 The block is one flat level, so no timing across a hierarchy is needed.
 
