@@ -60,7 +60,7 @@ again there. Figures are sign-off's at `1df0035` unless noted.
 | wire length | | 368,020 um | 380,374 um | 381,153 um |
 | router markers by pass | 0 at the end | 16,477, 1,844, 1,241, 15, 0 | 16,829, 1,884, 1,155, 7, 0 | router and DRC 0 |
 | ECO budget | at most 150 added, 400 moved or resized | 71 added, 0 moved, 29 resized | -- | 81 added, 0 moved, 0 resized (28 removed) |
-| sign-off | `SIGNOFF PASS` | both levels | `SIGNOFF PASS mst`, 28 passed | **`SIGNOFF FAIL mst_eco`**: 28 passed, electrical failed (data slew at SS); with the pending rows, `OPEN` |
+| sign-off | `SIGNOFF PASS` | both levels | `SIGNOFF PASS mst`, 28 passed | **`SIGNOFF FAIL mst_eco`**: 28 passed, electrical failed (data slew at SS); with the pending rows, `signoff run --only electrical` reads `OPEN` |
 | own checks | pass | pass | pass (`make own-checks`) | pass (scan shift 16 chains, 5,433 bits; floorplan, Vt and M7; lane trace against the patched RTL) |
 
 The base revision meets every target of release 1.1 and is signed off.
