@@ -274,7 +274,17 @@ layout has no slew repair: it repairs setup and hold only
 worst data slew of 275.2 ps. The fix is a ``repair_design`` with the
 base flow's 20% slew margin over the nets that the ECO changed, with
 every other net held ``dont_touch`` so that the frozen base stays as it
-is; it is not written or run yet.
+is; it is not part of the flow yet.
+
+A scratch session tried that repair on the ECO's global-routed database
+(``5_eco_grt.odb``), SS Liberty, placement estimate: with every net but
+the 125 that touch an ECO cell held ``dont_touch``, ``repair_design
+-slew_margin 20 -cap_margin 20`` found one violation and inserted two
+buffers on that net, moving the flop's other loads behind a ``BUFx3``;
+``eco_cell_49/B`` went from 252.4 ps to 75.0 ps on the estimate. The
+estimate put this pin 72 ps below sign-off's extraction (324.7 ps), which
+is why the 20% margin only just caught it. Whether the frozen check
+accepts the base loads moved behind the new buffer was not run.
 
 The ECO row of ``runs/signoff.csv`` is this failing run's; the ECO
 rows stand in ``signoff/pending`` with the figure and cause.
