@@ -53,10 +53,10 @@ again there. Figures are sign-off's at `1df0035` unless noted.
 | hold at FF, SS and TT, 8 ps uncertainty | slack >= 0 | +7.2, +32.1, +24.8 ps | +5.7, +25.6, +19.8 ps | +5.7, +27.0, +20.6 ps |
 | shift mode at 100 MHz, setup at SS | slack >= 0 | +740.6 ps | +724.0 ps | +723.6 ps |
 | clock-pin slew at TT | at most 60 ps | 48.2 ps | 42.2 ps | 42.2 ps |
-| data slew at SS | at most 320 ps | 300.4 ps | 275.2 ps | **327.0 ps, missed** (4 pins on one net, see below) |
+| data slew at SS | at most 320 ps | 300.4 ps (R9) | 275.2 ps | **327.0 ps, missed** (4 pins on one net, see below) |
 | port registers against the mean, SS | within 30 ps | 9.7 ps | 11.7 ps | 9.8 ps |
-| static drop, VDD and VSS | at most 3% | 2.17%, 2.68% | 2.17%, 2.68% | 2.17%, 2.68% |
-| SLVT share of cells | at most 32% | 5.2% | 5.9% (`make check-final`) | 5.9% (`make eco-check-final`) |
+| static drop, VDD and VSS | at most 3% | 2.17%, 2.68% (R9) | 2.17%, 2.68% | 2.17%, 2.68% |
+| SLVT share of cells | at most 32% | 5.2% (R9) | 5.9% (`make check-final`) | 5.9% (`make eco-check-final`) |
 | wire length | | 368,020 um | 380,374 um | 381,153 um |
 | router markers by pass | 0 at the end | 16,477, 1,844, 1,241, 15, 0 | 16,829, 1,884, 1,155, 7, 0 | router and DRC 0 |
 | ECO budget | at most 150 added, 400 moved or resized | 71 added, 0 moved, 29 resized | -- | 81 added, 0 moved, 0 resized (28 removed) |
@@ -168,8 +168,9 @@ Closed:
   SIGNOFF_ARGS=--record` from a clean checkout, signed off both levels
   (`SIGNOFF PASS mst`, 28 passed; `SIGNOFF PASS mst_eco`, 29 passed) and
   passed every own check of both; R9 and R10 rebuilt it.
-- The review findings R3.1 to R3.6 and R4-1 to R4-6, each with its run
-  in `doc/design_review.rst`.
+- The review findings R3.1 to R3.6 and R4-1, R4-2, R4-4, R4-5 and R4-6,
+  each with its run in `doc/design_review.rst`; R4-3 for the base
+  revision only (its ECO comparison is open).
 - The ECO revision's function: the behaviour in the specification and the
   interface, the model, twelve bench runs, coverage, mutants, the proofs
   of its survivors, the four-state check with the flag, depth runs and
