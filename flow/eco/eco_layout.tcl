@@ -187,6 +187,46 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning \
 # flow (flow/repair_timing.tcl); at 15 ps R11c's ECO buffered 281 of them.
 source $::env(MST_ROOT)/flow/repair_timing.tcl
 mst_repair_hold 15 -verbose
+
+# Repair slew and capacitance on the ECO's own nets
+# Run R14's patch hung eco_cell_49 on the output of the flop
+# u_slot_allocator.avail[4] (SDFHx1), whose net also carries a scan wire,
+# and sign-off read 327.0 ps at SS there against the specification's
+# 320 ps, 72 ps above this estimate. The base's nets were repaired by the
+# base flow and met the limit in sign-off, so every net that touches no
+# new cell and no cell that an edit names is held (dont_touch) while
+# repair_design works with the base flow's margins; the hold is taken off
+# after. Its buffers are listed with the timing repair's in the frozen
+# exceptions below.
+proc eco_design_nets {} {
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::base_cells $name] && ![dict exists $::edited $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return $nets
+}
+set eco_nets [eco_design_nets]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+utl::info FLW 997 "ECO slew repair on [dict size $eco_nets] nets, [llength $held] base nets held."
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
