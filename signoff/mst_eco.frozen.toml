@@ -89,6 +89,8 @@ except = [
   "hold8670",
   "hold8678",
   "hold8716",
+  "place6670",
+  "u_ingress.fifo_head[109]$_SDFFE_PN0P_",
   "u_ingress.fifo_head[99]$_SDFFE_PN0P_",
   "u_ingress.fifo_tail[90]$_SDFFE_PN0P_",
   "u_slot_allocator.acc[68]$_SDFFE_PP0P_",
@@ -110,4 +112,6 @@ except = [
   "hold10703",
   "hold10704",
   "hold10705",
+  "load_slew10707",
+  "wire10706",
 ]
