@@ -299,7 +299,9 @@ its rebuild on this flow's machine.
        buffers (none on same-leaf scan inputs), 49,988 cells, 7,990.3
        um2, hold at FF, SS and TT of +5.7, +25.6 and +19.8 ps, and
        ``SIGNOFF PASS mst`` with the power goal met (43.196 mW) after
-       the register leaves moved to ``BUFx6f`` (record R14).
+       the register leaves moved to ``BUFx6f`` (record R14). The
+       release run R15 wrote R14's base databases again byte for byte
+       and signed off both revisions (record R15).
    * - R4-2
      - The post-route repair on extracted wires was a trial outside the
        flow, with two scripts and a make target left unused.
@@ -322,9 +324,12 @@ its rebuild on this flow's machine.
      - R10's base: ``make views-compare`` checks 1,220 arcs a corner and
        finds none better; its self-test fails on a min view made 1 ps
        later. R14's base (release 1.1): 1,220 arcs a corner, none better
-       (``runs/r14_views_compare_base.rst``). The ECO revision's
-       comparison has not passed yet: R14's ECO failed sign-off on data
-       slew, and its views were not written.
+       (``runs/r14_views_compare_base.rst``). Release run R15: the
+       base's table equal to R14's line for line, and the ECO
+       revision's 1,220 arcs a corner, none better
+       (``runs/r15_views_compare_eco.rst``); ``make
+       views-compare-selftest`` and ``make views-sdc-selftest`` stopped
+       on their bad inputs on R15's base views.
    * - R4-4
      - A clone of the repository lists no tags, so ``v1.0`` on
        ``ab5a264`` was known only from the README.
@@ -346,7 +351,8 @@ its rebuild on this flow's machine.
        the ECO folder, and its ``src`` reads ``rtl/FILE``.
      - Three checkouts (two behind links of different names, one with a
        plain build folder) gave the same ECO netlist,
-       ``b7188ffbaa6fed53bdcd8fbbf90aa3fa``.
+       ``b7188ffbaa6fed53bdcd8fbbf90aa3fa``; so did the clean release
+       run R15 on another machine.
    * - R4-6
      - The ECO revision's picture was a plain drawing of its GDS and
        did not show where the ECO's cells went.
@@ -356,5 +362,7 @@ its rebuild on this flow's machine.
        database, with the slot loop's state registers in white and the
        four flag flops ringed, plus a close-up of the ECO region.
      - R11c's ECO revision: ``runs/r11c_eco_unit_map.png``, 70 added and
-       15 resized cells. The script stops on a patch list that names a
-       cell the database lacks.
+       15 resized cells. Release 1.1's ECO revision (run R15):
+       ``runs/r15_eco_unit_map.png``, 83 added and 0 resized cells. The
+       script stops on a patch list that names a cell the database
+       lacks.

@@ -333,9 +333,12 @@ into their reset synchronizers and have no hold check.
 The figures below come from run R10, the rebuild of release 1.0 at
 ``1a81441``, with ``make views-base`` on its final database and ``make
 views-compare`` on its sign-off timing folder. Release 1.1's base
-(run R14) passed the same comparison, 1,220 arcs a corner and none
+(run R14, and the release run R15, whose base databases are R14's byte
+for byte) passed the same comparison, 1,220 arcs a corner and none
 better; its table, written by ``make views-compare``, is
-``runs/r14_views_compare_base.rst``, and the table below keeps R10's
+``runs/r14_views_compare_base.rst`` (R15's equal line for line). Release
+1.1's ECO revision (R15) passed it too, 1,220 arcs a corner and none
+better (``runs/r15_views_compare_eco.rst``). The table below keeps R10's
 figures. For an input they are the setup or hold time at the pin,
 and for an output the clock to output at 3 fF, all in ps. A block figure
 is what the port's worst slack leaves of the resolved delay in the views'
@@ -403,7 +406,7 @@ R10's sign-off lists no path of its own for the setup of
 that the comparison fails on a max view without its clock-to-output arcs,
 on a min view without its hold arcs, and on a min view whose clock to
 output at ``ring_out_valid`` is 1 ps later (0.99 ps better than the block
-at SS in R10).
+at SS in R10, 0.90 ps on R15's base views).
 
 Differences and their causes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,4 +562,18 @@ same ports as for the base (84 arcs, 12 of them without a path in
 sign-off's own rows), differed by at most 113.7 ps, on ``lane_valid``
 clock to output, max, at SS, as the base's did. The outline, pins, power
 grid and M7 reservation are the base's by construction, and sign-off's
-frozen check passed on them. The other figures in this guide are the base revision's.
+frozen check passed on them.
+
+Release 1.1's ECO revision was built the same way by run R15, the
+release run of release 1.1 (``make signoff`` from a clean checkout of
+commit ``9ef8e24``, record R15), which ended ``SIGNOFF PASS`` for both
+revisions (29 checks passed for the ECO revision). Measured on it with
+sign-off's extraction: setup +37.9 ps at SS (on the slot loop), hold
++5.5 ps at FF, port registers 9.6 ps from the mean clock arrival at SS,
+static drop VDD 2.17% and VSS 2.68%, data slew at most 275.2 ps at SS,
+no routing, DRC or LVS violation, 83 cells added, 28 removed and none
+moved or resized, and 16 scan chains (5,433 bits checked by the scan
+shift). ``make views-eco`` on R15's ECO database wrote its views, and
+``make views-compare`` held them to the ECO block as for the base.
+
+The other figures in this guide are the base revision's.

@@ -42,6 +42,8 @@ R13    f071a0e    global route            +37.3   0       +14.4   0         --  
 R14    748cb2c    global route            +40.0   0       +12.0   0         --     --          --       ``r14_release_1_1.rst``
 R14    1df0035    release run, base       +42.2   0       +5.7    0         0      7,990       49,988   ``r14_release_1_1.rst``
 R14    1df0035    release run, ECO        +42.6   0       +5.7    0         0      7,996       50,041   ``r14_release_1_1.rst``
+R15    9ef8e24    release run, base       +42.2   0       +5.7    0         0      7,990       49,988   ``r15_release_1_1.rst``
+R15    9ef8e24    release run, ECO        +37.9   0       +5.5    0         0      7,996       50,043   ``r15_release_1_1.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -144,3 +146,11 @@ again at ``1df0035``, and the ECO's sign-off ran there as part of the
 same ``make signoff``. The base and ECO rows give sign-off's figures at
 ``1df0035``; ``runs/signoff.csv`` holds them. The ECO failed sign-off
 on data slew at SS (327.0 ps on four pins against 320 ps).
+
+R15 is ``make signoff JOBS=7 SIGNOFF_ARGS=--record`` from a clean clone
+of ``9ef8e24``, the release commit of release 1.1, on a new machine,
+with no file pulled in while it ran. Its base databases, netlist and DEF
+were R14's byte for byte, and its figures are sign-off's at
+``9ef8e24``; ``runs/signoff.csv`` holds its rows. Both revisions ended
+``SIGNOFF PASS``. An earlier start of the same run in the session before
+was cut off with its machine and left no result.

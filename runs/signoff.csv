@@ -14,17 +14,17 @@ mst,synth_cells,46626
 mst,timed_endpoints,46548
 mst,wire_length_um,380374
 mst_eco,bench_lane_slots_per_ready_kcycle,1000
-mst_eco,cell_area_um2,7995.7
+mst_eco,cell_area_um2,7995.93
 mst_eco,cells_moved_or_resized,0
 mst_eco,core_area_um2,19102.4
 mst_eco,die_area_um2,20348.1
 mst_eco,excepted_endpoints,196
 mst_eco,exceptions,14
-mst_eco,hold_slack_ns,0.005711
+mst_eco,hold_slack_ns,0.005492
 mst_eco,max_delays_ns,1
 mst_eco,period_ns,1
-mst_eco,power_mw,43.2116
-mst_eco,setup_slack_ns,0.04265
+mst_eco,power_mw,43.211
+mst_eco,setup_slack_ns,0.0379
 mst_eco,synth_cells,46440
 mst_eco,timed_endpoints,46564
-mst_eco,wire_length_um,381153
+mst_eco,wire_length_um,381158

@@ -12,68 +12,68 @@ underflow-hysteresis revision adds one flag flop per stream in the slot
 loop as a functional ECO on the base's routed database; it waits for a
 monitor vendor's interoperability approval.
 
-![Routed base block of release 1.1 (run R14, `make unit-map` on its final database), placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r14_unit_map.png)
+![Routed base block of release 1.1 (run R15, `make unit-map` on its final database, which drew R14's picture again byte for byte), placement by unit: SRAMs dark grey in the north and south bands, ingress orange, stream contexts blue, clock recovery purple, prefetch FIFOs green, slot allocator red, framer yellow, ring node cyan, clock buffers white, cells without a unit name grey](runs/r14_unit_map.png)
 
 ## Releases
 
 | Version | Commit | Date | Base revision | ECO revision | Run |
 |---|---|---|---|---|---|
 | 1.0 | `ab5a264` (tag `v1.0`) | 2026-12-22 | `SIGNOFF PASS mst`, 28 passed | `SIGNOFF PASS mst_eco`, 29 passed | R8, repeated by R9; base rebuilt by R10 |
-| 1.1 | not released (candidate `1df0035`) | 2026-12-23 | `SIGNOFF PASS mst`, 28 passed | `SIGNOFF FAIL mst_eco`: 28 passed, data slew at SS (327.0 ps on 4 pins against 320) | R14 |
+| 1.1 | `9ef8e24` (tag `v1.1`) | 2026-12-23 | `SIGNOFF PASS mst`, 28 passed | `SIGNOFF PASS mst_eco`, 29 passed | R15 |
 
 A clone may not carry the tags, so the table gives each release's
 commit. To rebuild a release, check out its commit in a clean checkout
 (`git checkout ab5a264`) and run `make signoff JOBS=7
 SIGNOFF_ARGS=--record`; R9 and R10 rebuilt release 1.0 so, and their
-databases equal R8's byte for byte.
+databases equal R8's byte for byte. Release 1.1 (`git checkout
+9ef8e24`) is rebuilt the same way; run R15 took 4 h 34 min on this
+machine, and `signoff/pending` is empty at both release commits.
 
 ## Release 1.1 targets and results
 
-Release 1.1 recovers the area and power that release 1.0 spent on hold
-repair, with the RTL, outline, macros, pins and power grid unchanged
-(record [runs/r11_hold_recovery.rst](runs/r11_hold_recovery.rst) for the
+**Release 1.1 signed off both revisions.** It recovers the area and
+power that release 1.0 spent on hold repair, with the RTL, outline,
+macros, pins and power grid unchanged (record
+[runs/r11_hold_recovery.rst](runs/r11_hold_recovery.rst) for the
 measurements and the hold repair by endpoint class, record
 [runs/r14_release_1_1.rst](runs/r14_release_1_1.rst) for the clock
-leaves, the setup margins by class and the release run). Run R14 is
-`make signoff JOBS=7 SIGNOFF_ARGS=--record` from a clean clone of
-`748cb2c`; commit `1df0035` (pending rows cleared, the ECO's frozen list
-written from R14's ECO layout, one Liberty reader for three scripts)
-changes no input of either layout, was pulled into R14's checkout while
-the ECO layout routed, and the base's sign-off and own checks were run
-again there. Figures are sign-off's at `1df0035` unless noted.
+leaves, the setup margins by class and the before-and-after table,
+record [runs/r15_release_1_1.rst](runs/r15_release_1_1.rst) for the
+ECO's slew repair and the release run). Run R15 is `make signoff JOBS=7
+SIGNOFF_ARGS=--record`, once, from a clean clone of the release commit
+`9ef8e24`, both levels; `runs/signoff.csv` is its output. Its base
+databases, netlist and DEF equal R14's byte for byte, so R14's base
+figures that sign-off does not record (hold census, power groups) hold
+for R15's base. Figures are R15's sign-off's unless noted.
 
-| Target | Goal | 1.0 (R8) | 1.1 base (R14) | 1.1 ECO (R14) |
+| Target | Goal | 1.0 (R8) | 1.1 base (R15) | 1.1 ECO (R15) |
 |---|---|---|---|---|
-| hold buffers | at most 4,000 | 9,856 | 3,132 (1,505 scan other leaf, 24 scan from ports, 686 functional other leaf, 915 SRAM and gate inputs, 2 mixed; none on same-leaf scan inputs) | not counted |
-| placed cells | at most 51,000 (about 50,000 planned) | 56,615 | 49,988 | 50,041 |
-| cell area (sign-off goal) | at most 8,100 um2 | 8,511.5 um2 | 7,990.3 um2 | 7,995.7 um2 |
-| power on the workload, TT (sign-off goal) | at most 43.4 mW | 43.88 mW | 43.196 mW (registers 5.895, clock tree 3.885, hold buffers 0.103, other logic 1.308, SRAMs 32.005) | 43.212 mW |
-| setup, func, SS, 5% OCV, 30 ps uncertainty | at least +30 ps | +16.5 ps | +42.2 ps (`u_ingress.fifo_head[30]` to `secondary_occupancy[27]`) | +42.6 ps |
-| slot loop at SS on sign-off's parasitics | base at least +106.0 ps (`make slot-margin`); ECO at least +12.7 ps | +106.0 ps; ECO +12.7 ps | +143.6 ps | +43.4 ps (`make eco-slot-margin`) |
-| hold at FF, SS and TT, 8 ps uncertainty | slack >= 0 | +7.2, +32.1, +24.8 ps | +5.7, +25.6, +19.8 ps | +5.7, +27.0, +20.6 ps |
-| shift mode at 100 MHz, setup at SS | slack >= 0 | +740.6 ps | +724.0 ps | +723.6 ps |
+| hold buffers | at most 4,000 | 9,856 | 3,132 (1,505 scan other leaf, 24 scan from ports, 686 functional other leaf, 915 SRAM and gate inputs, 2 mixed; none on same-leaf scan inputs; `make hold-census` on R14's equal database) | not counted |
+| placed cells | at most 51,000 (about 50,000 planned) | 56,615 | 49,988 | 50,043 (`make eco-check-final`) |
+| cell area (sign-off goal) | at most 8,100 um2 | 8,511.5 um2 | 7,990.3 um2 | 7,995.9 um2 |
+| power on the workload, TT (sign-off goal) | at most 43.4 mW | 43.88 mW | 43.196 mW (registers 5.895, clock tree 3.885, hold buffers 0.103, other logic 1.308, SRAMs 32.005; `make power-groups` on R14) | 43.211 mW |
+| setup, func, SS, 5% OCV, 30 ps uncertainty | at least +30 ps | +16.5 ps | +42.2 ps (`u_ingress.fifo_head[30]` to `secondary_occupancy[27]`) | +37.9 ps (`u_slot_allocator.acc[2]` to `avail[5]`) |
+| slot loop at SS on sign-off's parasitics | base at least +106.0 ps (`make slot-margin`); ECO at least +12.7 ps | +106.0 ps; ECO +12.7 ps | +143.6 ps | +37.9 ps (`make eco-slot-margin`) |
+| hold at FF, SS and TT, 8 ps uncertainty | slack >= 0 | +7.2, +32.1, +24.8 ps | +5.7, +25.6, +19.8 ps | +5.5, +27.3, +20.6 ps |
+| shift mode at 100 MHz, setup at SS | slack >= 0 | +740.6 ps | +724.0 ps | +723.3 ps |
 | clock-pin slew at TT | at most 60 ps | 48.2 ps | 42.2 ps | 42.2 ps |
-| data slew at SS | at most 320 ps | 300.4 ps (R9) | 275.2 ps | **327.0 ps, missed** (4 pins on one net, see below) |
-| port registers against the mean, SS | within 30 ps | 9.7 ps | 11.7 ps | 9.8 ps |
+| data slew at SS | at most 320 ps | 300.4 ps (R9) | 275.2 ps | 275.2 ps (R14: 327.0 ps, missed, before the ECO's slew repair) |
+| port registers against the mean, SS | within 30 ps | 9.7 ps | 11.7 ps | 9.6 ps |
 | static drop, VDD and VSS | at most 3% | 2.17%, 2.68% (R9) | 2.17%, 2.68% | 2.17%, 2.68% |
 | SLVT share of cells | at most 32% | 5.2% (R9) | 5.9% (`make check-final`) | 5.9% (`make eco-check-final`) |
-| wire length | | 368,020 um | 380,374 um | 381,153 um |
+| wire length | | 368,020 um | 380,374 um | 381,158 um |
 | router markers by pass | 0 at the end | 16,477, 1,844, 1,241, 15, 0 | 16,829, 1,884, 1,155, 7, 0 | router and DRC 0 |
-| ECO budget | at most 150 added, 400 moved or resized | 71 added, 0 moved, 29 resized | -- | 81 added, 0 moved, 0 resized (28 removed) |
-| sign-off | `SIGNOFF PASS` | both levels | `SIGNOFF PASS mst`, 28 passed | **`SIGNOFF FAIL mst_eco`**: 28 passed, electrical failed (data slew at SS); with the pending rows, `signoff run --only electrical` reads `OPEN` |
+| ECO budget | at most 150 added, 400 moved or resized | 71 added, 0 moved, 29 resized | -- | 83 added, 0 moved, 0 resized (28 removed) |
+| sign-off | `SIGNOFF PASS` | both levels | `SIGNOFF PASS mst`, 28 passed | `SIGNOFF PASS mst_eco`, 29 passed |
 | own checks | pass | pass | pass (`make own-checks`) | pass (scan shift 16 chains, 5,433 bits; floorplan, Vt and M7; lane trace against the patched RTL) |
 
-The base revision meets every target of release 1.1 and is signed off.
-The ECO revision, rebuilt by the committed ECO scripts with no hand edit,
-met its budget, the frozen check, equivalence, its goals and the slot
-loop, but four pins of one net exceed the 320 ps data slew at SS (up to
-327.0 ps): the patch hangs its new gate `eco_cell_49` on the output of
-`u_slot_allocator.avail[4]` (an `SDFHx1`), whose net already carries a
-scan wire to `u_ingress.fifo_head[109]`, and the ECO layout repairs
-setup and hold but not slew. The two rows stand in `signoff/pending`;
-the fix (a slew repair over the ECO's nets only, with the base's nets
-held) is not yet written. Release 1.1 is therefore not tagged: `v1.1`
-waits for the ECO revision.
+Both revisions meet every target of release 1.1. R14 had failed the ECO
+revision on data slew at SS (327.0 ps on the four loads of
+`u_slot_allocator.avail[4]`'s output, where the patch hangs its gate
+`eco_cell_49`); the ECO layout now repairs slew and capacitance on the
+ECO's own nets with every base net held (`flow/eco/eco_layout.tcl`),
+which inserted two buffers on that net in R15. The ECO's setup at SS
+fell from R14's +42.6 to +37.9 ps with them, on a slot-loop path.
 
 ## Release 1.0 targets and results
 
@@ -84,8 +84,8 @@ release commit `ab5a264` (tag `v1.0`), built the base revision, ended
 `SIGNOFF PASS mst` with 28 checks passed, then built the ECO revision on
 the base's final database and ended `SIGNOFF PASS mst_eco` with 29
 checks passed; every own check of both levels passed, and
-`signoff/pending` is empty. `runs/signoff.csv` holds R8's rows, and its
-record is [runs/r8_release_run.rst](runs/r8_release_run.rst). The target
+`signoff/pending` was empty. `runs/signoff.csv` held R8's rows until
+release 1.1's run R15 wrote it again, and R8's record is [runs/r8_release_run.rst](runs/r8_release_run.rst). The target
 took 5 h 15 min on 7 sign-off jobs and the flow's 8 threads.
 
 R8 repeated earlier runs exactly: its base databases, netlist and DEF
@@ -158,45 +158,41 @@ is also a goal of the specification's limits.
 
 Closed:
 
-- Release 1.1's base revision (commit `1df0035`), run R14: the base
-  revision `SIGNOFF PASS mst` (28 passed) and `make own-checks`, with
-  every release 1.1 target met: 3,132 hold buffers, 49,988 placed cells,
+- Release 1.1 (tag `v1.1` on `9ef8e24`): run R15, `make signoff JOBS=7
+  SIGNOFF_ARGS=--record` once from a clean clone of the release commit,
+  signed off both levels (`SIGNOFF PASS mst`, 28 passed; `SIGNOFF PASS
+  mst_eco`, 29 passed) and passed every own check of both, with every
+  release 1.1 target met: base 3,132 hold buffers, 49,988 placed cells,
   7,990.3 um2, 43.196 mW on the workload, setup +42.2 ps at SS and the
-  slot loop +143.6 ps. The ECO revision of 1.1 is not signed off (see
-  Open).
+  slot loop +143.6 ps; ECO 83 cells added and none moved or resized,
+  7,995.9 um2, 43.211 mW, slot loop +37.9 ps at SS (record R15).
 - Release 1.0 (tag `v1.0` on `ab5a264`): run R8, `make signoff
   SIGNOFF_ARGS=--record` from a clean checkout, signed off both levels
   (`SIGNOFF PASS mst`, 28 passed; `SIGNOFF PASS mst_eco`, 29 passed) and
   passed every own check of both; R9 and R10 rebuilt it.
-- The review findings R3.1 to R3.6 and R4-1, R4-2, R4-4, R4-5 and R4-6,
-  each with its run in `doc/design_review.rst`; R4-3 for the base
-  revision only (its ECO comparison is open).
+- The review findings R3.1 to R3.6 and R4-1 to R4-6, each with its run
+  in `doc/design_review.rst`.
 - The ECO revision's function: the behaviour in the specification and the
   interface, the model, twelve bench runs, coverage, mutants, the proofs
   of its survivors, the four-state check with the flag, depth runs and
   the trace comparison against the base (record E1), all in CI.
-- Hand-off views of release 1.1's base (`make views-base`) from R14's
-  database, held to the block by `make views-compare`: 1,220 arcs a
-  corner, none better ([runs/r14_views_compare_base.rst](runs/r14_views_compare_base.rst)).
+- Hand-off views of both revisions of release 1.1 (`make views-base`,
+  `make views-eco`) from R15's databases, each held to its block by
+  `make views-compare` on R15's sign-off timing: 1,220 arcs a corner for
+  each revision, none better
+  ([runs/r14_views_compare_base.rst](runs/r14_views_compare_base.rst),
+  equal line for line to R15's base table;
+  [runs/r15_views_compare_eco.rst](runs/r15_views_compare_eco.rst)).
 - The ECO's synthesis repeats byte for byte in any checkout (review
-  finding R4-5), and the post-route repair trial is removed (R4-2).
+  finding R4-5; R15's ECO netlist has R14's MD5 sum), and the post-route
+  repair trial is removed (R4-2).
 
 Open:
 
-- The ECO revision of release 1.1: `SIGNOFF FAIL mst_eco` in R14 on data
-  slew at SS (4 pins of net `_01438_`, up to 327.0 ps against 320), the
-  two rows in `signoff/pending`. The ECO layout has no slew repair; its
-  views, the ECO views comparison (review finding R4-3) and tag `v1.1`
-  wait for the fix.
-- R14 is not a single `make signoff` at the release commit: the flow ran
-  at `748cb2c`, and the base's sign-off and own checks and the ECO's
-  sign-off ran at `1df0035`, whose changes (pending rows, the ECO's
-  frozen list, the Liberty reader) touch no layout input. A clean
-  `make signoff` of `1df0035` would confirm it; it was not run.
-- Hold at FF is +5.7 ps on the base, the least of any release run (R8:
-  +7.2 ps): flop D inputs behind the stream contexts' gated video write
-  leaves lose up to 34 ps from the flow's estimate to sign-off's
-  extraction (record R14).
+- Hold at FF is +5.7 ps on the base and +5.5 ps on the ECO, the least of
+  any release run (R8: +7.2 ps): flop D inputs behind the stream
+  contexts' gated video write leaves lose up to 34 ps from the flow's
+  estimate to sign-off's extraction (record R14).
 - Same-leaf scan inputs are repaired to 5 ps, below their class's worst
   measured loss of 8.4 ps (R14); it stands on their estimated slack,
   not on the margin, and none needed a buffer.
@@ -205,8 +201,10 @@ Open:
 - The allocator's region is not placed at lower density, as the plan
   asks. The free area beside the slot state is measured instead
   (`make eco-room`).
-- `make signoff` took 4 h 21 min in R14 (00:58 to 05:19): 2 h 40 min
-  of flow to the base's final database, most of it detailed routing,
+- The integration notes' port table keeps R10's figures; R15's tables
+  written by `make views-compare` stand beside it (see above).
+- `make signoff` took 4 h 34 min in R15 (08:05 to 12:39): 2 h 45 min of
+  flow to the base's final database, 2 h 2 min of it detailed routing,
   then the base's sign-off beside the ECO's layout, then the ECO's
   sign-off.
 
