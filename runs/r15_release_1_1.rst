@@ -138,7 +138,8 @@ worst setup path.
 The ECO layout's router needed three rounds: the first routed 190 nets
 around the held wires and left 2 markers on held nets, the check
 released 74 held nets for the second and 5 for the third, and the third
-left 0 markers and 0 markers pairing a held net with a routed one.
+left 0 router markers; the check then found 0 markers pairing a held
+net with a routed net or a cell (305 on held nets alone, not released).
 
 Release 1.0's ECO revision (R8) against release 1.1's (R15), sign-off's
 figures:
@@ -164,11 +165,13 @@ moved it (the buffer's load on ``acc[2]``'s cone, or a router detour)
 was not traced.
 
 ECO files of R15: ``1_2_yosys.v`` ``b7188ffbaa6fed53bdcd8fbbf90aa3fa``
-(R14's, review finding R4-5), ``6_final.odb`` ``a2f85c7151de5b82cca8a6b9c37ff97e``, ``6_final.v``
+(R14's, review finding R4-5), ``6_final.odb``
+``a2f85c7151de5b82cca8a6b9c37ff97e``, ``6_final.v``
 ``4dc14f01a1166a0eeb929482222fb726``, ``6_final.def``
-``2fd60131b09f6c3b25fdfca97c58fb40``. ``runs/r15_eco_unit_map.png`` is the ECO's final database by
-unit with its 83 added cells (magenta; 15 of them from the timing, hold
-and slew repair), no resized cells, the 315 slot-loop registers of the
+``2fd60131b09f6c3b25fdfca97c58fb40``. ``runs/r15_eco_unit_map.png`` is
+the ECO's final database by unit with its 83 added cells (magenta: 68
+from the patch, 13 hold buffers and the 2 slew buffers), no resized
+cells, the 315 slot-loop registers of the
 base (white) and the four flag flops (green rings), written by ``make
 eco-unit-map``.
 
@@ -191,9 +194,10 @@ better than the block at SS in the min view).
 ``make views-compare VIEW_REVISION=eco
 VIEW_TIMING=build/signoff/mst_eco/timing/func`` held 1,220 arcs a corner
 to the ECO block at SS, TT and FF, none better and none that could not
-be held (the largest difference from the block with sign-off's SDC:
--82.7 ps on ``scan_out[0]``'s maximum clock to output at SS, the view
-being later); its table is ``runs/r15_views_compare_eco.rst``. This
+be held; the view's largest difference from the block timed with
+sign-off's SDC, whose drivers and derates the views leave out, was
+-82.7 ps (the view earlier) on ``scan_out[0]``'s maximum clock to output
+at SS, as on the base (-82.8 ps). Its table is ``runs/r15_views_compare_eco.rst``. This
 settles review finding R4-3 for the ECO revision.
 
 ``make unit-map`` on R15's base drew ``runs/r14_unit_map.png`` again
@@ -211,5 +215,6 @@ Not run
   databases equal R14's, where they ran, and neither reads the ECO.
 * Why the ECO's setup at SS fell from +42.6 to +37.9 ps with the slew
   repair (see ECO revision).
-* CI ran on ``9ef8e24`` (``.ci/run`` on a clean clone with an empty
-  HOME) and passed; it builds no layout.
+* A layout build in CI. ``.ci/run`` on a clean clone with an empty HOME
+  passed on ``9ef8e24`` and on ``c5496e0`` (this record's first commit),
+  and builds no layout.

@@ -152,5 +152,5 @@ of ``9ef8e24``, the release commit of release 1.1, on a new machine,
 with no file pulled in while it ran. Its base databases, netlist and DEF
 were R14's byte for byte, and its figures are sign-off's at
 ``9ef8e24``; ``runs/signoff.csv`` holds its rows. Both revisions ended
-``SIGNOFF PASS``. An earlier start of the same run in the session before
-was cut off with its machine and left no result.
+``SIGNOFF PASS``. An earlier start of the same run was cut off when its
+machine was shut down, and left no result.

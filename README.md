@@ -85,8 +85,9 @@ release commit `ab5a264` (tag `v1.0`), built the base revision, ended
 the base's final database and ended `SIGNOFF PASS mst_eco` with 29
 checks passed; every own check of both levels passed, and
 `signoff/pending` was empty. `runs/signoff.csv` held R8's rows until
-release 1.1's run R15 wrote it again, and R8's record is [runs/r8_release_run.rst](runs/r8_release_run.rst). The target
-took 5 h 15 min on 7 sign-off jobs and the flow's 8 threads.
+release 1.1's run R15 wrote it again, and R8's record is
+[runs/r8_release_run.rst](runs/r8_release_run.rst). The target took
+5 h 15 min on 7 sign-off jobs and the flow's 8 threads.
 
 R8 repeated earlier runs exactly: its base databases, netlist and DEF
 were those of R6 (`906d0e2`) and R7 (`a942cf5`) byte for byte, and its ECO
@@ -193,6 +194,9 @@ Open:
   any release run (R8: +7.2 ps): flop D inputs behind the stream
   contexts' gated video write leaves lose up to 34 ps from the flow's
   estimate to sign-off's extraction (record R14).
+- The ECO's setup at SS fell from R14's +42.6 to +37.9 ps with the slew
+  repair's two buffers, on `u_slot_allocator.acc[2]` to `avail[5]`; the
+  cause was not traced (record R15). It stays above the +30 ps target.
 - Same-leaf scan inputs are repaired to 5 ps, below their class's worst
   measured loss of 8.4 ps (R14); it stands on their estimated slack,
   not on the margin, and none needed a buffer.
