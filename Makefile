@@ -130,7 +130,7 @@ own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-com
 trace-netlist:
 	$(PYTHON) scripts/compare_trace.py --netlist $(ORFS_RESULTS)/6_final.v --build-dir build/trace/final
 
-ci: lint model-test xcheck xcheck-selftest trace-compare depth-trace mutant-proofs mutant-proofs-selftest function ci-place early \
+ci: lint integration-table-check model-test xcheck xcheck-selftest trace-compare depth-trace mutant-proofs mutant-proofs-selftest function ci-place early \
   eco-function eco-bench-selftest eco-depth eco-trace eco-xcheck eco-xcheck-selftest eco-mutant-proofs eco-mutant-proofs-selftest
 
 clean:
@@ -218,7 +218,7 @@ define write-views
 	  $(VIEWS)/$(1)/sram_cells.txt
 endef
 
-.PHONY: views-base views-eco views-compare views-sdc-selftest views-compare-selftest
+.PHONY: views-base views-eco views-compare views-sdc-selftest views-compare-selftest integration-table integration-table-check integration-figures
 
 views: views-base views-eco
 
@@ -238,18 +238,21 @@ VIEW_TABLE ?= $(VIEWS)/liberty_compare_$(VIEW_REVISION).rst
 views-compare:
 	$(PYTHON) scripts/compare_liberty.py $(VIEWS)/$(VIEW_REVISION) $(VIEW_TIMING) --table $(VIEW_TABLE)
 
-# The SDC check must stop on a written SDC with one input budget changed
+# The SDC check must stop on a written SDC with one input budget changed.
+# VIEW_REVISION names the revision whose views and database it reads.
 VIEW_BAD ?= build/views_bad
+VIEW_ODB = $(if $(filter eco,$(VIEW_REVISION)),$(ECO_ODB),$(ORFS_RESULTS)/6_final.odb)
 
 views-sdc-selftest:
-	mkdir -p $(VIEW_BAD)
+	rm -rf $(VIEW_BAD)/sdc
+	mkdir -p $(VIEW_BAD)/sdc
 	sed -E '/-max -add_delay \[get_ports \{ingress_valid\}\]/s/^set_input_delay [0-9.]+ /set_input_delay 900.0000 /' \
-	  $(VIEWS)/base/mst_func_slow.sdc > $(VIEW_BAD)/mst_func_slow.sdc
-	! cmp -s $(VIEWS)/base/mst_func_slow.sdc $(VIEW_BAD)/mst_func_slow.sdc
-	MST_VIEW_MODE=func MST_VIEW_SDC=$(abspath $(VIEW_BAD))/mst_func_slow.sdc \
-	  $(call view-session,base,$(ORFS_RESULTS)/6_final.odb,check,slow,$(VIEW_BAD)/check_func_slow.log) || true
-	grep "^views: MISS port ingress_valid" $(VIEW_BAD)/check_func_slow.log
-	! grep -q "gives the same slacks" $(VIEW_BAD)/check_func_slow.log
+	  $(VIEWS)/$(VIEW_REVISION)/mst_func_slow.sdc > $(VIEW_BAD)/sdc/mst_func_slow.sdc
+	! cmp -s $(VIEWS)/$(VIEW_REVISION)/mst_func_slow.sdc $(VIEW_BAD)/sdc/mst_func_slow.sdc
+	MST_VIEW_MODE=func MST_VIEW_SDC=$(abspath $(VIEW_BAD))/sdc/mst_func_slow.sdc \
+	  $(call view-session,$(VIEW_REVISION),$(VIEW_ODB),check,slow,$(VIEW_BAD)/sdc/check_func_slow.log) || true
+	grep "^views: MISS port ingress_valid" $(VIEW_BAD)/sdc/check_func_slow.log
+	! grep -q "gives the same slacks" $(VIEW_BAD)/sdc/check_func_slow.log
 
 # The comparison must stop on a view that has lost its clock to output arcs,
 # on one that has lost its hold arcs, and on one whose minimum clock to
@@ -262,18 +265,40 @@ VIEW_LATER = import re, sys; path, pin = sys.argv[1:]; text = open(path).read();
 views-compare-selftest:
 	rm -rf $(VIEW_BAD)/compare
 	mkdir -p $(VIEW_BAD)/compare
-	cp $(VIEWS)/base/mst_*.lib $(VIEWS)/base/mst_func_*.sdc $(VIEWS)/base/ports_*.tsv $(VIEW_BAD)/compare/
+	cp $(VIEWS)/$(VIEW_REVISION)/mst_*.lib $(VIEWS)/$(VIEW_REVISION)/mst_func_*.sdc $(VIEWS)/$(VIEW_REVISION)/ports_*.tsv $(VIEW_BAD)/compare/
 	$(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING) > $(VIEW_BAD)/compare.log 2>&1
-	sed '/timing_type : rising_edge/s/rising_edge/falling_edge/' $(VIEWS)/base/mst_fast.lib > $(VIEW_BAD)/compare/mst_fast.lib
+	sed '/timing_type : rising_edge/s/rising_edge/falling_edge/' $(VIEWS)/$(VIEW_REVISION)/mst_fast.lib > $(VIEW_BAD)/compare/mst_fast.lib
 	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING)
-	cp $(VIEWS)/base/mst_fast.lib $(VIEW_BAD)/compare/
-	sed '/timing_type : hold_rising/s/hold_rising/hold_falling/' $(VIEWS)/base/mst_typical_min.lib > $(VIEW_BAD)/compare/mst_typical_min.lib
+	cp $(VIEWS)/$(VIEW_REVISION)/mst_fast.lib $(VIEW_BAD)/compare/
+	sed '/timing_type : hold_rising/s/hold_rising/hold_falling/' $(VIEWS)/$(VIEW_REVISION)/mst_typical_min.lib > $(VIEW_BAD)/compare/mst_typical_min.lib
 	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING)
-	cp $(VIEWS)/base/mst_typical_min.lib $(VIEW_BAD)/compare/
+	cp $(VIEWS)/$(VIEW_REVISION)/mst_typical_min.lib $(VIEW_BAD)/compare/
 	$(PYTHON) -c "$(VIEW_LATER)" $(VIEW_BAD)/compare/mst_slow_min.lib ring_out_valid
-	! cmp -s $(VIEWS)/base/mst_slow_min.lib $(VIEW_BAD)/compare/mst_slow_min.lib
+	! cmp -s $(VIEWS)/$(VIEW_REVISION)/mst_slow_min.lib $(VIEW_BAD)/compare/mst_slow_min.lib
 	! $(PYTHON) scripts/compare_liberty.py $(VIEW_BAD)/compare $(VIEW_TIMING) > $(VIEW_BAD)/later.log 2>&1
 	grep "^compare: MISS SS ring_out_valid rising_edge rise in the min view" $(VIEW_BAD)/later.log
+
+# The integration notes' port table (doc/views_table.rst), written from
+# the committed views comparisons of release 1.1's run; integration-table-check
+# writes it afresh into build/ and fails where the committed table differs
+INTEGRATION_BASE ?= runs/r14_views_compare_base.rst
+INTEGRATION_ECO ?= runs/r15_views_compare_eco.rst
+INTEGRATION_TABLE ?= doc/views_table.rst
+
+integration-table:
+	$(PYTHON) scripts/integration_table.py $(INTEGRATION_BASE) $(INTEGRATION_ECO) --out $(INTEGRATION_TABLE)
+
+integration-table-check:
+	mkdir -p build
+	$(PYTHON) scripts/integration_table.py $(INTEGRATION_BASE) $(INTEGRATION_ECO) --out build/views_table.rst
+	cmp build/views_table.rst $(INTEGRATION_TABLE) || { echo "integration-table-check: $(INTEGRATION_TABLE) is not the table of the committed comparisons; run make integration-table" >&2; exit 1; }
+
+# The integration notes' clock figures (doc/views_figures.rst), written
+# from the views folders of both revisions; FIGURES_RUN names their run
+FIGURES_RUN ?= R15
+
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py $(VIEWS) --run $(FIGURES_RUN) --out doc/views_figures.rst
 
 # Placement map of the routed block by unit
 UNIT_MAP ?= build/picture/unit_map.png

@@ -8,16 +8,25 @@ revision and the underflow-hysteresis revision. Both have the same
 outline, pins, power grid, ports and registers, so either can stand in
 the same place.
 
-The figures in this guide come from run R6 (``make signoff`` from a clean
-checkout of commit ``906d0e2``) and from ``make views-base`` run on R6's
-final database, unless a table or a sentence names another run.
+This guide is for release 1.1 (commit ``9ef8e24``, tag ``v1.1``). Its
+clock and port figures come from run R15, the release run of release 1.1
+(``make signoff`` from a clean checkout of ``9ef8e24``), and from ``make
+views-base`` and ``make views-eco`` run on R15's final databases: the
+tables in Constraints, Timing models and Port timing are written from
+those views by ``make integration-figures`` and ``make
+integration-table``. Release 1.1 kept release 1.0's outline, macro
+placement, pins and power grid, so the figures of Outline and pins, Power
+and Reserved M7 tracks are still those of run R6 (``make signoff`` from a
+clean checkout of commit ``906d0e2``) where a sentence says so. Every
+other figure names its run.
 The sign-off command ended R6 with ``SIGNOFF PASS`` (28 checks passed, six
 not applicable), and the project's own checks, which ``make signoff`` runs
 after the command, passed in full (the run's record gives them). The
 release run R8 (commit ``ab5a264``, tag ``v1.0``) wrote R6's final
 database, netlist and DEF again byte for byte and passed sign-off and the
-own checks again; run R9 repeated it on another machine, and its base
-views gave the table below again in all 28 rows.
+own checks again, and run R9 repeated it on another machine. R15 ended
+``SIGNOFF PASS`` for both revisions of release 1.1 (28 and 29 checks
+passed), with every own check passed.
 
 Views
 -----
@@ -64,8 +73,8 @@ holds the block's 12 SRAM instances (eight 128x64 and four 64x64) as cells
 without shapes. Replace them with real SRAM layout before your chip's DRC
 and LVS, because these checks see no SRAM otherwise. ``make views`` reads
 the cells back from ``mst.gds`` into ``sram_cells.txt`` and stops if one
-of them has shapes, so that the notes cannot go stale. In R6 both cells
-had none.
+of them has shapes, so that the notes cannot go stale. In R6 and in both
+revisions of R15 both cells had none.
 
 Constraints
 ~~~~~~~~~~~
@@ -80,26 +89,29 @@ OpenROAD's ``write_sdc``, and turns every budget into a plain
 clock port. An input delay adds the clock's arrival at the reference
 register (the late arrival for ``-max``, the early one for ``-min``), and
 an output delay subtracts it. The header of each file names the register
-and gives both arrivals.
+and gives both arrivals. The tables below are those of R15's views of
+both revisions (``doc/views_figures.rst``).
 
-==========  ===================================  ===================================
-Corner      ``core_clk`` arrival, min to max     ``ring_clk`` arrival, min to max
-==========  ===================================  ===================================
-SS          337.2 to 388.5 ps                    89.4 to 104.3 ps
-TT          243.4 to 278.0 ps                    65.4 to 75.9 ps
-FF          191.8 to 218.7 ps                    51.7 to 59.6 ps
-==========  ===================================  ===================================
+.. include:: views_figures.rst
+   :end-before: SDC check, rows compared
 
-The shift mode's arrivals of ``core_clk`` are 2 to 5 ps earlier, and each
-file's header gives its own. Because these arrivals differ between
-corners, each SDC holds only at its own corner. Time setup at SS with
-``mst_func_slow.sdc`` and hold at FF with ``mst_func_fast.sdc``.
+The shift mode's arrivals of ``core_clk`` are 3.6 to 7.1 ps earlier in R15,
+and each file's header gives its own. The reference register is the one
+whose clock arrives nearest the mean, so it differs between corners,
+modes and revisions. Because these arrivals differ between corners, each
+SDC holds only at its own corner. Time setup at SS with
+``mst_func_slow.sdc`` and hold at FF with ``mst_func_fast.sdc``, each
+from the views of the revision that you use.
 
 In the functional mode the views' sessions and sign-off count from the
 same reference registers at the same mean arrival (``make views-compare``
-checks this). In the shift mode they do not: the views' sessions put the
-mean ``core_clk`` arrival at another register, 3.5 to 3.7 ps earlier than
-R6's sign-off at every corner. The shift SDCs' ``core_clk`` inputs
+checks this). In the shift mode they do not: in R6 the views' sessions
+put the mean ``core_clk`` arrival at another register, 3.5 to 3.7 ps
+earlier than R6's sign-off at every corner. R15's shift SDCs also name
+other registers than its sign-off (at SS, sign-off's shift mode counts
+from ``u_slot_allocator.gen_pending_row[13].row_data[7]``, as its
+functional mode does); the size of the difference was not measured on
+R15. The shift SDCs' ``core_clk`` inputs
 therefore arrive about that much earlier than in sign-off, and their
 outputs are due that much earlier. The likely cause, not traced, is
 that sign-off reads a mended Liberty view of the clock gate cell, which
@@ -108,11 +120,17 @@ Liberty as it is.
 
 Each written SDC is read again in a new session, and every port's setup
 and hold slack and the block's worst setup and hold slack must match
-those of the flow's SDC within 0.01 ps, or ``make views`` stops. In R6
-all six files matched on all 310 ports and both worst slacks, the
-largest difference being 0.002 ps. ``make views-sdc-selftest`` raises one
-input budget in a copy of ``mst_func_slow.sdc`` and shows that the check
-then stops.
+those of the flow's SDC within 0.01 ps, or ``make views`` stops. In R15
+all six files of each revision matched on all 312 rows (310 ports and
+both worst slacks):
+
+.. include:: views_figures.rst
+   :start-after: SDC check, rows compared and largest slack difference in ps:
+   :end-before: Transitions at the clock pins
+
+``make views-sdc-selftest`` raises one input budget in a copy of
+``mst_func_slow.sdc`` and shows that the check then stops; on R15's views
+it stopped for each revision (``VIEW_REVISION=base`` and ``eco``).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -152,16 +170,11 @@ by the same amount.
 The views therefore hold for any transition at an input pin from an
 ideal edge up to the budget driver's. The last two columns of
 ``ports_func_slow.tsv`` and the like give every input's rise and fall
-transition. Those of the clock pins in run R10 (see Port timing) were the
-following:
+transition. Those of the clock pins in R15's views were the following:
 
-==========  ========================  ========================
-Corner      ``core_clk`` (ps)         ``ring_clk`` (ps)
-==========  ========================  ========================
-SS          145.6 rise, 108.7 fall    28.8 rise, 23.7 fall
-TT          92.0 rise, 74.9 fall      18.6 rise, 16.2 fall
-FF          63.9 rise, 55.4 fall      13.6 rise, 12.3 fall
-==========  ========================  ========================
+.. include:: views_figures.rst
+   :start-after: Transitions at the clock pins, with the budget driver, in ps:
+   :end-before: Insertion delay from the clock pin
 
 Keep the edge at each clock pin within these, because a slower edge
 delays the block's clock beyond what the views allow for. Note the
@@ -184,8 +197,9 @@ following about the views:
 - ``VDD`` and ``VSS`` appear as input pins without arcs.
 
 The kit's extraction rules have one corner, so the three SPEF files
-are equal apart from their date line. In R6 they were also equal, apart
-from that line, to sign-off's own extraction of each corner.
+are equal apart from their date line. In R6, and in both revisions of
+R15, they were also equal, apart from that line, to sign-off's own
+extraction.
 
 ``make views-compare`` holds one revision's views (``VIEW_REVISION``, the
 base by default) to the block and compares them with sign-off's timing
@@ -262,7 +276,7 @@ its 2,797 M7 tracks. In the abstract each reserved track sits in an
 opening of the M7 obstruction 96 nm wide, so a wire of the minimum width
 (32 nm) on the track keeps the minimum spacing to the block's metal on
 either side. The flow's final check (``make check-final``) found no
-signal shape of R6 on a reserved track.
+signal shape of R6 or of R15 on a reserved track.
 
 A router-to-PHY bus that crosses the block uses the reserved tracks as
 follows:
@@ -272,9 +286,9 @@ follows:
 - The bus changes layer outside the outline, because M6 and M8 are
   obstructed over the whole block.
 - Bits on neighbouring reserved tracks are 160 nm apart edge to edge.
-- The block's own M7 tracks carried 1,622 um of signal wire in R6 (the
-  router's report), under 1% of their length, besides the 32 nm power
-  straps. A crossing bit therefore has a block wire beside it over only a
+- The block's own M7 tracks carried 1,622 um of signal wire in R6 and
+  2,296 um in R15's base (the router's report), under 1% and about 1.1%
+  of their length, besides the 32 nm power straps. A crossing bit therefore has a block wire beside it over only a
   small part of its length.
 
 A bus of *n* bits needs *n* reserved tracks, that is 0.192 *n* um of the
@@ -285,22 +299,21 @@ Clocks and resets
 
 ``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to
 each other. Both trees are built inside the block from the west and north
-pins. The timing models of R6 carry the insertion delay from each clock
+pins. The timing views of R15 carry the insertion delay from each clock
 pin:
 
-==============  =====================  =====================  =====================
-Clock           SS, min to max (ps)    TT, min to max (ps)    FF, min to max (ps)
-==============  =====================  =====================  =====================
-``core_clk``    195.6 to 334.9         149.1 to 258.8         122.6 to 217.7
-``ring_clk``    75.7 to 81.1           56.8 to 61.2           46.0 to 50.0
-==============  =====================  =====================  =====================
+.. include:: views_figures.rst
+   :start-after: Insertion delay from the clock pin in the views, rising edge, min to max, in ps:
 
-The figures are for the rising edge. Sign-off put the mean arrival of
-``core_clk`` at the block's 10,955 ``core_clk`` flops at 362.8, 260.7 and
-205.2 ps at SS, TT and FF, and that of ``ring_clk`` at its 120 flops at
-96.9, 70.6 and 55.7 ps, counted from a ``BUFx2_ASAP7_75t_R`` driving each
-clock pin. These are the means of the per-register arrivals in R6's
-sign-off timing tables.
+R15's sign-off put the mean arrival of ``core_clk`` at the base's 10,955
+``core_clk`` flops at 362.5, 259.3 and 203.2 ps at SS, TT and FF, and
+that of ``ring_clk`` at its 120 flops at 94.5, 68.6 and 53.8 ps, counted
+from a ``BUFx2_ASAP7_75t_R`` driving each clock pin; at the ECO
+revision's 10,959 ``core_clk`` flops it was 363.0, 259.7 and 203.5 ps,
+and ``ring_clk``'s the same as the base's. These are the means of the
+per-register arrivals in R15's sign-off timing tables of the functional
+mode, read from them by a scratch script that is not in the repository
+(R6's were 362.8, 260.7 and 205.2 ps, and 96.9, 70.6 and 55.7 ps).
 
 The block synchronizes both resets itself. Hold each reset low for at
 least four cycles of its own clock, and at power-up keep both low until
@@ -330,37 +343,76 @@ Each budget has a ``-min`` of 0, so a hold check at a port counts from the
 same mean arrival. ``core_rst_n`` and ``ring_rst_n`` are bounded to 1.0 ns
 into their reset synchronizers and have no hold check.
 
-The figures below come from run R10, the rebuild of release 1.0 at
-``1a81441``, with ``make views-base`` on its final database and ``make
-views-compare`` on its sign-off timing folder. Release 1.1's base
-(run R14, and the release run R15, whose base databases are R14's byte
-for byte) passed the same comparison, 1,220 arcs a corner and none
-better; its table, written by ``make views-compare``, is
-``runs/r14_views_compare_base.rst`` (R15's equal line for line). Release
-1.1's ECO revision (R15) passed it too, 1,220 arcs a corner and none
-better (``runs/r15_views_compare_eco.rst``). The table below keeps R10's
-figures. For an input they are the setup or hold time at the pin,
-and for an output the clock to output at 3 fF, all in ps. A block figure
-is what the port's worst slack leaves of the resolved delay in the views'
-SDC of that corner.
+The views of each revision are held to their own block. In R15, ``make
+views-compare`` held 1,220 arcs a corner of the base's views to the base
+block and 1,220 of the ECO revision's views to the ECO block, and found
+none better than its block; the ECO's table is
+``runs/r15_views_compare_eco.rst``, and the base's is
+``runs/r14_views_compare_base.rst``, which R15's base comparison gave
+again line for line (R15's base databases are R14's byte for byte).
+``make views-compare-selftest`` stopped on each of its three bad views
+for each revision.
+
+The table below gives the first bit of each group's ports for both
+revisions at SS and FF, written by ``make integration-table`` from those
+two comparisons (``doc/views_table.rst``). For an input the figures are
+the setup or hold time at the pin, and for an output the clock to output
+at 3 fF, all in ps. The view columns are the max view for setup and the
+maximum clock to output, and the min view for hold and the minimum; the
+sign-off columns are the block timed with the flow's SDC in the views'
+session, with its drivers and derates.
+
+.. include:: views_table.rst
+
+The two revisions' views differ, so time each copy with the views of the
+revision that it is. A scratch comparison of every delay table of the
+two revisions' views (not in the repository) found these differences
+over 1 ps, ECO against base, at SS (smaller at TT and FF):
+
+- ``ingress_data[93]``, ``[95]``, ``[96]``, ``[101]`` and ``[102]``:
+  setup times 27.0 to 31.4 ps larger and hold times 25.2 to 29.5 ps
+  smaller. Release 1.1's ECO layout (``flow/eco/eco_layout.tcl`` at
+  ``9ef8e24``) repaired hold on the whole block with a 15 ps margin on
+  the placement estimate and put one ``BUFx2_ASAP7_75t_R`` ahead of the
+  base's hold buffer on each of these five inputs (``hold10695`` to
+  ``hold10697``, ``hold10699``, ``hold10700``). The same repair put seven
+  more on base scan inputs and one on a prefetch data path; none of the
+  thirteen serves the patch. Its comment assumed that the base's own
+  paths stood at 18 ps or more on that estimate, which was measured on
+  release 1.0's base and does not hold for release 1.1's. The base met
+  hold at these ports in sign-off without them.
+- the other ``ingress``, ``timestamp`` and ``lane`` ports and the scan
+  ports: up to 6 ps either way. The ECO's flag flop
+  ``u_slot_allocator.underflow_hold[0]`` hangs on clock leaf
+  ``clkbuf_leaf_34_core_clk_regs``, which also clocks ``ingress_ready``
+  and 19 other registers. Its pin and wire add 3.6 fF to the leaf (13.2
+  to 16.8 fF in sign-off's extraction at SS), which makes the leaf 3.0 ps
+  slower and its edge 32 to 40 ps, and ``ingress_ready``'s clock to
+  output 5.8 ps later. The other three flag flops join leaves 92, 95 and
+  97 in the same way, and the trunk's extracted loads change by up to
+  0.6 fF. The views count from the clock pin, so these arrivals move
+  the arcs by that much.
+- the ring ports: no difference over 1 ps.
+
 
 ``make views-compare`` holds every arc of both views, rise and fall
 separately, to the block's worst figure of the three timings of Timing
 models, and fails if an arc is better by more than 0.05 ps. It leaves out
 the clock pins, ``scan_en``, ``core_rst_n``, ``ring_rst_n``, ``VDD`` and
-``VSS``, and names them in its output. In R10 it held 1,220 arcs at each
-corner, rise and fall counted apart, and none was better than the block.
-Because of the rounding, the views were up to 0.1 ps worse. R10 built no
-ECO layout, so the ECO revision's views have not been held to the block
-yet.
+``VSS``, and names them in its output. Because of the rounding, the views
+are up to 0.1 ps worse than the block.
 
-The table shows the first bit of each group's ports. The model column is
-``write_timing_model``'s own figure, the block column the block timed as
-the model is with ideal edges, the view column the max view for setup
-and the maximum clock to output and the min view for hold and the
-minimum, and the sign-off column the block timed with the flow's SDC in
-the views' session. The model and sign-off columns at SS are those of R6
-in all 28 rows.
+Release 1.0's comparison, below, also shows the timing model that the
+views are made from. It comes from run R10, the rebuild of release 1.0
+at ``1a81441``, with ``make views-base`` on its final database and
+``make views-compare`` on its sign-off timing folder, and the causes of
+the differences in the next section were measured on it. In R10 the
+comparison held 1,220 arcs at each corner and none was better than the
+block. The model column is ``write_timing_model``'s own figure, the
+block column the block timed as the model is with ideal edges, the view
+column the views as above, and the sign-off column the block timed with
+the flow's SDC in the views' session. The model and sign-off columns at
+SS are those of R6 in all 28 rows.
 
 ======================  ====================  ========  ========  =======  ===========  ========  ========  =======  ===========
 Port                    Arc                   SS model  SS block  SS view  SS sign-off  FF model  FF block  FF view  FF sign-off
@@ -410,6 +462,9 @@ at SS in R10, 0.90 ps on R15's base views).
 
 Differences and their causes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The differences below were measured on release 1.0's R10 views; they were
+not measured again on R15's.
 
 At every input the model equals the block timed as the model is with
 ideal edges, to 0.005 ps at every corner in R10. At the outputs it
@@ -531,8 +586,10 @@ ports, registers,      as given in the interface            the same
 budgets
 outline, pins, grid,   as above                             the same
 M7 reservation
-netlist, GDS,          base                                 base plus the flag flops and their logic
-timing models, SPEF
+netlist, GDS, SPEF     base                                 base plus the flag flops and their logic,
+                                                            and in release 1.1 thirteen hold buffers
+                                                            and two slew buffers on base paths
+timing models          base                                 differ at the ports (see Port timing)
 scan chain lengths     as above                             four flops more in total
 views                  ``build/views/base``                 ``build/views/eco``
 =====================  ===================================  ========================================
@@ -574,6 +631,12 @@ static drop VDD 2.17% and VSS 2.68%, data slew at most 275.2 ps at SS,
 no routing, DRC or LVS violation, 83 cells added, 28 removed and none
 moved or resized, and 16 scan chains (5,433 bits checked by the scan
 shift). ``make views-eco`` on R15's ECO database wrote its views, and
-``make views-compare`` held them to the ECO block as for the base.
+``make views-compare`` held them to the ECO block as for the base. Of
+its 83 added cells, 68 are the patch's, 13 are hold buffers that its
+hold repair put on base paths (five of them on ``ingress_data`` inputs,
+see Port timing), and two are the slew repair's buffers on the output of
+``u_slot_allocator.avail[4]``, which the patch loads. Its core chains
+hold 730 to 732 flops and its ring chain 120.
 
-The other figures in this guide are the base revision's.
+Where a table does not give both revisions, its figures are the base
+revision's.

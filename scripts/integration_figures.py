@@ -1,0 +1,176 @@
+"""Clock figures of the integration notes from the hand-off views.
+
+Reads the views folders that ``make views`` writes for the base and the
+ECO revision and writes one reStructuredText file with four tables:
+
+- the clock arrival at the reference register of each written SDC, from
+  its header (mst_MODE_CORNER.sdc);
+- the result of the SDC check of each mode and corner (check_*.log);
+- the transitions at the clock pins (ports_func_CORNER.tsv);
+- the insertion delay from each clock pin that the Liberty views carry
+  (min_clock_tree_path of the min view, max_clock_tree_path of the max
+  view, rising edge).
+
+A file, header line, log line or arc that is missing or cannot be read
+stops the script, which then writes nothing.
+
+    python3 scripts/integration_figures.py VIEWS_DIR --run NAME --out FILE.rst
+"""
+
+import argparse
+import re
+import sys
+
+REVISIONS = ("base", "eco")
+CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
+MODES = ("func", "shift")
+CLOCKS = ("core_clk", "ring_clk")
+
+
+def fail(message):
+    sys.exit(f"integration_figures: {message}")
+
+
+def read(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def sdc_references(views, revision, mode, corner):
+    path = f"{views}/{revision}/mst_{mode}_{corner}.sdc"
+    found = {}
+    for clock, register, early, late in re.findall(
+            r"^#\s+(\w+) reaches (\S+)/CLK at ([-0-9.]+) ps \(min\) and ([-0-9.]+) ps \(max\)$",
+            read(path), re.M):
+        found[clock] = (register, float(early), float(late))
+    missing = [clock for clock in CLOCKS if clock not in found]
+    if missing:
+        fail(f"{path} names no reference register of {', '.join(missing)}")
+    return found
+
+
+def sdc_check(views, revision, mode, corner):
+    path = f"{views}/{revision}/check_{mode}_{corner}.log"
+    match = re.search(r"^views: mst_\w+\.sdc gives the same slacks on (\d+) rows, largest difference ([0-9.]+) ps$",
+                      read(path), re.M)
+    if not match:
+        fail(f"{path} has no passed SDC check")
+    return int(match.group(1)), float(match.group(2))
+
+
+def clock_transitions(views, revision, corner):
+    path = f"{views}/{revision}/ports_func_{corner}.tsv"
+    found = {}
+    for line in read(path).splitlines():
+        fields = line.split("\t")
+        if len(fields) == 11 and fields[0] == "port" and fields[1] in CLOCKS:
+            try:
+                found[fields[1]] = (float(fields[9]), float(fields[10]))
+            except ValueError:
+                fail(f"cannot read '{line}' in {path}")
+    missing = [clock for clock in CLOCKS if clock not in found]
+    if missing:
+        fail(f"{path} has no row of {', '.join(missing)}")
+    return found
+
+
+def insertion(views, revision, corner, clock):
+    values = []
+    for suffix, kind in (("_min", "min_clock_tree_path"), ("", "max_clock_tree_path")):
+        path = f"{views}/{revision}/mst_{corner}{suffix}.lib"
+        text = read(path)
+        start = text.find(f'pin("{clock}")')
+        end = text.find("\n    pin(", start + 1)
+        body = text[start:end if end > 0 else len(text)]
+        match = re.search(r"timing_type : " + kind + r';\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)', body)
+        if start < 0 or not match:
+            fail(f"{path} has no {kind} arc at {clock}")
+        values.append(float(match.group(1)))
+    return values
+
+
+def table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    ruler = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    return [ruler, line(header), ruler, *[line(row) for row in rows], ruler, ""]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("views")
+    parser.add_argument("--run", required=True, help="the run whose views these are, for the header")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    names = {"base": "base", "eco": "ECO"}
+
+    arrivals = []
+    for corner, tag in CORNERS:
+        for mode in MODES:
+            for revision in REVISIONS:
+                found = sdc_references(args.views, revision, mode, corner)
+                row = [tag, mode, names[revision]]
+                for clock in CLOCKS:
+                    register, early, late = found[clock]
+                    row += [f"``{register}``", f"{early:.1f} to {late:.1f}"]
+                arrivals.append(row)
+
+    checks = []
+    for corner, tag in CORNERS:
+        for mode in MODES:
+            row = [tag, mode]
+            for revision in REVISIONS:
+                count, largest = sdc_check(args.views, revision, mode, corner)
+                row += [str(count), f"{largest:.4f}"]
+            checks.append(row)
+
+    transitions = []
+    for corner, tag in CORNERS:
+        for revision in REVISIONS:
+            found = clock_transitions(args.views, revision, corner)
+            row = [tag, names[revision]]
+            for clock in CLOCKS:
+                rise, fall = found[clock]
+                row.append(f"{rise:.1f} rise, {fall:.1f} fall")
+            transitions.append(row)
+
+    delays = []
+    for clock in CLOCKS:
+        for revision in REVISIONS:
+            row = [f"``{clock}``", names[revision]]
+            for corner, tag in CORNERS:
+                early, late = insertion(args.views, revision, corner, clock)
+                row.append(f"{early:.1f} to {late:.1f}")
+            delays.append(row)
+
+    text = [
+        ".. Generated by make integration-figures (scripts/integration_figures.py) from the",
+        f"   hand-off views of run {args.run}; not edited by hand.",
+        "",
+        "Clock arrival at each written SDC's reference register, min to max, in ps:",
+        "",
+        *table(["Corner", "Mode", "Revision", "``core_clk`` reference register", "``core_clk``",
+                "``ring_clk`` reference register", "``ring_clk``"], arrivals),
+        "SDC check, rows compared and largest slack difference in ps:",
+        "",
+        *table(["Corner", "Mode", "Base rows", "Base largest", "ECO rows", "ECO largest"], checks),
+        "Transitions at the clock pins, with the budget driver, in ps:",
+        "",
+        *table(["Corner", "Revision", "``core_clk``", "``ring_clk``"], transitions),
+        "Insertion delay from the clock pin in the views, rising edge, min to max, in ps:",
+        "",
+        *table(["Clock", "Revision", "SS", "TT", "FF"], delays),
+    ]
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(text))
+    print(f"integration_figures: wrote {len(arrivals)} arrivals, {len(checks)} checks, "
+          f"{len(transitions)} transitions and {len(delays)} insertion delays to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
