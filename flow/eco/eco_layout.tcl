@@ -178,26 +178,10 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp -verbose
 
-# Repair hold below 15 ps on the same estimate
-# A flag flop's scan output drives the next flop of its chain directly, on
-# a leaf that can arrive 28 ps later (10 ps of hold on R6's estimate). The
-# base's own paths are at 18 ps or more on this estimate, so the margin
-# stays below the flow's 20 ps to leave them alone. Scan inputs launched
-# from their own clock leaf keep the base's smaller margin, as in the base
-# flow (flow/repair_timing.tcl); at 15 ps R11c's ECO buffered 281 of them.
-source $::env(MST_ROOT)/flow/repair_timing.tcl
-mst_repair_hold 15 -verbose
-
-# Repair slew and capacitance on the ECO's own nets
-# Run R14's patch hung eco_cell_49 on the output of the flop
-# u_slot_allocator.avail[4] (SDFHx1), whose net also carries a scan wire,
-# and sign-off read 327.0 ps at SS there against the specification's
-# 320 ps, 72 ps above this estimate. The base's nets were repaired by the
-# base flow and met the limit in sign-off, so every net that touches no
-# new cell and no cell that an edit names is held (dont_touch) while
-# repair_design works with the base flow's margins; the hold is taken off
-# after. Its buffers are listed with the timing repair's in the frozen
-# exceptions below.
+# Nets of the ECO: every signal net that touches a new cell or a cell that
+# an ECO edit names. The repairs below work on these only: every other
+# signal net is held (dont_touch) for the length of a repair, because the
+# base's nets met hold, slew and capacitance in the base's sign-off.
 proc eco_design_nets {} {
   set nets [dict create]
   foreach inst [$::block getInsts] {
@@ -214,19 +198,53 @@ proc eco_design_nets {} {
   }
   return $nets
 }
-set eco_nets [eco_design_nets]
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
+
+# Hold every signal net outside the ECO's and return the held nets
+proc eco_hold_base_nets {what} {
+  set eco_nets [eco_design_nets]
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  utl::info FLW 997 "ECO $what on [dict size $eco_nets] nets, [llength $held] base nets held."
+  return $held
+}
+
+proc eco_release_nets {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
   }
 }
-utl::info FLW 997 "ECO slew repair on [dict size $eco_nets] nets, [llength $held] base nets held."
+
+# Repair hold below 15 ps on the same estimate, on the ECO's nets
+# A flag flop's scan output drives the next flop of its chain directly, on
+# a leaf that can arrive 28 ps later (10 ps of hold on R6's estimate).
+# Scan inputs launched from their own clock leaf keep the base's smaller
+# margin, as in the base flow (flow/repair_timing.tcl); at 15 ps R11c's
+# ECO buffered 281 of them. Release 1.1's ECO (run R15) repaired the
+# whole block and put 13 hold buffers on base paths that met hold in the
+# base's sign-off, five of them on ingress_data inputs, which moved those
+# ports' setup and hold by up to 31 ps in the ECO's views; so the base's
+# nets are held here as for the slew repair.
+source $::env(MST_ROOT)/flow/repair_timing.tcl
+set held [eco_hold_base_nets "hold repair"]
+mst_repair_hold 15 -verbose
+eco_release_nets $held
+
+# Repair slew and capacitance on the ECO's own nets
+# Run R14's patch hung eco_cell_49 on the output of the flop
+# u_slot_allocator.avail[4] (SDFHx1), whose net also carries a scan wire,
+# and sign-off read 327.0 ps at SS there against the specification's
+# 320 ps, 72 ps above this estimate. The base's nets were repaired by the
+# base flow and met the limit in sign-off, so they are held while
+# repair_design works with the base flow's margins. Its buffers are
+# listed with the timing repair's in the frozen exceptions below.
+set held [eco_hold_base_nets "slew repair"]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-foreach net $held {
-  $net setDoNotTouch 0
-}
+eco_release_nets $held
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
