@@ -83,35 +83,9 @@ except = [
   # Gates of the patch
   "eco_cell_*",
   # Base cells that the timing repair resized, moved or buffered
-  "hold8558",
-  "hold8595",
-  "hold8639",
-  "hold8670",
-  "hold8678",
-  "hold8716",
   "place6670",
   "u_ingress.fifo_head[109]$_SDFFE_PN0P_",
-  "u_ingress.fifo_head[99]$_SDFFE_PN0P_",
-  "u_ingress.fifo_tail[90]$_SDFFE_PN0P_",
-  "u_slot_allocator.acc[68]$_SDFFE_PP0P_",
-  "u_slot_allocator.decision_entry_select[10]$_SDFFE_PN0P_",
-  "u_slot_allocator.underflow_count[42]$_SDFFE_PP0P_",
-  "u_slot_allocator.underflow_count[49]$_SDFFE_PP0P_",
-  "u_slot_allocator.underflow_count[9]$_SDFFE_PP0P_",
   # Buffers of the timing repair
-  "hold10693",
-  "hold10694",
-  "hold10695",
-  "hold10696",
-  "hold10697",
-  "hold10698",
-  "hold10699",
-  "hold10700",
-  "hold10701",
-  "hold10702",
-  "hold10703",
-  "hold10704",
-  "hold10705",
-  "load_slew10707",
-  "wire10706",
+  "load_slew10694",
+  "wire10693",
 ]

@@ -228,7 +228,10 @@ proc eco_release_nets {held} {
 # whole block and put 13 hold buffers on base paths that met hold in the
 # base's sign-off, five of them on ingress_data inputs, which moved those
 # ports' setup and hold by up to 31 ps in the ECO's views; so the base's
-# nets are held here as for the slew repair.
+# nets are held here as for the slew repair. The repair then names the
+# base endpoints below the margin on this estimate and leaves them
+# (RSZ-0064): in trial E4b, 13 at 12.5 ps or more, all of which met hold
+# in sign-off.
 source $::env(MST_ROOT)/flow/repair_timing.tcl
 set held [eco_hold_base_nets "hold repair"]
 mst_repair_hold 15 -verbose
