@@ -329,7 +329,8 @@ its rebuild on this flow's machine.
        revision's 1,220 arcs a corner, none better
        (``runs/r15_views_compare_eco.rst``); ``make
        views-compare-selftest`` and ``make views-sdc-selftest`` stopped
-       on their bad inputs on R15's base views.
+       on their bad inputs on R15's base views, and after the release on
+       R15's ECO views too (record E4).
    * - R4-4
      - A clone of the repository lists no tags, so ``v1.0`` on
        ``ab5a264`` was known only from the README.

@@ -380,7 +380,9 @@ over 1 ps, ECO against base, at SS (smaller at TT and FF):
   thirteen serves the patch. Its comment assumed that the base's own
   paths stood at 18 ps or more on that estimate, which was measured on
   release 1.0's base and does not hold for release 1.1's. The base met
-  hold at these ports in sign-off without them.
+  hold at these ports in sign-off without them. The ECO layout after
+  release 1.1 leaves the base's nets out of its hold repair; a revision
+  built with it will not carry these buffers.
 - the other ``ingress``, ``timestamp`` and ``lane`` ports and the scan
   ports: up to 6 ps either way. The ECO's flag flop
   ``u_slot_allocator.underflow_hold[0]`` hangs on clock leaf

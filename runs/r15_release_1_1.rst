@@ -210,11 +210,13 @@ Not run
 * The layout comparison of R15's and R14's GDS (they differ in their
   bytes; the databases they were written from are equal).
 * ``make views-compare-selftest`` and ``make views-sdc-selftest`` on the
-  ECO's views; both read the base's views only.
+  ECO's views; both read the base's views only. (Run after the release on R15's
+  ECO views, once the targets took ``VIEW_REVISION``: record E4.)
 * ``make hold-census`` and ``make power-groups`` on R15; the base's
   databases equal R14's, where they ran, and neither reads the ECO.
 * Why the ECO's setup at SS fell from +42.6 to +37.9 ps with the slew
-  repair (see ECO revision).
+  repair (see ECO revision). (Traced after the release by rebuilding R14's ECO
+  layout: record E4.)
 * A layout build in CI. ``.ci/run`` on a clean clone with an empty HOME
   passed on ``9ef8e24`` and on ``c5496e0`` (this record's first commit),
   and builds no layout.

@@ -44,6 +44,8 @@ R14    1df0035    release run, base       +42.2   0       +5.7    0         0   
 R14    1df0035    release run, ECO        +42.6   0       +5.7    0         0      7,996       50,041   ``r14_release_1_1.rst``
 R15    9ef8e24    release run, base       +42.2   0       +5.7    0         0      7,990       49,988   ``r15_release_1_1.rst``
 R15    9ef8e24    release run, ECO        +37.9   0       +5.5    0         0      7,996       50,043   ``r15_release_1_1.rst``
+E4a    5a239c5    ECO layout, timing      +42.7   0       +5.7    --        --     --          50,041   ``e4_eco_readings.rst``
+E4b    9a80b12    ECO sign-off run        +38.8   0       +5.5    0         0      7,995       50,030   ``e4_eco_readings.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -154,3 +156,13 @@ were R14's byte for byte, and its figures are sign-off's at
 ``9ef8e24``; ``runs/signoff.csv`` holds its rows. Both revisions ended
 ``SIGNOFF PASS``. An earlier start of the same run was cut off when its
 machine was shut down, and left no result.
+
+E4a is R14's ECO layout rebuilt (``make eco-layout`` at ``5a239c5``) on a
+copy of R15's base folder, with sign-off's parasitics and slack checks
+only (``signoff run --only parasitics,slack``); its cell count is the
+base's 49,988 with 81 added and 28 removed.
+
+E4b is ``make eco-layout``, ``make eco-frozen``, ``make eco-bench`` and
+``make eco-signoff-run`` at ``9a80b12`` on a copy of R15's base
+folder; its figures are sign-off's, and its sign-off ended ``SIGNOFF
+PASS mst_eco``.

@@ -29,6 +29,14 @@ databases equal R8's byte for byte. Release 1.1 (`git checkout
 9ef8e24`) is rebuilt the same way; run R15 took 4 h 34 min on this
 machine, and `signoff/pending` is empty at both release commits.
 
+Since `9ef8e24`, the base flow and its checks are unchanged; the ECO
+layout's hold repair changed in `9a80b12`, and the ECO's frozen list
+with it (record E4), so the ECO revision that a checkout after them
+builds is not release 1.1's. Release 1.1's ECO database would not pass
+that checkout's frozen check, whose exceptions no longer list its 13
+hold buffers (by reading the list; not run). Figures
+in this README are R15's at `9ef8e24` unless they name another run.
+
 ## Release 1.1 targets and results
 
 **Release 1.1 signed off both revisions.** It recovers the area and
@@ -184,6 +192,13 @@ Closed:
   ([runs/r14_views_compare_base.rst](runs/r14_views_compare_base.rst),
   equal line for line to R15's base table;
   [runs/r15_views_compare_eco.rst](runs/r15_views_compare_eco.rst)).
+  `make views-sdc-selftest` and `make views-compare-selftest` stopped on
+  their bad inputs for the views of both revisions (record E4).
+- The integration notes (`doc/integration.rst`) give release 1.1's clock
+  figures and port table for both revisions from R15's views, in tables
+  written by `make integration-figures` and `make integration-table`
+  (the second checked in CI), and the causes of the differences between
+  the two revisions' views (record E4).
 - The ECO's synthesis repeats byte for byte in any checkout (review
   finding R4-5; R15's ECO netlist has R14's MD5 sum), and the post-route
   repair trial is removed (R4-2).
@@ -194,9 +209,27 @@ Open:
   any release run (R8: +7.2 ps): flop D inputs behind the stream
   contexts' gated video write leaves lose up to 34 ps from the flow's
   estimate to sign-off's extraction (record R14).
-- The ECO's setup at SS fell from R14's +42.6 to +37.9 ps with the slew
-  repair's two buffers, on `u_slot_allocator.acc[2]` to `avail[5]`; the
-  cause was not traced (record R15). It stays above the +30 ps target.
+- Release 1.1's ECO revision carries 13 hold buffers on base paths that
+  met hold in the base's sign-off without them, five of them on
+  `ingress_data[93]`, `[95]`, `[96]`, `[101]` and `[102]`, whose setup
+  times are up to 31.4 ps larger at SS in the ECO's views than in the
+  base's: the ECO layout's hold repair at `9ef8e24` worked on the whole
+  block (record E4). `9a80b12` holds the base's nets during that repair.
+  Its trial E4b on R15's base ended `SIGNOFF PASS mst_eco` (30 passed)
+  with its own checks passed: 70 cells added and none moved or resized,
+  no hold buffer on a base path, setup +38.8 ps and hold +5.5 ps at FF;
+  `signoff/mst_eco.frozen.toml` is now E4b's (`make eco-frozen`). No
+  release has been built with it, and release 1.1's ECO revision keeps
+  the 13 buffers.
+- The ECO's setup at SS fell from R14's +42.6 to +37.9 ps (record R15):
+  run E4a rebuilt R14's ECO (sign-off's setup +42.65 ps again) and traced
+  the drop, 5.4 ps of later data on the same cells, to other wires that
+  the ECO's router gave four nets of the path `u_slot_allocator.acc[2]` to
+  `avail[5]` once the slew repair added two nets elsewhere, chiefly
+  `_41904_`, 37 um from `_76365_` to the patch gate `eco_cell_78`. The
+  patch gate's placement, which leaves the slot loop open to such
+  routing noise, was not changed. The slack stays above the +30 ps
+  target.
 - Same-leaf scan inputs are repaired to 5 ps, below their class's worst
   measured loss of 8.4 ps (R14); it stands on their estimated slack,
   not on the margin, and none needed a buffer.
@@ -205,8 +238,9 @@ Open:
 - The allocator's region is not placed at lower density, as the plan
   asks. The free area beside the slot state is measured instead
   (`make eco-room`).
-- The integration notes' port table keeps R10's figures; R15's tables
-  written by `make views-compare` stand beside it (see above).
+- The integration notes' figures of the timing model itself and of the
+  causes of the model's differences from the block are release 1.0's
+  (R10); they were not measured again on R15.
 - `make signoff` took 4 h 34 min in R15 (08:05 to 12:39): 2 h 45 min of
   flow to the base's final database, 2 h 2 min of it detailed routing,
   then the base's sign-off beside the ECO's layout, then the ECO's
@@ -237,6 +271,7 @@ holds every generated file.
 | `make eco-room` | free rows within 5 um of the slot loop's state registers, counted in cells the size of the allocator's mean cell (at least 150) |
 | `make mutant-proofs`, `make eco-mutant-proofs` | k-induction proofs that the surviving mutants change no output after reset, with self-tests that must find a counterexample on observable mutants |
 | `make views` | for each revision, GDS, LEF, netlist, scan chains, the SDC of each mode, and Liberty and SPEF at slow, typical and fast in `build/views` |
+| `make integration-table`, `make integration-figures` | the integration notes' port table of both revisions from the committed views comparisons (`make integration-table-check` in CI compares it), and their clock figures from the views folders |
 | `make unit-map` | the placement map by unit of the routed block |
 | `make eco-unit-map` | the ECO revision's unit map with its added and resized cells and the slot loop's registers marked |
 | `make hold-census`, `make power-groups` | hold buffers by endpoint class and clock leaf, the hold slack lost from the flow's estimate to sign-off's extraction by class, and sign-off's power by group |
