@@ -219,6 +219,10 @@ wire length                                  381,158 um            381,121 um
 nets rerouted (sign-off)                     289                   258
 ===========================================  ====================  ====================
 
+Commit ``5e88ed0`` adds that frozen list and a comment on RSZ-0064 to
+``flow/eco/eco_layout.tcl``, and changes nothing else that the ECO
+layout runs.
+
 E4b's worst setup path is R15's, ``u_slot_allocator.acc[2]`` to
 ``avail[5]``, between E4a's +42.65 and R15's +37.9 ps, as the routing
 noise above leads one to expect. E4b's final files: ``6_final.odb``
