@@ -285,12 +285,14 @@ INTEGRATION_BASE ?= runs/r14_views_compare_base.rst
 INTEGRATION_ECO ?= runs/r15_views_compare_eco.rst
 INTEGRATION_TABLE ?= doc/views_table.rst
 
+INTEGRATION_TABLE_WRITE = $(PYTHON) scripts/integration_table.py $(INTEGRATION_BASE) $(INTEGRATION_ECO) --out
+
 integration-table:
-	$(PYTHON) scripts/integration_table.py $(INTEGRATION_BASE) $(INTEGRATION_ECO) --out $(INTEGRATION_TABLE)
+	$(INTEGRATION_TABLE_WRITE) $(INTEGRATION_TABLE)
 
 integration-table-check:
 	mkdir -p build
-	$(PYTHON) scripts/integration_table.py $(INTEGRATION_BASE) $(INTEGRATION_ECO) --out build/views_table.rst
+	$(INTEGRATION_TABLE_WRITE) build/views_table.rst
 	cmp build/views_table.rst $(INTEGRATION_TABLE) || { echo "integration-table-check: $(INTEGRATION_TABLE) is not the table of the committed comparisons; run make integration-table" >&2; exit 1; }
 
 # The integration notes' clock figures (doc/views_figures.rst), written

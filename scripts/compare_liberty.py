@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from rst_table import simple_table
+
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 
 # One port of each direction per group, and the first bit of each input bus
@@ -402,12 +404,7 @@ def main():
     cells = [header] + [(group, f"``{port}``", arc, tag, f"{view:.1f}", f"{bound:.1f}", f"{difference:+.1f}",
                          f"{ideal:.1f}", f"{block:.1f}", f"{slack:.1f}", "none" if listed is None else f"{listed:.1f}")
                         for group, port, arc, tag, view, bound, difference, ideal, block, slack, listed in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in cells[1:]]
-    lines.append(rule)
-    table = "\n".join(lines)
+    table = "\n".join(simple_table(header, cells[1:]))
     print(table)
     if args.table:
         with open(args.table, "w") as handle:

@@ -21,6 +21,8 @@ import argparse
 import re
 import sys
 
+from rst_table import simple_table
+
 REVISIONS = ("base", "eco")
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 MODES = ("func", "shift")
@@ -91,16 +93,6 @@ def insertion(views, revision, corner, clock):
     return values
 
 
-def table(header, rows):
-    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    ruler = "  ".join("=" * width for width in widths)
-
-    def line(row):
-        return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
-
-    return [ruler, line(header), ruler, *[line(row) for row in rows], ruler, ""]
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("views")
@@ -154,17 +146,17 @@ def main():
         "",
         "Clock arrival at each written SDC's reference register, min to max, in ps:",
         "",
-        *table(["Corner", "Mode", "Revision", "``core_clk`` reference register", "``core_clk``",
-                "``ring_clk`` reference register", "``ring_clk``"], arrivals),
+        *simple_table(["Corner", "Mode", "Revision", "``core_clk`` reference register", "``core_clk``",
+                "``ring_clk`` reference register", "``ring_clk``"], arrivals), "",
         "SDC check, rows compared and largest slack difference in ps:",
         "",
-        *table(["Corner", "Mode", "Base rows", "Base largest", "ECO rows", "ECO largest"], checks),
+        *simple_table(["Corner", "Mode", "Base rows", "Base largest", "ECO rows", "ECO largest"], checks), "",
         "Transitions at the clock pins, with the budget driver, in ps:",
         "",
-        *table(["Corner", "Revision", "``core_clk``", "``ring_clk``"], transitions),
+        *simple_table(["Corner", "Revision", "``core_clk``", "``ring_clk``"], transitions), "",
         "Insertion delay from the clock pin in the views, rising edge, min to max, in ps:",
         "",
-        *table(["Clock", "Revision", "SS", "TT", "FF"], delays),
+        *simple_table(["Clock", "Revision", "SS", "TT", "FF"], delays), "",
     ]
     with open(args.out, "w") as handle:
         handle.write("\n".join(text))
