@@ -239,6 +239,12 @@ against R15's ECO's 31.4 ps; what is left over 1 ps is the flag flops'
 load on the clock leaves (``ingress_ready``'s clock to output +5.8 ps at
 SS, as in R15). E4b's views were not committed or handed off.
 
+``runs/e4b_eco_unit_map.png`` is E4b's final database by unit, written
+by ``make eco-unit-map`` in E4b's checkout at 18:50: its 70 added cells
+(magenta: 68 from the patch and the slew repair's two buffers), no
+resized cells, the base's 315 slot-loop registers (white) and the four
+flag flops (green rings).
+
 
 The integration notes' tables
 -----------------------------
