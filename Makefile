@@ -11,6 +11,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/metal.mk
 
 .PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin hold-census power-groups eco-room eco-rtl eco-bench clean
 
@@ -131,7 +132,8 @@ trace-netlist:
 	$(PYTHON) scripts/compare_trace.py --netlist $(ORFS_RESULTS)/6_final.v --build-dir build/trace/final
 
 ci: lint integration-table-check model-test xcheck xcheck-selftest trace-compare depth-trace mutant-proofs mutant-proofs-selftest function ci-place early \
-  eco-function eco-bench-selftest eco-depth eco-trace eco-xcheck eco-xcheck-selftest eco-mutant-proofs eco-mutant-proofs-selftest
+  eco-function eco-bench-selftest eco-depth eco-trace eco-xcheck eco-xcheck-selftest eco-mutant-proofs eco-mutant-proofs-selftest \
+  metal-function metal-bench-selftest metal-trace metal-xcheck metal-xcheck-selftest metal-proof metal-proof-selftest
 
 clean:
 	rm -rf build/*

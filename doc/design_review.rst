@@ -367,3 +367,47 @@ its rebuild on this flow's machine.
        ``runs/r15_eco_unit_map.png``, 83 added and 0 resized cells. The
        script stops on a patch list that names a cell the database
        lacks.
+
+Fifth round, the release 1.2 plan
+---------------------------------
+
+These cases come from a review of the plan for spare cells and the
+metal-only counter-clear revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R5-7
+     - A write to ``REFUSED_COUNT`` can't come at the edge of a refused
+       write, because the refused event is itself a write to ``ACT`` or
+       the pending table and the register bus carries one access an edge.
+       A clear rule for it would be an unreachable branch whose bench
+       cases could not be written.
+     - serious
+     - The rule covers nine counters, ``MALFORMED_COUNT`` and each
+       stream's ``DROP_COUNT`` and ``UNDERFLOW_COUNT``. The interface
+       says why ``REFUSED_COUNT`` keeps its rule.
+     - ``metal_counter_clear``: each of the nine counters cleared alone,
+       with its event, and twice in consecutive accesses, read back
+       against the model. ``make metal-proof``: the rule on the nine
+       counters, and no refused write at the edge of a write to
+       ``REFUSED_COUNT``.
+   * - R5-8
+     - A clear with the event at 0xFFFF needs 65,535 events first. A
+       bench run holds at most 8,192 ring words and 65,536 lane
+       transfers, so no run saturates ``UNDERFLOW_COUNT``, and the other
+       counters would fit one a run against twelve runs a level.
+     - serious
+     - A formal proof on the patched units covers saturation, and bench
+       runs cover the short cases within the revision's twelve runs.
+     - ``make metal-proof``: k-induction on the patched ``mst_ingress``
+       and ``mst_slot_allocator`` from any register values, with a cover
+       of the clear at 0xFFFF on each counter. ``make
+       metal-proof-selftest``: the same proof fails on the base's units.
+       Both in CI.

@@ -186,7 +186,8 @@ Case                                                  Outcome
 ``PENDING_TABLE`` or ``ACT`` write at the swap edge   refused: the change is still armed before that edge
 ``PENDING_TABLE`` write one edge after the swap       taken into the pending table
 ``ACT`` write while armed                             refused and counted; the armed change goes on unchanged
-counter clear at an edge at which it also counts      the counter is 0 after the edge
+counter clear at an edge at which it also counts      the counter is 0 after the edge (1 in the counter-clear
+                                                      revision, below)
 ``MVID`` write at an edge at which the loop updates   the written value wins
 refill of an entry whose last slot is stalled         not possible: the entry returns only after the FIFO-read
                                                       stage has captured its last four bytes
@@ -237,3 +238,31 @@ table swap in which a held stream loses its last slot     the flush ends the hol
 core reset while a stream is held                         the hold ends with the reset
 ring reset while a stream is held                         no effect on the hold
 ========================================================  ===========================================================
+
+Counter-clear revision
+----------------------
+
+The counter-clear revision has the same ports, registers and symbols as
+the base revision. Only the value that a clear leaves in a counter whose
+own event comes at the same edge differs. A write to ``MALFORMED_COUNT``,
+``DROP_COUNT`` or ``UNDERFLOW_COUNT`` then keeps that event, so no event
+is lost to a clear. The specification's section on the counter-clear
+revision gives the rule edge by edge.
+
+==============================================  ===========================================================
+Case in the counter-clear revision              Outcome
+==============================================  ===========================================================
+clear of ``MALFORMED_COUNT``, ``DROP_COUNT``    the counter is 1 after the edge, from any value, 0xFFFF
+or ``UNDERFLOW_COUNT`` at an edge at which it   included
+also counts
+the same clear at an edge without its event     the counter is 0 after the edge
+the same clear at the edge of another           that counter counts as usual, and the cleared one is 0
+counter's event
+clears in consecutive accesses                  each leaves 1 or 0 by the event at its own edge
+clear of ``REFUSED_COUNT``                      0 after the edge, as in the base revision
+==============================================  ===========================================================
+
+``REFUSED_COUNT`` keeps the base revision's rule because its event and
+its clear never meet. The event is a refused write to ``ACT`` or
+``PENDING_TABLE``, the clear is a write to ``REFUSED_COUNT`` itself, and
+the register bus carries one access an edge.

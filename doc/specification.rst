@@ -827,6 +827,106 @@ lane trace of an ECO netlist (``ECO_TRACE_NETLIST``) with that of the
 patched RTL on ``eco_workload``, and ``make eco-xcheck`` runs the
 four-state reset check on the patched RTL.
 
+Counter-clear revision
+----------------------
+
+The counter-clear revision (``mst_metal``) keeps an event that comes at
+the edge at which its counter is cleared. In the base revision a write
+that clears a counter wins over a count at the same edge, and the event
+is lost. In this revision such a write leaves the counter at 1, from any
+value, 0xFFFF included. The rule holds for ``MALFORMED_COUNT`` and for
+each stream's ``DROP_COUNT`` and ``UNDERFLOW_COUNT``, nine counters in
+all:
+
+==============================  ===================  ==========================
+Register write at the edge      Counter's own event  Counter after the edge
+==============================  ===================  ==========================
+to the counter's address        yes                  1
+to the counter's address        no                   0
+none                            yes                  one more, held at 0xFFFF
+none                            no                   unchanged
+==============================  ===================  ==========================
+
+The events are those of the base revision. A malformed or dropped packet
+counts at the edge that ends its header's P0 cycle (see Stage P0), and an
+underflow at the edge that ends the cycle of its decision (case 3b of Slot
+decision). Only the next state of bit 0 differs from the base revision,
+and only at an edge at which the write and the event meet.
+
+``REFUSED_COUNT`` keeps the base revision's rule. Its event is a refused
+write to ``ACT`` or the pending table, and its clear is a write to its own
+address. The register bus carries one access an edge, so the two never
+meet.
+
+The revision's RTL is the base RTL with ``eco/counter_clear.patch``
+applied, which changes the counters in ``mst_ingress`` and
+``mst_slot_allocator`` and nothing else. The underflow-hysteresis revision
+does not carry the change, and this revision does not carry the
+hysteresis. The revision is built on the base's routed database from its
+spare cells and rewiring in metal alone, with no cell added, removed,
+moved or resized and every layer above M5 unchanged.
+
+Verification of the counter-clear revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's switch ``clear_keeps_event`` gives the revision's behaviour,
+and with the switch off its traces are those of the base revision. The
+revision has its own twelve bench runs for sign-off:
+
+===================================  ==================================================================
+Run                                  Content
+===================================  ==================================================================
+``metal_counter_clear``              each of the nine counters read after two events, then cleared at
+                                     the edge of another counter's event, cleared with its own event,
+                                     cleared twice with its event in consecutive accesses, and cleared
+                                     with its event and then alone, each read back
+``metal_underflow``                  ``underflow``, one of whose clears of stream 3's
+                                     ``UNDERFLOW_COUNT`` meets an underflow, with the ring words of the
+                                     model with the rule
+``workload``, ``stalls``,            the base runs, in which no clear meets its counter's event
+``secondary``, ``ring_a``,
+``core_reset``, ``ring_reset``,
+``act``, ``noslot``, ``flush``,
+``clock_recovery``
+===================================  ==================================================================
+
+``ring_b`` also serves both revisions but is left out of sign-off's limit
+of twelve runs, because it repeats the accesses of ``ring_a`` at another
+phase of ``ring_clk``. In ``metal_counter_clear`` no stream owns a slot
+while the ingress counters are cleared, so every video packet is dropped,
+and each event is a one-beat packet placed so that its header is in stage
+P0 in the cycle before the write's edge. The allocator's counters are
+cleared later, while every stream owns slots with X.Y at its allocation
+and no data, so each slot decided for a stream is an underflow.
+``lane_ready`` is then high only in short windows that bring the slot
+counter to a slot of the wanted stream in the cycle before the write's
+edge.
+
+``make metal-bench-selftest`` runs ``metal_counter_clear`` and
+``metal_underflow`` on the base RTL, where each must fail at the first ring
+response that the base revision gives otherwise. The same stimulus with
+the base model's ring words must pass there, and every ring response that
+differs between the revisions is listed in
+``build/metal/ring_differences.txt``. The lane bus and the beats'
+acceptance are the same in both revisions.
+
+Saturation takes 65,535 events, and a bench run holds at most 8,192 ring
+words and 65,536 lane transfers, so no run can clear an
+``UNDERFLOW_COUNT`` at 0xFFFF. ``make metal-proof`` proves the rule on the
+patched ``mst_ingress`` and ``mst_slot_allocator`` instead, with every
+input free and every register starting from any value, for each of the
+nine counters. It also proves that a refused write never meets a write to
+``REFUSED_COUNT``, and covers a clear with the event from 0xFFFF on each
+counter. ``make metal-proof-selftest`` runs the same proof on the base's
+units, where it must fail on a clear with the event.
+
+``make metal-trace`` compares the revision's lane trace on the sustained
+workload with the base revision's recorded trace, which it must equal,
+because only ring responses change. ``make metal-trace-netlist`` does the
+same for a netlist of the revision (``METAL_TRACE_NETLIST``), and ``make
+metal-xcheck`` runs the four-state reset check on the patched RTL with
+the nine counters checked beside the control outputs.
+
 Verification
 ------------
 

@@ -520,8 +520,9 @@ WRAP_DRAIN_CYCLES = 16
 class ProbedModel(MstModel):
     """Reference model that also keeps the slot state that the checks below ask about."""
 
-    def __init__(self, prefetch_depth, probe_cycles=(), underflow_hysteresis=False):
-        super().__init__(prefetch_depth=prefetch_depth, underflow_hysteresis=underflow_hysteresis)
+    def __init__(self, prefetch_depth, probe_cycles=(), underflow_hysteresis=False, clear_keeps_event=False):
+        super().__init__(prefetch_depth=prefetch_depth, underflow_hysteresis=underflow_hysteresis,
+                         clear_keeps_event=clear_keeps_event)
         self.probe_cycles = set(probe_cycles)
         self.probes = {}
         self.decisions = []
@@ -589,8 +590,11 @@ class Case:
     # ECO revision: cases get the prefix and the model's underflow hysteresis
     eco = False
 
+    # Counter-clear revision: cases get the prefix and the model's clear rule
+    metal = False
+
     def __init__(self, name, phase, cycles):
-        self.name = "eco_" + name if Case.eco else name
+        self.name = "eco_" + name if Case.eco else "metal_" + name if Case.metal else name
         self.phase = phase
         self.cycles = cycles
         self.traffic = Traffic()
@@ -604,6 +608,7 @@ class Case:
         self.ring_resets = []
         self.probe_cycles = []
         self.hysteresis = Case.eco
+        self.clear_keeps_event = Case.metal
 
     def stimulus(self):
         self.beats = self.traffic.beats()
@@ -617,7 +622,7 @@ class Case:
         if cycles is not None:
             stimulus["cycles"] = cycles
         started = time.time()
-        self.model = ProbedModel(depth, self.probe_cycles, self.hysteresis)
+        self.model = ProbedModel(depth, self.probe_cycles, self.hysteresis, self.clear_keeps_event)
         self.result = self.model.run(stimulus, ring_master=self.master)
         print(f"  {self.name}: model ran {stimulus['cycles']} cycles in {time.time() - started:.1f} s", flush=True)
         return self.result
@@ -635,7 +640,7 @@ class Case:
         end_ps = CORE_FIRST_EDGE_PS + (self.cycles - 1) * CORE_PERIOD_PS + CORE_PERIOD_PS // 2
         return (end_ps - self.phase - RING_PERIOD_PS // 2) // RING_PERIOD_PS
 
-    def write(self, depth=8):
+    def write(self, depth=8, folder=None):
         result = self.result
         accept = result["accept"]
         if any(cycle is None for cycle in accept) or len(accept) != len(self.beats):
@@ -649,7 +654,7 @@ class Case:
                   len(self.beats), len(ring_in), len(lane), len(ring_out), len(self.timestamps),
                   len(self.lane_ready), len(self.resets), depth]
 
-        folder = os.path.join(CASES, self.name)
+        folder = folder or os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
 
         def emit(filename, rows, digits):
@@ -1690,6 +1695,142 @@ def scenario_hysteresis(depth=8):
     return case
 
 
+# Counters whose clear the counter-clear revision changes, each with its
+# register and the event that counts it
+CLEARED_COUNTERS = ([("malformed", MALFORMED_COUNT, ("malformed", 0))]
+                    + [(f"drop{k}", stream_reg(k, DROP_COUNT), ("drop", k)) for k in range(4)]
+                    + [(f"underflow{k}", stream_reg(k, UNDERFLOW_COUNT), ("underflow", k)) for k in range(4)])
+
+# Accesses to each counter in order, and the event at each write's edge:
+# the counter's own, another counter's, or none
+CLEAR_STEPS = (("before", "r", None), ("alone", "w", "other"), ("after_alone", "r", None),
+               ("with_event", "w", "own"), ("after_event", "r", None),
+               ("first", "w", "own"), ("second", "w", "own"), ("after_both", "r", None),
+               ("third", "w", "own"), ("fourth", "w", None), ("after_pair", "r", None))
+CLEAR_READS = {"after_alone": 0, "after_event": 1, "after_both": 1, "after_pair": 0}
+
+# The allocator's counters are cleared from this cycle on, with the lane
+# stopped but for the pulses that decide the slots wanted
+UNDERFLOW_PHASE = 7000
+
+
+def neighbour_event(event):
+    kind, index = event
+    if kind == "malformed":
+        return ("drop", 1)
+    return (kind, (index + 1) % 4)
+
+
+def scenario_counter_clear(depth=8):
+    case = Case("counter_clear", 7450, 20000)
+    case.name = "metal_counter_clear"
+    case.clear_keeps_event = True
+
+    # Streams own interleaved slots, slot s going to stream (s - 1) mod 4.
+    # Their X.Y reaches the allocation, so with no data every slot decided
+    # for a stream is an underflow.
+    owners = {slot: (slot - 1) % 4 for slot in range(1, 64)}
+    streams = {stream: (63, 0xFFFF) for stream in range(4)}
+
+    # the ingress counters first, while no stream owns a slot and every video packet is dropped
+    case.ops = []
+    for name, address, event in CLEARED_COUNTERS:
+        if name == "underflow0":
+            case.ops += configure(owners, streams) + [wait_core(UNDERFLOW_PHASE)]
+        for step, kind, wanted in CLEAR_STEPS:
+            case.ops.append(rd(address, tag=f"{name}_{step}") if kind == "r" else wr(address, 0, tag=f"{name}_{step}"))
+
+    # find each access's edge, which neither the traffic nor the lane moves
+    case.lane_ready = [(0, 1)]
+    case.run(depth)
+    case.check_master_idle()
+    edges = {}
+    for name, address, event in CLEARED_COUNTERS:
+        found = [entry[0] for entry in case.result["accesses"] if entry[2] == address]
+        case.expect(len(found) == len(CLEAR_STEPS), f"{name}: {len(found)} accesses")
+        edges.update({(name, step): edge for (step, kind, wanted), edge in zip(CLEAR_STEPS, found)})
+    done = case.mark_core_cycle("config_done")
+    case.expect(done < UNDERFLOW_PHASE - 400, f"configuration ends in cycle {done}")
+    case.cycles = max(edges.values()) + 300
+
+    # events wanted: two of each counter before its first read, then at the writes
+    planned = []
+    for name, address, event in CLEARED_COUNTERS:
+        first = edges[(name, "before")]
+        planned += [(first - 40, event), (first - 20, event)]
+        for step, kind, wanted in CLEAR_STEPS:
+            if wanted == "own":
+                planned.append((edges[(name, step)], event))
+            elif wanted == "other":
+                planned.append((edges[(name, step)], neighbour_event(event)))
+    planned.sort()
+
+    # one-beat packets whose header is in P0 in the cycle before the edge
+    rng = random.Random(23)
+    for edge, (kind, index) in planned:
+        if kind == "malformed":
+            case.traffic.add(edge - 2, 0, 0, nonzero_bytes(rng, 12), note="malformed")
+        elif kind == "drop":
+            case.traffic.add(edge - 2, VIDEO, index, nonzero_bytes(rng, 12), note="dropped")
+
+    # From UNDERFLOW_PHASE - 100 on, lane_ready is high only in windows that
+    # end two cycles before a wanted underflow's edge, each as long as it
+    # takes to bring the slot counter to a slot of that stream
+    decided = [slot for cycle, slot, stream, due, avail, held in case.model.slots_decided if cycle < UNDERFLOW_PHASE - 99]
+    slot = (decided[-1] + 1) % 64
+    levels = [1] * (UNDERFLOW_PHASE - 100) + [0] * (case.cycles - UNDERFLOW_PHASE + 100)
+    window_end = UNDERFLOW_PHASE - 100
+    for edge, (kind, index) in planned:
+        if kind != "underflow":
+            continue
+        length = 1
+        while slot == 0 or owners[slot] != index:
+            slot = (slot + 1) % 64
+            length += 1
+        case.expect(edge - 1 - length > window_end, f"the lane window for the underflow at edge {edge} meets the one before")
+        for cycle in range(edge - 1 - length, edge - 1):
+            levels[cycle] = 1
+        window_end = edge - 2
+        slot = (slot + 1) % 64
+    case.lane_ready = levels_to_changes(levels)
+    case.run(depth)
+    case.check_master_idle()
+
+    # each write meets exactly the events planned at its edge
+    met = {(cycle + 1, ("malformed", 0)) for cycle in case.result["malformed"]}
+    met |= {(cycle + 1, ("drop", stream)) for cycle, stream in case.result["drops"]}
+    met |= {(cycle + 1, ("underflow", stream)) for cycle, stream in case.result["underflows"]}
+    wanted_at = {}
+    for edge, event in planned:
+        wanted_at.setdefault(edge, set()).add(event)
+    for name, address, event in CLEARED_COUNTERS:
+        for step, kind, wanted in CLEAR_STEPS:
+            if kind == "w":
+                edge = edges[(name, step)]
+                found = {found for at, found in met if at == edge}
+                case.expect(found == wanted_at.get(edge, set()), f"{name} {step}: events {sorted(found)} at the write's edge {edge}")
+
+    # reads after the clears
+    reads = {}
+    for name, address, event in CLEARED_COUNTERS:
+        reads[name] = [case.ring_done(f"{name}_{step}") for step, kind, wanted in CLEAR_STEPS if kind == "r"]
+        case.expect(reads[name][0] >= 2, f"{name} reads {reads[name][0]} before its clears")
+        for step, value in CLEAR_READS.items():
+            case.expect(case.ring_done(f"{name}_{step}") == value, f"{name} reads {case.ring_done(f'{name}_{step}')} {step}")
+
+    # the base revision's clear loses the events, so two reads of each counter differ
+    base_master = RingMaster(case.phase, case.ops)
+    base = MstModel(depth).run(case.stimulus(), ring_master=base_master)
+    for name, address, event in CLEARED_COUNTERS:
+        for step in ("after_event", "after_both"):
+            case.expect(base_master.result(f"{name}_{step}")["data"] == 0, f"{name} reads {step} in the base revision")
+    differ = [(cycle, word) for cycle, word in case.result["ring_out"] if (cycle, word) not in base["ring_out"]]
+    case.expect(len(differ) == 2 * len(CLEARED_COUNTERS), f"{len(differ)} ring words differ from the base revision's")
+    print(f"  counter_clear: {len(planned)} events placed, reads {reads}, {len(differ)} ring words differ from the base "
+          f"revision's", flush=True)
+    return case
+
+
 SCENARIOS = {
     "workload": scenario_workload,
     "stalls": scenario_stalls,
@@ -1704,12 +1845,20 @@ SCENARIOS = {
     "underflow": scenario_underflow,
     "clock_recovery": scenario_clock_recovery,
     "hysteresis": scenario_hysteresis,
+    "counter_clear": scenario_counter_clear,
 }
 
 
 # Runs whose lane trace the underflow hysteresis changes, which the ECO
 # revision repeats with the model's hysteresis on as eco_NAME
 ECO_VERSIONS = ("workload", "stalls", "secondary", "ring_a", "ring_b", "core_reset", "ring_reset", "act", "flush", "underflow")
+
+
+# Runs whose ring words the counter-clear rule changes, which the
+# counter-clear revision repeats with the model's rule on as metal_NAME,
+# and the revision's own runs, which always have the rule on
+METAL_VERSIONS = ("underflow",)
+METAL_RUNS = ("counter_clear",)
 
 
 def check_eco_depth(names):
@@ -1741,7 +1890,12 @@ def main():
     parser.add_argument("--eco", action="store_true",
                         help="generate the ECO revision's eco_NAME versions of the runs whose trace the hysteresis changes, "
                              "or with --check-depth, check those and hysteresis at depths 4 and 12")
+    parser.add_argument("--metal", action="store_true",
+                        help="generate the counter-clear revision's metal_NAME versions of the runs whose ring words "
+                             "its clear rule changes, and counter_clear")
     args = parser.parse_args()
+    if args.eco and args.metal:
+        parser.error("--eco and --metal name different revisions")
 
     if args.check_depth and args.eco:
         return check_eco_depth(args.runs or list(ECO_VERSIONS) + ["hysteresis"])
@@ -1768,22 +1922,31 @@ def main():
                      "hysteresis and the eco_NAME runs of the ECO revision are generated with the\n"
                      "model's underflow hysteresis on, so they pass only on the RTL with\n"
                      "eco/underflow_hysteresis.patch applied.\n")
-    # every run of both revisions by default
+    # every run of every revision by default
+    revision = "eco" if args.eco else "metal" if args.metal else ""
+    versions = {"eco": ECO_VERSIONS, "metal": METAL_VERSIONS}
     if args.runs:
-        runs = [(name, args.eco) for name in args.runs]
-    elif args.eco:
-        runs = [(name, True) for name in ECO_VERSIONS]
+        runs = [(name, revision) for name in args.runs]
+    elif revision == "metal":
+        runs = [(name, revision) for name in METAL_VERSIONS + METAL_RUNS]
+    elif revision:
+        runs = [(name, revision) for name in versions[revision]]
     else:
-        runs = [(name, False) for name in SCENARIOS] + [(name, True) for name in ECO_VERSIONS]
-    for name, eco in runs:
-        if eco and name not in ECO_VERSIONS:
-            print(f"{name} has no ECO version; its base run serves both revisions")
+        runs = [(name, "") for name in SCENARIOS] + [(name, "eco") for name in ECO_VERSIONS]
+        runs += [(name, "metal") for name in METAL_VERSIONS]
+    for name, revision in runs:
+        if revision == "metal" and name in METAL_RUNS:
+            revision = ""
+        if revision and name not in versions[revision]:
+            print(f"{name} has no {revision} version; its base run serves the revision")
             return 1
-        Case.eco = eco
-        print(f"generating {'eco_' if eco else ''}{name}", flush=True)
+        Case.eco = revision == "eco"
+        Case.metal = revision == "metal"
+        print(f"generating {revision + '_' if revision else ''}{name}", flush=True)
         case = SCENARIOS[name](args.depth)
         case.write(args.depth)
     Case.eco = False
+    Case.metal = False
     return 0
 
 

@@ -207,11 +207,12 @@ class RingScript:
 
 
 class MstModel:
-    def __init__(self, prefetch_depth=8, underflow_hysteresis=False):
+    def __init__(self, prefetch_depth=8, underflow_hysteresis=False, clear_keeps_event=False):
         if not 4 <= prefetch_depth <= 12:
             raise ValueError("PREFETCH_DEPTH must be 4 to 12")
         self.prefetch_depth = prefetch_depth
         self.underflow_hysteresis = underflow_hysteresis
+        self.clear_keeps_event = clear_keeps_event
 
     # core state
 
@@ -940,7 +941,7 @@ class MstModel:
             else:
                 result = (STATUS_DONE, value)
         elif operation == 1:
-            status, write_action = self._register_write(address, data)
+            status, write_action = self._register_write(address, data, cycle)
             result = (status, data)
         else:
             result = (STATUS_ERROR, data)
@@ -996,7 +997,11 @@ class MstModel:
             return st.fill & 0xFFF
         return None
 
-    def _register_write(self, address, data):
+    def _count_after_clear(self, events, event):
+        # The write runs after the cycle's events, so a count at this edge is the last one listed
+        return 1 if self.clear_keeps_event and events and events[-1] == event else 0
+
+    def _register_write(self, address, data, cycle):
         if address in (0x00, 0x01) or 0x20 <= address <= 0x2F:
             return STATUS_ERROR, None
         if address == 0x02 or 0x10 <= address <= 0x1F:
@@ -1019,7 +1024,7 @@ class MstModel:
         if address == 0x03:
             return STATUS_DONE, lambda: setattr(self, "refused_count", 0)
         if address == 0x04:
-            return STATUS_DONE, lambda: setattr(self, "malformed_count", 0)
+            return STATUS_DONE, lambda: setattr(self, "malformed_count", self._count_after_clear(self.malformed, cycle))
         if 0x40 <= address <= 0x7F and (address & 15) < 8:
             st = self.streams[(address - 0x40) >> 4]
             offset = address & 15
@@ -1032,8 +1037,8 @@ class MstModel:
                     st.mvid_set = True
                 return STATUS_DONE, write_mvid
             if offset == 5:
-                return STATUS_DONE, lambda: setattr(st, "underflow_count", 0)
+                return STATUS_DONE, lambda: setattr(st, "underflow_count", self._count_after_clear(self.underflows, (cycle, st.index)))
             if offset == 6:
-                return STATUS_DONE, lambda: setattr(st, "drop_count", 0)
+                return STATUS_DONE, lambda: setattr(st, "drop_count", self._count_after_clear(self.drops, (cycle, st.index)))
             return STATUS_ERROR, None
         return STATUS_ERROR, None

@@ -293,6 +293,128 @@ def test_underflow_hysteresis():
     check(not model.streams[0].held, "hold survives the flush")
 
 
+# counter clears
+
+CLEARED_COUNTERS = {"malformed": 0x04, "drop": 0x56, "underflow": 0x65}
+
+# Another counter's event placed at the edge of a clear
+NEIGHBOUR_EVENTS = {"malformed": "drop0", "drop": "drop0", "underflow": "malformed"}
+
+
+class SaturatedModel(MstModel):
+    """Model whose counters leave every core reset at 0xFFFF."""
+
+    def _core_clear(self):
+        super()._core_clear()
+        self.malformed_count = 0xFFFF
+        for st in self.streams:
+            st.drop_count = 0xFFFF
+            st.underflow_count = 0xFFFF
+
+
+def event_beats(kind, edge):
+    # a one-beat packet whose header is in P0 in the cycle before the edge
+    if kind == "malformed":
+        return packet_beats(0, 0, bytes(12), earliest=edge - 2)
+    stream = 0 if kind == "drop0" else 1
+    return packet_beats(1, stream, bytes(12), earliest=edge - 2)
+
+
+def clear_run(counter, events, switch, neighbour=(), saturated=False):
+    """Clears of one counter in consecutive accesses, then a read of it.
+
+    events[i] gives write i the counter's own event at its edge, and the
+    writes listed in neighbour get another counter's event there. Stream 2
+    owns every slot with X.Y at its allocation and gets no data, so each
+    of its decisions is an underflow. Streams 0 and 1 own no slot, so
+    their packets are dropped.
+    """
+    address = CLEARED_COUNTERS[counter]
+    accesses = configure(lambda entry: 2, [(2, 63, 65535)])
+    accesses += [("w", address, 0, 260)] + [("w", address, 0)] * (len(events) - 1) + [("r", address, 0)]
+
+    # find the write edges, which neither traffic nor the lane moves
+    probe = MstModel().run(stimulus(4000), RingScript(accesses, start=2))
+    edges = [entry[0] for entry in probe["accesses"] if entry[1] == 1 and entry[2] == address]
+    check(len(edges) == len(events) and probe["swaps"] and probe["swaps"][0] < edges[0] - 100, "writes %s" % edges)
+
+    # two events of the counter ahead of the first clear, then the planned ones
+    own = {"malformed": "malformed", "drop": "drop1", "underflow": "underflow"}[counter]
+    warm = [edges[0] - 40, edges[0] - 20]
+    planned = [(edge, own) for edge, wanted in zip(edges, events) if wanted]
+    planned += [(edges[index], NEIGHBOUR_EVENTS[counter]) for index in neighbour]
+    beats = []
+    pulses = []
+    for edge, kind in sorted([(edge, own) for edge in warm] + planned):
+        if kind == "underflow":
+            pulses.append(edge - 2)
+        else:
+            beats += event_beats(kind, edge)
+
+    # the lane advances only in the cycle after a pulse, so each pulse decides one slot
+    def run(model, extra):
+        ready = sorted(set(pulses) | set(extra))
+        levels = [(0, 1), (edges[0] - 200, 0)]
+        for cycle in ready:
+            levels += [(cycle, 1), (cycle + 1, 0)]
+        master = RingScript(accesses, start=2)
+        result = model.run(stimulus(edges[-1] + 300, beats=beats, lane_ready=levels), master)
+        return result, master
+
+    # step the slot counter past a header that would fall on a pulse
+    extra = []
+    for attempt in range(3):
+        result, master = run(MstModel(), extra)
+        missed = [cycle for cycle in pulses if (cycle + 1, 2) not in result["underflows"]]
+        if not missed:
+            break
+        extra.append(missed[0] - 30)
+    check(not missed, "pulses in cycles %s decide no underflow" % missed)
+
+    # check that each write meets exactly the events planned for it
+    found = {(cycle + 1, "malformed") for cycle in result["malformed"]}
+    found |= {(cycle + 1, "drop%d" % stream) for cycle, stream in result["drops"]}
+    found |= {(cycle + 1, "underflow") for cycle, stream in result["underflows"] if stream == 2}
+    for edge in edges:
+        met = sorted(kind for at, kind in found if at == edge)
+        wanted = sorted(kind for at, kind in planned if at == edge)
+        check(met == wanted, "write at edge %d meets %s, planned %s" % (edge, met, wanted))
+
+    model = (SaturatedModel if saturated else MstModel)(clear_keeps_event=switch)
+    result, master = run(model, extra)
+    check([entry["status"] for entry in master.log[-len(events) - 1:]] == [STATUS_DONE] * (len(events) + 1), "statuses")
+    return master.log[-1]["value"]
+
+
+def test_counter_clear_with_event():
+    # the revision keeps the event and leaves 1, from 0xFFFF too, while the base clears to 0
+    for counter in CLEARED_COUNTERS:
+        for saturated in (False, True):
+            value = clear_run(counter, [True], True, saturated=saturated)
+            check(value == 1, "%s, saturated %s: %d after a clear with its event" % (counter, saturated, value))
+            value = clear_run(counter, [True], False, saturated=saturated)
+            check(value == 0, "%s, saturated %s: %d after a clear with its event, base rule" % (counter, saturated, value))
+
+
+def test_counter_clear_alone():
+    # a clear without the counter's own event leaves 0, also when another counter counts at that edge
+    for counter in CLEARED_COUNTERS:
+        for saturated in (False, True):
+            for switch in (True, False):
+                value = clear_run(counter, [False], switch, neighbour=[0], saturated=saturated)
+                check(value == 0, "%s, saturated %s, switch %s: %d after a clear alone" % (counter, saturated, switch, value))
+
+
+def test_counter_back_to_back_clears():
+    # the second of two clears in consecutive accesses sets the count again, whatever the first left
+    for counter in CLEARED_COUNTERS:
+        for events, revision, base in (([True, True], 1, 0), ([True, False], 0, 0), ([False, True], 1, 0)):
+            value = clear_run(counter, events, True)
+            check(value == revision, "%s, events %s: %d after back-to-back clears" % (counter, events, value))
+            value = clear_run(counter, events, False)
+            check(value == base, "%s, events %s: %d after back-to-back clears, base rule" % (counter, events, value))
+
+
 def test_act_timing():
     # ACT done at the edge that ends slot 1: slot 2 is the first armed decision, MTPs n+1..n+4 carry ACT
     # and slot 1 of MTP n+5 is the first decided from the new table, 319 slots after slot 2
