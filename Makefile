@@ -13,7 +13,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
 
-.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin hold-census power-groups eco-room eco-rtl eco-bench clean
+.PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin hold-census power-groups eco-room spare-check spare-check-selftest eco-rtl eco-bench clean
 
 # RTL lint, every warning fatal
 lint:
@@ -125,7 +125,8 @@ signoff:
 	test $$eco_status = 0 || { echo "signoff: the ECO revision failed, see $(ECO_LOG)"; status=1; }; \
 	exit $$status
 
-own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-compare trace-netlist depth-trace slot-margin eco-room
+own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-compare trace-netlist depth-trace slot-margin eco-room \
+  spare-check spare-check-selftest
 
 # Lane trace of the final netlist against the recorded one
 trace-netlist:
@@ -356,6 +357,27 @@ ECO_ROOM_MARGIN_UM ?= 5
 
 eco-room:
 	openroad -python -no_splash -exit scripts/eco_room.py $(ECO_ROOM_ODB) --margin $(ECO_ROOM_MARGIN_UM)
+
+# Spare-cell islands: distance from every register to a complete island,
+# area, count, ties and dont_touch, and on the base every spare unused
+SPARE_CHECK_ODB ?= $(ORFS_RESULTS)/6_final.odb
+SPARE_CHECK_OPTIONS ?= --unused
+SPARE_CHECK_DIR ?= build/spare_check
+
+spare-check:
+	mkdir -p $(SPARE_CHECK_DIR)
+	openroad -python -no_splash -exit scripts/spare_check.py $(SPARE_CHECK_ODB) $(SPARE_CHECK_OPTIONS) \
+	  --out $(SPARE_CHECK_DIR)/spare_check.rst
+
+# The check must fail on altered copies of the database: a register left
+# with no complete island in reach, an island without its tielo, a gate
+# released from dont_touch and, on the base, a spare gate put to use
+spare-check-selftest:
+	mkdir -p $(SPARE_CHECK_DIR)
+	status=0; openroad -python -no_splash -exit scripts/spare_check.py $(SPARE_CHECK_ODB) $(SPARE_CHECK_OPTIONS) --selftest \
+	  > $(SPARE_CHECK_DIR)/selftest.log 2>&1 || status=1; \
+	cat $(SPARE_CHECK_DIR)/selftest.log; test $$status = 0
+	grep -q "^spare_check: selftest distance: check failed as it must: .* lies .* um from island" $(SPARE_CHECK_DIR)/selftest.log
 
 # RTL of the underflow-hysteresis ECO: the patch on a copy of the frozen RTL.
 # No fuzz is allowed, so that a patch that no longer fits stops the target.

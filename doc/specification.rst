@@ -682,6 +682,62 @@ of setup slack after routing, the slot allocator's region is placed at
 lower density, and the ECO script finds its cells and nets by query on the
 routed database.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries islands of spare cells, so that a late fix can be made
+in metal alone. Each island is a fixed mix of small gates with one tie-high
+and one tie-low cell, whose outputs hold every gate input. The gates and
+ties are ``dont_touch``. All spares are LVT, the flavor of most logic.
+
+=====================  ============  ===========  ==========================================
+Spare                  Plain island  Dense island  Used for
+=====================  ============  ===========  ==========================================
+``INVx1``              2             4            polarity of a tapped net or of a result
+``NAND2x1``            1             3            a clear or set term (two inputs)
+``NOR2x1``             1             2            a term of two active-low signals
+``AOI21x1``            1             2            a next state with a hold term
+``OAI21x1``            1             3            merging a new term into a next state
+``AOI22x1``            1             1            a two-way select, as a flag's set and hold
+``XOR2x1``             1             1            a toggle or a compare
+``BUFx2``              1             2            slew repair on a longer new net
+``HB1xp67``            1             2            hold repair on a new short path
+``SDFHx1``             0             2            a new register in the slot loop
+``TIEHIx1``            1             1            inputs of unused gates
+``TIELOx1``            1             1            inputs of unused gates and flops
+=====================  ============  ===========  ==========================================
+
+The mix follows the two fixes that the block is most likely to need. A
+counter's clear rule changes one next-state function, which is the old
+one merged with a term of the clear, the event and the reset: an
+``OAI21x1`` or ``AOI21x1`` with a ``NAND2x1`` or ``NOR2x1`` and
+inverters for the polarities that the netlist lacks, four to six gates a
+counter. A one-flop change in the slot loop, such as the hysteresis flag,
+needs a flop, a select of its set and hold (``AOI22x1``), a gate on the
+decision (``NAND2x1`` or ``OAI21x1``) and buffers or delay cells for the
+flop's scan and hold paths.
+
+Plain islands stand on a regular grid of 10 by 6 points over the core,
+about 17.5 by 18.2 um apart, so that every register lies within 15 um,
+centre to centre, of an island with one of each gate kind. A grid point
+over a macro moves to the nearest free rows, which puts its island into a
+macro channel, and is dropped when another island is nearer than half the
+pitch. Dense islands are added after global placement without the pins,
+where the registers of the slot allocator, its counters, the ingress
+counters and the ring node's register bus lie thickest. Over the slot
+allocator they are the room that this section keeps free beside the slot
+state. Ties and spare flops are placed then, with ``FIRM`` status, so the
+flops are stitched into the 16 scan chains like every other flop and are
+built into the ``core_clk`` tree. Spare flops are not ``dont_touch``,
+because a ``dont_touch`` flop stops the tree builder. The gates follow
+after global placement with the pins, because that stage removes buffers
+first and a spare buffer has no load.
+
+The spares take about 1% of the standard-cell area, 75 to 100 um2, and at
+most 1,000 cells, and the flow stops when the mix leaves that budget.
+``make spare-check`` measures the largest register-to-island distance, the
+spares by kind and island, and their area on the final database.
+
 Underflow-hysteresis revision
 -----------------------------
 

@@ -59,9 +59,9 @@ export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(MST_ROOT)/flow/layer_rc.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MST_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MST_ROOT)/flow/global_place_skip_io_hook.tcl
 export PRE_IO_PLACEMENT_TCL = $(MST_ROOT)/flow/pin_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(MST_ROOT)/flow/global_place_hook.tcl
 export POST_RESIZE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(MST_ROOT)/flow/connect_supplies.tcl
 export PRE_RESIZE_TCL = $(MST_ROOT)/flow/max_fanout.tcl

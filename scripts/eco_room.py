@@ -13,7 +13,8 @@ STATE = re.compile(r"^u_slot_allocator\.(acc|avail|read_entry|read_slot)\[(\d+)\
 STREAMS = 4
 UNIT = "u_slot_allocator."
 
-FREE, LOGIC, TAP, FILL = 0, 1, 2, 3
+FREE, LOGIC, TAP, FILL, SPARE = 0, 1, 2, 3, 4
+SPARE_NAME = re.compile(r"^spare_i\d{2,}_")
 
 
 def grown_box(insts, margin, core):
@@ -28,7 +29,10 @@ def inside(cell, box):
     return box.xMin() <= cell.xMin() and cell.xMax() <= box.xMax() and box.yMin() <= cell.yMin() and cell.yMax() <= box.yMax()
 
 
-def kind_of(master):
+def kind_of(inst):
+    if SPARE_NAME.match(inst.getName()):
+        return SPARE
+    master = inst.getMaster()
     kind = str(master.getType())
     if kind == "CORE_SPACER":
         return FILL
@@ -38,7 +42,7 @@ def kind_of(master):
 
 
 def room(block, box, cell_sites):
-    """Site use of the rows that lie wholly inside box, and the cells of cell_sites that fit"""
+    """Site use of the rows that lie wholly inside box, the cells of cell_sites that fit, and the spares"""
     rows = []
     for row in block.getRows():
         bounds = row.getBBox()
@@ -51,6 +55,7 @@ def room(block, box, cell_sites):
         if last > first:
             rows.append((bounds, step, first, [FREE] * (last - first)))
     logic_areas = []
+    spare_areas = []
 
     # Mark the sites under every cell
     for inst in block.getInsts():
@@ -60,9 +65,11 @@ def room(block, box, cell_sites):
         cell = inst.getBBox()
         if cell.xMax() <= box.xMin() or cell.xMin() >= box.xMax() or cell.yMax() <= box.yMin() or cell.yMin() >= box.yMax():
             continue
-        kind = kind_of(master)
+        kind = kind_of(inst)
         if kind == LOGIC and inside(cell, box):
             logic_areas.append(master.getWidth() * master.getHeight())
+        if kind == SPARE and inside(cell, box):
+            spare_areas.append(master.getWidth() * master.getHeight())
         for bounds, step, first, sites in rows:
             if cell.yMax() <= bounds.yMin() or cell.yMin() >= bounds.yMax():
                 continue
@@ -71,8 +78,10 @@ def room(block, box, cell_sites):
             for index in range(start, end):
                 sites[index] = kind
 
-    # Count sites by use, and cells that fit in each free run
-    counts = {FREE: 0, LOGIC: 0, TAP: 0, FILL: 0}
+    # Count sites by use, and cells that fit in each free run. Spare sites
+    # end a run as logic sites do, because a placed ECO must leave the
+    # spares where they are for a metal-only revision.
+    counts = {FREE: 0, LOGIC: 0, TAP: 0, FILL: 0, SPARE: 0}
     fitting = 0
     for _, _, _, sites in rows:
         run = 0
@@ -84,7 +93,7 @@ def room(block, box, cell_sites):
                 fitting += run // cell_sites
                 run = 0
         fitting += run // cell_sites
-    return counts, fitting, logic_areas
+    return counts, fitting, logic_areas, spare_areas
 
 
 def main():
@@ -145,21 +154,30 @@ def main():
     print(f"eco_room: {'box':12s} {'x0':>8s} {'y0':>8s} {'x1':>8s} {'y1':>8s} {'sites':>7s} {'logic um2':>10s} "
           f"{'fill um2':>9s} {'tap um2':>8s} {'empty um2':>10s} {'free um2':>9s} {'fit':>5s} {'cell mean':>9s}")
     results = []
+    spares = []
     for label, box in boxes:
-        counts, fitting, logic_areas = room(block, box, cell_sites)
+        counts, fitting, logic_areas, spare_areas = room(block, box, cell_sites)
         total = sum(counts.values())
         free = counts[FREE] + counts[FILL]
         logic_mean = sum(logic_areas) / len(logic_areas) / square if logic_areas else 0.0
         results.append((label, total, free, fitting))
+        spares.append((label, free, counts[SPARE], len(spare_areas), sum(spare_areas) / square))
         print(f"eco_room: {label:12s} {box.xMin() / micron:8.3f} {box.yMin() / micron:8.3f} {box.xMax() / micron:8.3f} "
               f"{box.yMax() / micron:8.3f} {total:7d} {counts[LOGIC] * site_area / square:10.2f} "
               f"{counts[FILL] * site_area / square:9.2f} {counts[TAP] * site_area / square:8.2f} "
               f"{counts[FREE] * site_area / square:10.2f} {free * site_area / square:9.2f} {fitting:5d} {logic_mean:9.4f}")
 
+    # List the spare cells apart from the logic
+    print("eco_room: spare cells are counted apart from the logic; spares = spare cells wholly inside the box")
+    print(f"eco_room: {'box':12s} {'free sites':>10s} {'spare sites':>11s} {'spares':>6s} {'spare um2':>9s}")
+    for label, free, spare_sites, spare_count, spare_area in spares:
+        print(f"eco_room: {label:12s} {free:10d} {spare_sites:11d} {spare_count:6d} {spare_area:9.2f}")
+
     # Judge the box around all four streams
     label, total, free, fitting = results[0]
     print(f"eco_room: free area {free * site_area / square:.2f} um2 of {total * site_area / square:.2f} um2 "
           f"holds {fitting} cells of {cell_sites} sites without moving a logic cell (ECO adds up to {arguments.cells})")
+    print(f"eco_room: spare cells beside it {spares[0][3]}, {spares[0][4]:.2f} um2 on {spares[0][2]} sites")
     if total == 0:
         print("eco_room: FAIL: no row lies inside the box")
         return 1

@@ -12,6 +12,8 @@ import zlib
 
 import odb
 
+from spare_check import FLOP as SPARE_FLOP_KIND, Result, find_spares, mark_use
+
 # Colours by unit, first match wins. Flat synthesis keeps unit names on
 # registers and clock gates only, so most logic falls in the last group.
 UNITS = [
@@ -45,6 +47,13 @@ LOOP_NAME = re.compile(r"^u_slot_allocator\.(\w+)[\[$]")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 INSET_MARGIN_UM = 3.0
 GAP = 8
+
+# Spare overlay
+ISLAND = (255, 255, 255)
+SPARE_FLOP = (255, 0, 255)
+USED = (255, 255, 0)
+REROUTED = (0, 255, 0)
+ISLAND_PIXELS = 7
 
 
 def fail(text):
@@ -111,6 +120,17 @@ class Canvas:
                 distance = ((column + 0.5 - centre_x) ** 2 + (row + 0.5 - centre_y) ** 2) ** 0.5
                 if radius - 1.5 <= distance <= radius + 0.5 and 0 <= row < self.height and 0 <= column < self.width:
                     self.pixels[row * self.width + column] = colour
+
+    def line(self, start, end, colour):
+        """Straight line between two points of the die"""
+        (left, top), (right, bottom) = [(int((x - self.window.xMin()) * self.scale),
+                                         self.height - 1 - int((y - self.window.yMin()) * self.scale)) for x, y in (start, end)]
+        steps = max(abs(right - left), abs(bottom - top), 1)
+        for step in range(steps + 1):
+            column = left + (right - left) * step // steps
+            row = top + (bottom - top) * step // steps
+            if 0 <= row < self.height and 0 <= column < self.width:
+                self.pixels[row * self.width + column] = colour
 
     def marker(self, box, size, colour, filled):
         """Square of at least size pixels around a cell, with a dark rim"""
@@ -277,6 +297,87 @@ def overlay(canvas, loop, new_loop, resized, added, inset):
         canvas.ring(box, 14 if inset else 9, NEW_LOOP)
 
 
+# Spare lists
+
+def spare_islands(block):
+    result = Result()
+    islands = find_spares(block, result)
+    if result.failures:
+        fail(result.failures[0][2])
+    if not islands:
+        fail("the database holds no spare cell")
+    mark_use(islands, result)
+    return islands
+
+
+def read_nets(path, block):
+    if not os.path.isfile(path):
+        fail(f"{path} not found")
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names:
+        fail(f"{path} lists no net")
+    nets = {plain(net.getName()): net for net in block.getNets()}
+    missing = [name for name in names if plain(name) not in nets]
+    if missing:
+        fail(f"the database lacks {len(missing)} of the {len(names)} nets in {path}, the first {missing[0]}")
+    return [nets[plain(name)] for name in names]
+
+
+def wire_boxes(net):
+    """Boxes of a net's routed wire, empty when it is not routed"""
+    boxes = []
+    wire = net.getWire()
+    if wire is None:
+        return boxes
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            boxes.append(shape.shape.getBox())
+    return boxes
+
+
+def draw_net(canvas, net):
+    """Draw a net's wire, or lines from its driver to its loads while it is unrouted"""
+    boxes = wire_boxes(net)
+    for box in boxes:
+        canvas.fill(*canvas.span(box), REROUTED)
+    if boxes:
+        return "routed"
+    points = [iterm.getAvgXY() for iterm in net.getITerms()]
+    points = [(x, y) for found, x, y in points if found]
+    points += [((term.getBBox().xMin() + term.getBBox().xMax()) // 2, (term.getBBox().yMin() + term.getBBox().yMax()) // 2)
+               for term in net.getBTerms()]
+    driver = net.getFirstOutput()
+    if driver is not None and driver.getAvgXY()[0]:
+        origin = tuple(driver.getAvgXY()[1:])
+    elif points:
+        origin = points[0]
+    else:
+        return "without pins"
+    for point in points:
+        canvas.line(origin, point, REROUTED)
+    return "unrouted"
+
+
+def spare_overlay(canvas, islands, used_only, nets):
+    """Frame each island and mark its flops, or its used spares, and the given nets"""
+    spares = [spare for island in islands.values() for spare in island.cells]
+    for island in islands.values():
+        canvas.marker(odb.Rect(*island.box()), ISLAND_PIXELS, ISLAND, False)
+    states = {}
+    for net in nets:
+        state = draw_net(canvas, net)
+        states[state] = states.get(state, 0) + 1
+    marked = [spare for spare in spares if spare.use] if used_only else [spare for spare in spares if spare.kind == SPARE_FLOP_KIND]
+    for spare in marked:
+        canvas.marker(spare.inst.getBBox(), 6 if used_only else 4, USED if used_only else SPARE_FLOP, True)
+    return marked, states
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
@@ -285,9 +386,14 @@ def main():
     parser.add_argument("--patch", help="ECO patch folder with summary.txt and base.txt")
     parser.add_argument("--frozen", help="the ECO's frozen.toml")
     parser.add_argument("--loop-extra", nargs="*", default=[], help="slot-loop registers that the ECO adds")
+    parser.add_argument("--spares", action="store_true", help="frame the spare islands and mark the spare flops")
+    parser.add_argument("--rerouted", help="file of rerouted net names, one a line; marks them and the used spares")
     arguments = parser.parse_args()
     if (arguments.patch is None) != (arguments.frozen is None):
         fail("--patch and --frozen go together")
+    spare_map = arguments.spares or arguments.rerouted is not None
+    if spare_map and arguments.patch is not None:
+        fail("the spare overlay and the ECO overlay go on separate pictures")
     if arguments.patch is not None:
         for path in (os.path.join(arguments.patch, "summary.txt"), os.path.join(arguments.patch, "base.txt"), arguments.frozen):
             if not os.path.isfile(path):
@@ -304,9 +410,29 @@ def main():
     # Paint each cell's box in its unit's colour
     cells = [(inst, inst.getBBox()) for inst in block.getInsts() if not SKIPPED.match(inst.getMaster().getName())]
     canvas = Canvas(die, scale, width, height)
-    counts = paint_units(canvas, cells, 1 if arguments.patch is None else DIMMING)
+    counts = paint_units(canvas, cells, DIMMING if arguments.patch is not None or spare_map else 1)
     for unit, _, colour in UNITS + [("cells without a unit name", None, OTHER)]:
         print(f"unit_map: {unit:40s} rgb{colour} {counts.get(unit, 0)} instances")
+
+    # Mark the spares, and on a revised database the used ones and the rerouted nets
+    if spare_map:
+        islands = spare_islands(block)
+        nets = read_nets(arguments.rerouted, block) if arguments.rerouted is not None else []
+        print(f"unit_map: {sum(len(island.cells) for island in islands.values())} spare cells in {len(islands)} islands"
+              + (f", {len(nets)} rerouted nets from {arguments.rerouted}" if nets else ""))
+        marked, states = spare_overlay(canvas, islands, arguments.rerouted is not None, nets)
+        write_png(arguments.png, width, height, canvas.pixels)
+        print(f"unit_map: legend: unit colours as listed above, dimmed to {DIMMING:.0%} but the SRAMs")
+        print(f"unit_map: legend: white outlines, {len(islands)} spare islands around their cells' boxes")
+        if arguments.rerouted is None:
+            print(f"unit_map: legend: magenta squares, {len(marked)} spare flops")
+        else:
+            print(f"unit_map: legend: yellow squares, {len(marked)} used spares ({', '.join(spare.name for spare in marked)})")
+            print(f"unit_map: legend: green, {len(nets)} rerouted nets ("
+                  + ", ".join(f"{count} {state}" for state, count in sorted(states.items()))
+                  + "; an unrouted net is drawn from its driver to each pin)")
+        print(f"unit_map: wrote {arguments.png}, {width} x {height} pixels")
+        return
     if arguments.patch is None:
         write_png(arguments.png, width, height, canvas.pixels)
         print(f"unit_map: wrote {arguments.png}, {width} x {height} pixels")
