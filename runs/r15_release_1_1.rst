@@ -71,8 +71,11 @@ ECO sign-off (``report.json``)           12:38:15
 ``make signoff`` done                    12:39:08
 =======================================  ========
 
-Detailed routing took 2 h 2 min (R14: 1 h 39 min) in five passes with
-R14's markers (16,829, 1,884, 1,155, 7, 0).
+The target took 4 h 34 min (08:05 to 12:39), 2 h 45 min of it in the
+flow to the base's final database. The base's sign-off then ran beside
+the ECO layout, and the ECO's sign-off ran last. Detailed routing took
+2 h 2 min (R14: 1 h 39 min) in five passes with R14's markers (16,829,
+1,884, 1,155, 7, 0).
 
 The base's files equal R14's byte for byte: ``3_place.odb``
 ``411ac1aee20978d469bb1beaf282e3c3``, ``6_final.odb``

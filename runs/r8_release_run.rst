@@ -17,18 +17,18 @@ writes them again.
 Times
 -----
 
-=================================  ==========  ======================
-Step                               Ended       From the start
-=================================  ==========  ======================
-start of the target                04:05:36    0
-base synthesis                     04:08       3 min
-base global route                  04:50       45 min
-base final database                07:24       3 h 19 min
-base GDS                           about 07:30 3 h 25 min
-ECO synthesis and patch            about 07:39 3 h 34 min
-ECO layout (``make eco-layout``)   08:57:33    4 h 52 min
-ECO sign-off and own checks        09:20       5 h 15 min
-=================================  ==========  ======================
+=================================  ===========  ======================
+Step                               Ended        From the start
+=================================  ===========  ======================
+start of the target                04:05:36     0
+base synthesis                     04:08        3 min
+base global route                  04:50        45 min
+base final database                07:24        3 h 19 min
+base GDS                           about 07:30  3 h 25 min
+ECO synthesis and patch            about 07:39  3 h 34 min
+ECO layout (``make eco-layout``)   08:57:33     4 h 52 min
+ECO sign-off and own checks        09:20        5 h 15 min
+=================================  ===========  ======================
 
 The base's sign-off and ``make own-checks`` ran beside the ECO's layout,
 as the target is written.
@@ -83,6 +83,49 @@ routing violations, DRC                 0, 0                    0, 0
 
 ``record`` is not applicable in a run with ``--record``, which writes
 the row. The base's figures are R7's; the ECO's are E3d's.
+
+The worst setup path at SS was ``ingress_valid`` to
+``u_ingress.fifo_tail[112]`` on the base and ``u_slot_allocator.xy[1]``
+to ``avail[0]`` on the ECO. The port-register figure covers 403 port
+registers at SS. The flow ran on its 8 threads beside the 7 sign-off
+jobs. ``runs/signoff.csv`` held R8's rows until run R15 of release 1.1
+wrote it again.
+
+Release 1.0 against its targets
+-------------------------------
+
+This table gives release 1.0's figures for the specification's targets
+that the table above and the own checks below do not cover. Record R9
+gives the data slew, the VDD drop, the SLVT share, the equivalence
+counts and the decks. The coverage and power that differ from R6's come from the
+bench of ``3d8c5c1`` (records B3 and R7).
+
+==============================  ==============================  ==============================  ======  ==============================  ======
+Target                          Specification                   Base revision                   Run     ECO revision                    Run
+==============================  ==============================  ==============================  ======  ==============================  ======
+port budgets                    400, 400, 550, 4000 ps          met in both modes at every      R8      met                             R8
+                                (ingress, timestamp, lane,      corner
+                                ring)
+SRAM power                      3 mW per 128x64, 2 mW per       32.0 mW (the specification's    R8      32.0 mW                         R8
+                                64x64 (32 mW)                   estimates)
+outline                         die 20,340 to 20,350 um2,       die 179.01 x 113.67 um          R8      unchanged                       R8
+                                fixed at RTL freeze             (20,348 um2)
+routing                         no violation                    0 after 4 passes                R8      0 (E3a and E3b, held wires      R8
+                                                                                                        only: 72 and 105)
+DRC and LVS                     no class beyond a stock         pass (R8), and pass on three    R8, R6  pass (E3a failed on 10          R8
+                                block's                         further draws of windows (R6)           corner-to-corner spacings and
+                                                                                                        4 shorts)
+equivalence                     netlist against RTL             pass                            R8      pass against the patched        R8
+                                                                                                        RTL's netlist
+frozen base                     the rest of the netlist, tree,  not applicable                          pass                            R8
+                                macros and pins
+gate-level simulation           every run from random and       24 of 24                        R8      24 of 24                        R8
+                                all-ones starts
+throughput, sustained workload  1000 slots per 1000 ready       1000                            R8      1000                            R8
+                                cycles
+decision to lane bus            at most 4 cycles                4, checked against the model    R8      4 on RTL                        E1
+                                                                in every run
+==============================  ==============================  ==============================  ======  ==============================  ======
 
 Own checks
 ----------
