@@ -12,6 +12,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
+include flow/metal_eco.mk
 
 .PHONY: ci lint model-test cases bench function xcheck xcheck-selftest trace-compare depth-trace early signoff own-checks trace-netlist scan scan-selftest mutant-proofs mutant-proofs-selftest views picture unit-map slot-margin hold-census power-groups eco-room spare-check spare-check-selftest eco-rtl eco-bench clean
 
@@ -100,29 +101,37 @@ depth-trace:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# Both revisions from a clean checkout: the base flow to GDS, then the
-# base's sign-off and own checks beside the ECO's layout and bench on the
-# base's final database, then the ECO's sign-off and own checks. The ECO's
-# sign-off starts after the base's, so that two runs never record into
-# runs/signoff.csv at once. Each check runs even when another fails, and
-# any failure fails the target. The ECO's output goes to ECO_LOG and is
-# shown at the end.
+# All three levels from a clean checkout: the base flow to GDS, then the
+# base's sign-off and own checks beside the two revisions' layouts and
+# benches on the base's final database, then the revisions' sign-offs and
+# own checks. The sign-offs run one after the other, base, ECO, metal, so
+# that two runs never record into runs/signoff.csv at once. Each check runs
+# even when another fails, and any failure fails the target. Each
+# revision's output goes to its log and is shown at the end.
 ECO_LOG ?= build/eco_signoff.log
+METAL_LOG ?= build/metal_signoff.log
 BASE_SIGNED = build/.base_signoff_done
+ECO_SIGNED = build/.eco_signoff_done
 
 signoff:
 	$(MAKE) -f flow/flow.mk finish
-	rm -f $(BASE_SIGNED)
+	rm -f $(BASE_SIGNED) $(ECO_SIGNED)
 	status=0; \
-	( $(MAKE) eco-layout eco-bench && \
-	  while [ ! -e $(BASE_SIGNED) ]; do sleep 10; done && \
-	  $(MAKE) -k eco-signoff-run ) > $(ECO_LOG) 2>&1 & eco=$$!; \
+	( ( $(MAKE) eco-layout eco-bench && \
+	    while [ ! -e $(BASE_SIGNED) ]; do sleep 10; done && \
+	    $(MAKE) -k eco-signoff-run ); eco_result=$$?; touch $(ECO_SIGNED); exit $$eco_result ) > $(ECO_LOG) 2>&1 & eco=$$!; \
+	( $(MAKE) metal-layout metal-design && \
+	  while [ ! -e $(ECO_SIGNED) ]; do sleep 10; done && \
+	  $(MAKE) -k metal-signoff-run ) > $(METAL_LOG) 2>&1 & metal=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/mst || status=1; \
 	touch $(BASE_SIGNED); \
 	$(MAKE) -k own-checks || status=1; \
 	eco_status=0; wait $$eco || eco_status=1; \
+	metal_status=0; wait $$metal || metal_status=1; \
 	echo "signoff: ECO revision (from $(ECO_LOG))"; cat $(ECO_LOG); \
+	echo "signoff: metal revision (from $(METAL_LOG))"; cat $(METAL_LOG); \
 	test $$eco_status = 0 || { echo "signoff: the ECO revision failed, see $(ECO_LOG)"; status=1; }; \
+	test $$metal_status = 0 || { echo "signoff: the metal revision failed, see $(METAL_LOG)"; status=1; }; \
 	exit $$status
 
 own-checks: xcheck scan scan-selftest check-final check-final-selftest trace-compare trace-netlist depth-trace slot-margin eco-room \

@@ -383,6 +383,51 @@ metal-only counter-clear revision.
      - Severity
      - Fix, or reason for none
      - Test or run
+   * - R5-1
+     - A checkout after ``9a80b12`` builds an underflow-hysteresis
+       revision that no release has signed off, and release 1.1's ECO
+       database would not pass that checkout's frozen check.
+     - serious
+     - The hysteresis revision is rebuilt by the committed ECO scripts,
+       with no hand edit, on the release 1.2 base, and signed off in the
+       release run.
+     - ``make signoff`` at the release 1.2 commit: ``SIGNOFF PASS
+       mst_eco``. Not run yet.
+   * - R5-2
+     - The ECO's slot-loop setup fell from +42.6 to +37.9 ps through
+       other wires that the ECO's router gave four nets of
+       ``u_slot_allocator.acc[2]`` to ``avail[5]``; the patch gate
+       ``eco_cell_78`` sits 37 um from its driver.
+     - minor
+     - Traced on the 1.2 base (record S1).
+     - ``make eco-slot-margin`` on the 1.2 base's ECO.
+   * - R5-3
+     - The plan places the slot allocator's region at lower density, and
+       the base measures free room instead.
+     - minor
+     - The dense spare islands over the slot allocator are that room.
+       ``make eco-room`` counts spare cells apart from free sites.
+     - ``make eco-room`` before and after the spares (record S1).
+   * - R5-4
+     - The integration notes' figures of the timing models are release
+       1.0's (R10).
+     - minor
+     - Measured again for every revision that release 1.2 hands off.
+     - ``make views`` on the release 1.2 databases. Not run yet.
+   * - R5-5
+     - Hold at FF is +5.7 ps on the base, the least of any release.
+     - minor
+     - Reported for all three revisions, and traced where the spares
+       change it (record S1).
+     - Sign-off's hold slack at FF, SS and TT for each revision.
+   * - R5-6
+     - The README ran to 21 KB, and the block's state was found under
+       two releases' tables.
+     - minor
+     - The front page keeps the design, the Releases table, the current
+       release's targets and what is open. Each release's detail is in
+       its run record.
+     - README, 9 KB.
    * - R5-7
      - A write to ``REFUSED_COUNT`` can't come at the edge of a refused
        write, because the refused event is itself a write to ``ACT`` or
@@ -411,3 +456,21 @@ metal-only counter-clear revision.
        of the clear at 0xFFFF on each counter. ``make
        metal-proof-selftest``: the same proof fails on the base's units.
        Both in CI.
+   * - R5-9
+     - A spare flop placed after the chains are stitched, or a non-scan
+       spare flop, fails the floorplan and scan check and breaks full
+       scan.
+     - serious
+     - Spare flops are ``SDFHx1`` on ``core_clk``, created with the
+       spare islands' ties after placement without the pins and before
+       the chains are stitched, and stitched like every other flop.
+     - ``make ci`` (floorplan and scan check after global placement),
+       ``make scan`` and ``make spare-check`` on the final database.
+   * - R5-10
+     - ``signoff/mst_eco.frozen.toml`` lists cells of R15's base and
+       repair, so the hysteresis revision's frozen check fails on a base
+       rebuilt with spares.
+     - serious
+     - The ECO layout and ``make eco-frozen`` run on the 1.2 base, and
+       the list is committed before the release run.
+     - ``SIGNOFF PASS mst_eco`` in the release run. Not run yet.

@@ -702,7 +702,7 @@ Spare                  Plain island  Dense island  Used for
 ``XOR2x1``             1             1            a toggle or a compare
 ``BUFx2``              1             2            slew repair on a longer new net
 ``HB1xp67``            1             2            hold repair on a new short path
-``SDFHx1``             0             2            a new register in the slot loop
+``SDFHx1``             0             3            a new register in the slot loop
 ``TIEHIx1``            1             1            inputs of unused gates
 ``TIELOx1``            1             1            inputs of unused gates and flops
 =====================  ============  ===========  ==========================================
@@ -722,16 +722,22 @@ about 17.5 by 18.2 um apart, so that every register lies within 15 um,
 centre to centre, of an island with one of each gate kind. A grid point
 over a macro moves to the nearest free rows, which puts its island into a
 macro channel, and is dropped when another island is nearer than half the
-pitch. Dense islands are added after global placement without the pins,
-where the registers of the slot allocator, its counters, the ingress
-counters and the ring node's register bus lie thickest. Over the slot
-allocator they are the room that this section keeps free beside the slot
-state. Ties and spare flops are placed then, with ``FIRM`` status, so the
-flops are stitched into the 16 scan chains like every other flop and are
-built into the ``core_clk`` tree. Spare flops are not ``dont_touch``,
-because a ``dont_touch`` flop stops the tree builder. The gates follow
-after global placement with the pins, because that stage removes buffers
-first and a spare buffer has no load.
+pitch. Dense islands sit where the registers of a group lie thickest, in
+bins of half the plain pitch. Six of them, with the spare flops, are
+placed after global placement without the pins, four over the slot
+allocator and two over its counters. Over the slot allocator they are the
+room that this section keeps free beside the slot state. Ties and spare
+flops are placed then, with ``FIRM`` status, so the flops are stitched
+into the 16 scan chains like every other flop and are built into the
+``core_clk`` tree. Spare flops are not ``dont_touch``, because a
+``dont_touch`` flop stops the tree builder. The gates follow after global
+placement with the pins, because that stage removes buffers first and a
+spare buffer has no load. Five more dense islands, without flops, are
+placed then over the ingress counters and the ring node's register bus,
+because those registers move between the two placements: in the first
+base with spares, whose dense islands all came from the placement without
+the pins, an ingress counter ended 14.6 um from the nearest complete
+island.
 
 The spares take about 1% of the standard-cell area, 75 to 100 um2, and at
 most 1,000 cells, and the flow stops when the mix leaves that budget.

@@ -21,6 +21,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Add dense islands without flops over the ingress counters and the ring
+# node's register bus, where those registers lie after this placement. In
+# the first base with spares, whose dense islands all came from the
+# placement without the pins, an ingress counter ended 14.6 um from the
+# nearest complete island.
+set late_groups {
+  {^u_ingress\.(malformed_count|drop_count)} 3
+  {^u_ring_node\.} 2
+}
+set existing {}
+set last -1
+dict for {island members} $islands {
+  set box [[dict get $members tielo] getBBox]
+  lappend existing [list plain [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  regexp {([0-9]+)$} $island -> number
+  set last [expr {max($last, [scan $number %d])}]
+}
+foreach centre [spare_dense_centres $block $late_groups $existing $::spare_plain_columns $::spare_plain_rows [expr {5 * $units}]] {
+  lassign $centre kind x y
+  set island [format "spare_i%02d" [incr last]]
+  set tielo [spare_create $block "${island}_tielo_0" tielo $x $y $gate_radius]
+  set box [$tielo getBBox]
+  set tiehi [spare_create $block "${island}_tiehi_0" tiehi [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $gate_radius]
+  dict set islands $island tielo $tielo
+  dict set islands $island tiehi $tiehi
+  dict set islands $island dense 1
+}
+
 # Fill each island with its mix, nearest its ties first
 set gates 0
 foreach island [lsort [dict keys $islands]] {
@@ -44,7 +72,9 @@ foreach island [lsort [dict keys $islands]] {
   }
 }
 
-# Hold the gates, ties and tie nets once every input is connected
+# Connect the supplies, then hold the gates, ties and tie nets once every
+# pin is connected. global_connect passes over dont_touch cells.
+global_connect
 foreach inst [$block getInsts] {
   if {[regexp {^spare_i[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind] && $kind ne "flop"} {
     $inst setDoNotTouch 1

@@ -6,75 +6,20 @@ set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 spare_rows_load $block
 
-# Register groups that get dense islands, with the number of islands each.
-# The dense islands over the slot allocator are also the room that the plan
-# keeps free beside the slot state.
+# Register groups that get dense islands with spare flops, with the number
+# of islands each. The dense islands over the slot allocator are also the
+# room that the plan keeps free beside the slot state.
 set dense_groups {
   {^u_slot_allocator\.(underflow_count|refused_count)} 2
-  {^u_ingress\.(malformed_count|drop_count)} 3
-  {^u_ring_node\.} 2
   {^u_slot_allocator\.} 4
 }
-set plain_columns 10
-set plain_rows 6
+set plain_columns $::spare_plain_columns
+set plain_rows $::spare_plain_rows
 set dense_spacing [expr {7 * $units}]
 set search_radius [expr {30 * $units}]
 
-# Register centres after placement without the pins
-set registers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock]} {
-    set box [$inst getBBox]
-    lappend registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-
-# Pick dense centres where each group's registers are thickest, on a grid
-# of half the plain pitch
-set cell_width [expr {[$core dx] / (2 * $plain_columns)}]
-set cell_height [expr {[$core dy] / (2 * $plain_rows)}]
-set centres {}
-foreach {pattern quota} $dense_groups {
-  set bins [dict create]
-  foreach register $registers {
-    lassign $register name x y
-    if {![regexp $pattern $name]} {
-      continue
-    }
-    set key [list [expr {int(($x - [$core xMin]) / $cell_width)}] [expr {int(($y - [$core yMin]) / $cell_height)}]]
-    dict lappend bins $key [list $x $y]
-  }
-  set ranked {}
-  dict for {key points} $bins {
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-      incr sum_x [lindex $point 0]
-      incr sum_y [lindex $point 1]
-    }
-    set count [llength $points]
-    lappend ranked [list $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  }
-  set taken 0
-  foreach candidate [lsort -integer -decreasing -index 0 $ranked] {
-    lassign $candidate count x y
-    if {$taken == $quota || $count < 4} {
-      break
-    }
-    set clear 1
-    foreach centre $centres {
-      if {[lindex $centre 0] eq "dense" && hypot([lindex $centre 1] - $x, [lindex $centre 2] - $y) < $dense_spacing} {
-        set clear 0
-      }
-    }
-    if {$clear} {
-      lappend centres [list dense $x $y]
-      incr taken
-    }
-  }
-  utl::info FLW 941 "Dense spare islands for $pattern: $taken"
-}
+# Pick dense centres where each group's registers are thickest
+set centres [spare_dense_centres $block $dense_groups {} $plain_columns $plain_rows $dense_spacing]
 
 # Plain centres on a regular grid over the core
 for {set row 0} {$row < $plain_rows} {incr row} {

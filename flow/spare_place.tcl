@@ -8,7 +8,9 @@ set ::spare_masters {
 }
 set ::spare_plain_mix {inv 2 nand2 1 nor2 1 aoi21 1 oai21 1 aoi22 1 xor2 1 buf 1 delay 1}
 set ::spare_dense_mix {inv 4 nand2 3 nor2 2 aoi21 2 oai21 3 aoi22 1 xor2 1 buf 2 delay 2}
-set ::spare_dense_flops 2
+set ::spare_dense_flops 3
+set ::spare_plain_columns 10
+set ::spare_plain_rows 6
 
 # Inputs of an unused gate go to the tie that leaves its output defined
 set ::spare_tie_of {inv tielo nand2 tiehi nor2 tielo aoi21 tiehi oai21 tielo aoi22 tiehi xor2 tielo buf tielo delay tielo}
@@ -121,4 +123,62 @@ proc spare_tie_net {block inst} {
     $output connect $net
   }
   return $net
+}
+
+# Dense centres for each group of registers: the middle of the group's
+# registers in each bin of half the plain pitch, thickest first, at least
+# spacing apart from each other and from the given centres
+proc spare_dense_centres {block groups existing columns rows spacing} {
+  set core [$block getCoreArea]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match spare_i* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set bin_width [expr {[$core dx] / (2 * $columns)}]
+  set bin_height [expr {[$core dy] / (2 * $rows)}]
+  set centres {}
+  foreach {pattern quota} $groups {
+    set bins [dict create]
+    foreach register $registers {
+      lassign $register name x y
+      if {[regexp $pattern $name]} {
+        set key [list [expr {int(($x - [$core xMin]) / $bin_width)}] [expr {int(($y - [$core yMin]) / $bin_height)}]]
+        dict lappend bins $key [list $x $y]
+      }
+    }
+    set ranked {}
+    dict for {key points} $bins {
+      set sum_x 0
+      set sum_y 0
+      foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+      }
+      set count [llength $points]
+      lappend ranked [list $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set taken 0
+    foreach candidate [lsort -integer -decreasing -index 0 $ranked] {
+      lassign $candidate count x y
+      if {$taken == $quota || $count < 4} {
+        break
+      }
+      set clear 1
+      foreach centre [concat $existing $centres] {
+        if {hypot([lindex $centre 1] - $x, [lindex $centre 2] - $y) < $spacing} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend centres [list dense $x $y]
+        incr taken
+      }
+    }
+    utl::info FLW 941 "Dense spare islands for $pattern: $taken"
+  }
+  return $centres
 }

@@ -20,6 +20,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(MST_ECO_CHECK_ODB)
 set block [ord::get_db_block]
+
+# Give back the flow's signal layers, which a metal-only ECO narrows for
+# its own routing
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set tile $::env(MST_ECO_CHECK_TILE)
 
 # Net names are compared without escapes, as the router's report may
@@ -93,6 +97,7 @@ set markers 0
 set paired 0
 set held_only 0
 set release [dict create]
+set reroute {}
 set index 0
 foreach box $boxes {
   set file $::env(REPORTS_DIR)/5_eco_check_box.rpt
@@ -107,9 +112,11 @@ foreach box $boxes {
   puts $out "# box $index: $box"
   puts -nonewline $out $text
   incr index
-  foreach {match type srcs} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs:(.*)$} $text] {
+  foreach {match type srcs bbox layer} [regexp -all -inline -line \
+      {^violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = (.*) on Layer (\S+)$} $text] {
     incr markers
     set held_nets {}
+    set routed_nets {}
     set other 0
     foreach src [regexp -all -inline {\S+} $srcs] {
       if {[string match net:* $src]} {
@@ -125,6 +132,9 @@ foreach box $boxes {
         if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
           continue
         }
+        if {$net ne "NULL"} {
+          lappend routed_nets [$net getName]
+        }
       }
       incr other
     }
@@ -136,6 +146,7 @@ foreach box $boxes {
       foreach name $held_nets {
         dict set release $name 1
       }
+      lappend reroute [list $routed_nets $layer $bbox]
     } else {
       incr held_only
     }
@@ -151,7 +162,25 @@ if {$counted != $markers} {
 }
 utl::info FLW 985 "ECO check: $markers markers, $paired pairing a held net with a routed net or a cell, $held_only on held nets alone (not released)."
 
-if {[dict size $release]} {
+# A metal-only ECO releases no held net. It routes its own nets in each
+# marker again around a blockage over the marker instead.
+if {[env_var_exists_and_non_empty MST_ECO_REROUTE]} {
+  set stream [open $::env(MST_ECO_REROUTE) w]
+  foreach entry $reroute {
+    lassign $entry nets layer bbox
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $bbox -> x1 y1 x2 y2]} {
+      utl::error FLW 981 "Unreadable marker box: $bbox"
+    }
+    if {[llength $nets] == 0} {
+      utl::warn FLW 980 "A marker at $bbox on $layer pairs a held net with a cell and no routed net."
+    }
+    foreach name $nets {
+      puts $stream "$name $layer $x1 $y1 $x2 $y2"
+    }
+  }
+  close $stream
+  utl::info FLW 979 "ECO check names [llength $reroute] markers for the routed nets to go round."
+} elseif {[dict size $release]} {
   if {[env_var_equals MST_ECO_LAST_ROUND 1]} {
     utl::warn FLW 984 "The last round leaves [dict size $release] held nets in markers with routed nets or cells: [dict keys $release]"
   } else {

@@ -37,6 +37,11 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 # and the router's default end is the 64th.
 lappend route_args -droute_end_iter $::env(MST_ECO_ROUTE_END_ITER)
 
+# Keep a metal-only ECO below the frozen layers
+if {[env_var_exists_and_non_empty MST_ECO_TOP_LAYER]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MST_ECO_TOP_LAYER)
+}
+
 file delete -force $::env(REPORTS_DIR)/5_eco_route_drc.rpt
 detailed_route {*}$route_args
 
@@ -69,7 +74,7 @@ if {$markers > 0} {
     set stream [open $::env(MST_ECO_RELEASE) w]
     puts $stream [join $held "\n"]
     close $stream
-    utl::info FLW 995 "Markers name the held nets $held; the next round routes them again."
+    utl::info FLW 995 "Markers name [llength $held] held nets, listed in $::env(MST_ECO_RELEASE), for the next round to route again."
   } else {
     utl::warn FLW 996 "The ECO's routing keeps $markers markers, [llength $held] of them on held nets."
   }

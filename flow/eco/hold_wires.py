@@ -338,4 +338,5 @@ def main():
     odb.write_db(db, target)
 
 
-main()
+if __name__ == "__main__":
+    main()
