@@ -58,7 +58,7 @@ metal-netlist: metal-synth
 # next round, and the ECO's own nets in it are routed again around the
 # spot. A marker left after the last round fails sign-off's routing check.
 METAL_HELD = $(abspath $(METAL_RESULTS))/5_eco_held
-METAL_ROUTE_ROUNDS ?= 4
+METAL_ROUTE_ROUNDS ?= 8
 METAL_BLOCK_GROW_UM ?= 0.1
 METAL_REROUTE = $(abspath $(METAL_RESULTS))/reroute.txt
 METAL_BLOCKS = $(abspath $(METAL_RESULTS))/blocks.txt

@@ -454,7 +454,7 @@ def break_routed(block):
     swapped = 0
     for index, inst in enumerate(block.getInsts()):
         name = inst.getMaster().getName()
-        if index % 2 or inst.getMaster().isBlock() or PHYSICAL_ONLY.match(name):
+        if index % 2 or inst.getMaster().isBlock() or PHYSICAL_ONLY.match(name) or inst.isDoNotTouch():
             continue
         for suffix in ("_L", "_R"):
             if name.endswith(suffix):
