@@ -596,6 +596,19 @@ scan chain lengths     as above                             four flops more in t
 views                  ``build/views/base``                 ``build/views/eco``
 =====================  ===================================  ========================================
 
+Release 1.2, which is in progress and not released, adds a third
+revision, the counter-clear revision (``mst_metal``). It changes one
+register rule: a write that clears ``MALFORMED_COUNT``, a stream's
+``DROP_COUNT`` or a stream's ``UNDERFLOW_COUNT`` at an edge at which that
+counter's event also occurs leaves the counter at 1, even from 0xFFFF,
+where the other revisions leave 0 and lose the event. ``REFUSED_COUNT``
+keeps its rule, because its event and its clear are both register writes
+and never meet at one edge. Your driver can then clear a counter at any
+time without losing an event. The revision is made from the base's spare
+cells in metal alone: cells, placement, clock tree, pins, outline and
+every layer above M5 are the base's, so it costs only the masks up to M5.
+It does not carry the underflow hysteresis.
+
 The ECO revision waits for the monitor vendor's interoperability approval,
 so the base revision ships without it and both are delivered. Its exact
 behaviour is given in the Underflow-hysteresis revision section of the

@@ -26,10 +26,10 @@ except = [
   "_76323_",
   "_76327_",
   "_76344_",
+  "_76345_",
   "_76366_",
   "_76367_",
-  "place5372",
-  "place5373",
+  "place5478",
   # Base gates whose inputs the patch rewires, and the scan inputs that the flag flops take over
   "_66520_",
   "_66628_",
@@ -62,7 +62,6 @@ except = [
   "_76324_",
   "_76328_",
   "_76342_",
-  "_76345_",
   "_76347_",
   "_76362_",
   "_79553_",
@@ -70,11 +69,12 @@ except = [
   "_80216_",
   "_80217_",
   "_80369_",
-  "u_ingress.packet_stream[1]$_SDFFE_PN0P_",
-  "u_slot_allocator.acc[40]$_SDFFE_PP0P_",
+  "u_framer.fetch_kind[1]$_SDFFE_PN0P_",
+  "u_framer.secondary_word_return[0]$_SDFF_PN0_",
+  "u_ingress.secondary_write_data[44]$_SDFFE_PN0P_",
   "u_slot_allocator.avail[0]$_SDFF_PP0_",
-  "u_slot_allocator.owner_stream[0]$_SDFFE_PN0P_",
-  "u_slot_allocator.words[4]$_SDFF_PP0_",
+  "u_slot_allocator.avail[11]$_SDFF_PP0_",
+  "u_slot_allocator.avail[6]$_SDFF_PP0_",
   # Flag flops, on existing clock leaves
   "u_slot_allocator.underflow_hold[0]$_SDFF_PP0_",
   "u_slot_allocator.underflow_hold[1]$_SDFF_PP0_",
@@ -83,9 +83,7 @@ except = [
   # Gates of the patch
   "eco_cell_*",
   # Base cells that the timing repair resized, moved or buffered
-  "place6670",
-  "u_ingress.fifo_head[109]$_SDFFE_PN0P_",
+  "u_slot_allocator.avail[22]$_SDFF_PP0_",
   # Buffers of the timing repair
-  "load_slew10694",
-  "wire10693",
+  "hold10400",
 ]
