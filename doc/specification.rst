@@ -688,24 +688,25 @@ Spare cells
 The base carries islands of spare cells, so that a late fix can be made
 in metal alone. Each island is a fixed mix of small gates with one tie-high
 and one tie-low cell, whose outputs hold every gate input. The gates and
-ties are ``dont_touch``. All spares are LVT, the flavor of most logic.
+ties are ``dont_touch``. All spares are LVT, the flavor of the flops and
+clock buffers.
 
-=====================  ============  ===========  ==========================================
-Spare                  Plain island  Dense island  Used for
-=====================  ============  ===========  ==========================================
-``INVx1``              2             4            polarity of a tapped net or of a result
-``NAND2x1``            1             3            a clear or set term (two inputs)
-``NOR2x1``             1             2            a term of two active-low signals
-``AOI21x1``            1             2            a next state with a hold term
-``OAI21x1``            1             3            merging a new term into a next state
-``AOI22x1``            1             1            a two-way select, as a flag's set and hold
-``XOR2x1``             1             1            a toggle or a compare
-``BUFx2``              1             2            slew repair on a longer new net
-``HB1xp67``            1             2            hold repair on a new short path
-``SDFHx1``             0             3            a new register in the slot loop
-``TIEHIx1``            1             1            inputs of unused gates
-``TIELOx1``            1             1            inputs of unused gates and flops
-=====================  ============  ===========  ==========================================
+=====================  ============  ============  ==========================================
+Spare                  Plain island  Dense island   Used for
+=====================  ============  ============  ==========================================
+``INVx1``              2             4             polarity of a tapped net or of a result
+``NAND2x1``            1             3             a clear or set term (two inputs)
+``NOR2x1``             1             2             a term of two active-low signals
+``AOI21x1``            1             2             a next state with a hold term
+``OAI21x1``            1             3             merging a new term into a next state
+``AOI22x1``            1             1             a two-way select, as a flag's set and hold
+``XOR2x1``             1             1             a toggle or a compare
+``BUFx2``              1             2             slew repair on a longer new net
+``HB1xp67``            1             2             hold repair on a new short path
+``SDFHx1``             0             3             a new register in the slot loop
+``TIEHIx1``            1             1             inputs of unused gates
+``TIELOx1``            1             1             inputs of unused gates and flops
+=====================  ============  ============  ==========================================
 
 The mix follows the two fixes that the block is most likely to need. A
 counter's clear rule changes one next-state function, which is the old

@@ -46,6 +46,10 @@ R15    9ef8e24    release run, base       +42.2   0       +5.7    0         0   
 R15    9ef8e24    release run, ECO        +37.9   0       +5.5    0         0      7,996       50,043   ``r15_release_1_1.rst``
 E4a    5a239c5    ECO layout, timing      +42.7   0       +5.7    --        --     --          50,041   ``e4_eco_readings.rst``
 E4b    9a80b12    ECO sign-off run        +38.8   0       +5.5    0         0      7,995       50,030   ``e4_eco_readings.rst``
+S1     bb633c0    base sign-off run       +36.7   0       +3.7    0         0      8,065       50,750   ``s1_spare_base.rst``
+S1m    64a4f15*   metal ECO, sign-off     --      --      --      --        38     --          50,750   ``s1_spare_base.rst``
+S2     64a4f15    base sign-off run       +52.3   0       +3.7    0         0      8,053       50,534   ``s1_spare_base.rst``
+S2e    e44f7fb*   ECO sign-off run        +49.4   0       +4.4    0         0      8,057       50,576   ``s1_spare_base.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the
@@ -166,3 +170,10 @@ E4b is ``make eco-layout``, ``make eco-frozen``, ``make eco-bench`` and
 ``make eco-signoff-run`` at ``9a80b12`` on a copy of R15's base
 folder; its figures are sign-off's, and its sign-off ended ``SIGNOFF
 PASS mst_eco``.
+
+S1 to S2e are release 1.2's trials (record S1). Each ran from a working
+tree whose flow files equal the named commit's. S1m is the counter-clear
+revision's layout on S1, judged by ``signoff run --only
+frozen,equiv,routing,goals``; its DRC figure is sign-off's routing
+markers (38), and its slack and hold were not measured. S2e's layout ran
+the ECO scripts of ``64a4f15``, and ``e44f7fb`` commits its frozen list.

@@ -1,5 +1,5 @@
 S1 and S2: the base with spare-cell islands, and the first metal-only and hysteresis ECOs on it
-=============================================================================================
+===============================================================================================
 
 Release 1.2 puts spare-cell islands into the base and builds the
 counter-clear revision (``mst_metal``) from them in metal alone. This
@@ -106,3 +106,44 @@ in it again (``flow/eco/metal_reroute.tcl``). On S1 (run S1b) the pairs
 fell 40, 19, 8 over three rounds, which is why the rounds went from 4 to 8.
 ``_18037_`` had no net of the same function below M5 on S1, which the
 inverse tap now covers.
+
+Underflow-hysteresis revision on S2 (trial)
+-------------------------------------------
+
+``make eco-layout`` on S2 ran the committed ECO scripts with no hand
+edit (review finding R5-1), after two fixes that the spares made
+necessary in ``flow/eco/eco_patch.py``: spare flops are left out of the
+comparison, since they feed only the chains, and register names with a
+suffix of several parts (``$_SDFFE_PP0P_``) are matched. A third fix
+drops the rewiring of a gate that the sweep removes, which S1's ECO met.
+The layout added 70 cells, removed 28 and moved or resized none, and its
+hold and slew repairs worked on 222 and 223 of the ECO's nets with
+48,344 base nets held. ``make eco-frozen`` then wrote the frozen list of
+S2 (review finding R5-10), committed in ``e44f7fb``.
+
+``make eco-signoff-run`` on it::
+
+    SIGNOFF PASS mst_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=============================  ===========  ======================
+Figure                         ECO on S2    Target
+=============================  ===========  ======================
+cells added / removed          70 / 28      at most 150 added
+cells moved / resized          0 / 0        at most 400 together
+cell area, um2                 8,057.4      at most 8,100
+power, mW                      43.349       at most 43.4
+setup at SS, ps                +49.4        at least +30
+slot loop (eco-slot-margin)    +52.7        at least +30
+hold at FF / SS / TT, ps       +4.4 / +4.7  not negative
+                               / +6.1
+nets rerouted                  250          --
+=============================  ===========  ======================
+
+Its own checks beside sign-off passed: the four-state check, scan shift
+through the ECO's chains (5,431 bits) and its self-test, the floorplan,
+Vt and M7 check and its self-test, and the lane trace of the final
+netlist against the patched RTL. The slot loop's worst path is now
+``acc[54]`` to ``avail[21]`` at +52.7 ps, against +37.9 ps in release
+1.1 (review finding R5-2). The placement of the patch's gates relative
+to their drivers, which record E4 named as the cause of release 1.1's
+drop, was not traced on S2 in this session.

@@ -46,8 +46,16 @@ not run). The base flow places spare-cell islands from `bb633c0` on.
 
 Release 1.2 is in progress on main and is not released. It places
 spare-cell islands in the base, adds a metal-only counter-clear revision
-(`mst_metal`), and must sign off all three revisions. Its figures are not
-in yet, and no figure on this page is release 1.2's.
+(`mst_metal`), and must sign off all three revisions in one `make
+signoff`. No figure in the targets table below is release 1.2's. Its
+trials so far (record [S1](runs/s1_spare_base.rst), working trees of
+`64a4f15` and `e44f7fb`):
+
+| Level | Trial | Verdict | Main figures |
+|---|---|---|---|
+| base with spares | S2 | `SIGNOFF PASS mst`, 29 passed; own checks pass | 944 spares (86.1 um2, 18 flops, every register within 13.85 um of an island), 8,052.8 um2, 43.339 mW, setup +52.3 ps, hold +3.7 ps FF, slot loop +132.4 ps |
+| underflow hysteresis | S2e | `SIGNOFF PASS mst_eco`, 30 passed; own checks pass | 70 added, 28 removed, 0 moved or resized, 43.349 mW, setup +49.4 ps, slot loop +52.7 ps, hold +4.4 ps FF |
+| counter clear | S1m, on base S1 | not signed off | equivalence passed; frozen layers and routing failed (see Open) |
 
 ## Release 1.1 targets and results
 
@@ -84,6 +92,13 @@ release 1.0 beside release 1.1, and record
 
 ## Open
 
+- Release 1.2 has no release run yet. The counter-clear revision has not
+  passed sign-off: on S1 its patch tapped three nets with M6 wires and its
+  new wires broke corner spacing and end-of-line rules against held wires
+  at 42 spots. The taps and the routing rounds were changed after that
+  trial (record S1); the result on S2 is in that record.
+- Hold at FF is +3.7 ps on base S2, less than release 1.1's +5.7 ps, on a
+  scan input path; its cause was not traced.
 - Hold at FF is +5.7 ps on the base and +5.5 ps on the ECO, the least of
   any release run (R8: +7.2 ps). Flop D inputs behind the stream
   contexts' gated video write leaves lose up to 34 ps from the flow's
@@ -142,6 +157,8 @@ took 4 h 34 min for the base and the ECO in R15.
 | `make own-checks` | scan shift, the floorplan, Vt and M7 check and the spare-cell check, each with its self-test, and the four-state reset check, lane traces, slot margin and ECO room |
 | `make -f flow/flow.mk place`, `finish` | the base flow to placement, or to the final database, GDS and netlist |
 | `make eco-layout` | the underflow-hysteresis ECO on the base's final database, in `build/eco` |
+| `make metal-layout`, `make metal-signoff-run` | the counter-clear revision from the base's spare cells in metal alone, in `build/metal`, and its sign-off with its own checks |
+| `make spare-check` | the spare islands: register-to-island distance, spares by kind and island, area |
 | `make eco-own-checks` | the ECO revision's four-state check, scan shift, floorplan, Vt and M7 check, lane trace and slot margin |
 | `make views` | GDS, LEF, netlist, scan chains, SDC, Liberty and SPEF of the base and ECO revisions |
 | `make cases` | the bench's stimulus and expected traces from the reference model |
