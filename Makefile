@@ -317,9 +317,12 @@ integration-figures:
 # Placement map of the routed block by unit
 UNIT_MAP ?= build/picture/unit_map.png
 
+# UNIT_MAP_OPTIONS=--spares frames the spare islands and marks the spare flops
+UNIT_MAP_OPTIONS ?=
+
 unit-map:
 	mkdir -p build/picture
-	openroad -python -no_splash -exit scripts/unit_map.py $(ORFS_RESULTS)/6_final.odb $(UNIT_MAP)
+	openroad -python -no_splash -exit scripts/unit_map.py $(ORFS_RESULTS)/6_final.odb $(UNIT_MAP) $(UNIT_MAP_OPTIONS)
 
 # Setup slack of the slot loop at SS on sign-off's parasitics, and the
 # block's ten worst endpoints by unit

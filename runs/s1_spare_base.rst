@@ -147,3 +147,13 @@ netlist against the patched RTL. The slot loop's worst path is now
 1.1 (review finding R5-2). The placement of the patch's gates relative
 to their drivers, which record E4 named as the cause of release 1.1's
 drop, was not traced on S2 in this session.
+
+Picture
+-------
+
+``runs/s2_spare_islands.png`` is ``make unit-map UNIT_MAP_OPTIONS=--spares``
+on S2's final database: units in their colours, the 68 spare islands
+framed in white, the 18 spare flops in magenta. The plain islands stand
+on the 10 by 6 grid, those over macros moved into the channels; the dense
+ones sit over the slot allocator (red) and its counters, the ring node
+(cyan) and the ingress counters near the north edge.
