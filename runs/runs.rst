@@ -50,6 +50,7 @@ S1     bb633c0    base sign-off run       +36.7   0       +3.7    0         0   
 S1m    64a4f15*   metal ECO, sign-off     --      --      --      --        38     --          50,750   ``s1_spare_base.rst``
 S2     64a4f15    base sign-off run       +52.3   0       +3.7    0         0      8,053       50,534   ``s1_spare_base.rst``
 S2e    e44f7fb*   ECO sign-off run        +49.4   0       +4.4    0         0      8,057       50,576   ``s1_spare_base.rst``
+S2m    64a4f15*   metal ECO sign-off run  +30.2   0       +3.6    0         22     8,053       50,534   ``s1_spare_base.rst``
 =====  =========  ======================  ======  ======  ======  ========  =====  ==========  =======  ==========================================
 
 \* P1 ran on the RTL of ``e303c6c`` while later edits to the framer, the

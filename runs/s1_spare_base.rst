@@ -46,8 +46,9 @@ largest register to island     14.57 um     13.85 um     at most 15 um
 cell area, um2                 8,065.3      8,052.8      at most 8,100
 power, mW                      43.293       43.339       at most 43.4
 setup at SS, ps                +36.7        +52.3        at least +30
-hold at FF / SS / TT, ps       +3.7 / +18.2 +3.7 / +4.6  not negative
-                               / +11.1      / +6.6
+hold at FF, ps                 +3.7         +3.7         not negative
+hold at SS, ps                 +18.2        +4.6         not negative
+hold at TT, ps                 +11.1        +6.6         not negative
 slot loop (make slot-margin)   --           +132.4       at least +106.0
 clock slew, ps                 42.4         46.8         --
 wire length, um                379,736      379,916      --
@@ -134,8 +135,9 @@ cell area, um2                 8,057.4      at most 8,100
 power, mW                      43.349       at most 43.4
 setup at SS, ps                +49.4        at least +30
 slot loop (eco-slot-margin)    +52.7        at least +30
-hold at FF / SS / TT, ps       +4.4 / +4.7  not negative
-                               / +6.1
+hold at FF, ps                 +4.4         not negative
+hold at SS, ps                 +4.7         not negative
+hold at TT, ps                 +6.1         not negative
 nets rerouted                  250          --
 =============================  ===========  ======================
 
@@ -157,3 +159,57 @@ framed in white, the 18 spare flops in magenta. The plain islands stand
 on the 10 by 6 grid, those over macros moved into the channels; the dense
 ones sit over the slot allocator (red) and its counters, the ring node
 (cyan) and the ingress counters near the north edge.
+
+Counter-clear revision on S2 (trial S2m)
+----------------------------------------
+
+``make metal-layout`` on S2 (flow of ``64a4f15``, with 4 routing rounds,
+since the make had started before the rounds went to 8) mapped the patch
+onto 59 spare gates: 16 inverters, 11 NAND2, 13 NOR2, 8 AOI21, 9 OAI21,
+1 AOI22 and 1 XOR2, from islands i01 to i03 (allocator counters), i42,
+i43, i52, i53, i61 (plain grid) and i63 to i66 (ingress counters). No
+buffer, delay cell or flop was used, and 885 spares are left. It rewired
+11 base pins, tapped two nets of the same function in place of two whose
+wires reach M6 (``net5894``, ``net6849``), and routed 128 nets. The
+patch was proved equal to the patched RTL's netlist in round 11.
+``make metal-spare-check`` passed (59 used, the distance unchanged at
+13.85 um). ``runs/s2_metal_unit_map.png`` is ``make metal-unit-map``:
+the used spares in yellow, the 128 rerouted nets in green.
+
+The routing rounds left the ECO check's pairs of a new wire and a held
+wire at 56, 28, 24 and 20: each blocked spot moves the problem, and the
+router ends rounds 2 to 4 with 19 to 33 of its own markers against the
+blockages, so the rounds converge too slowly to close. Each round took 10
+to 25 minutes, most of it in the router's 16 passes against markers that
+it can't clear.
+
+``signoff run signoff/mst_metal.toml`` on it (SIGNOFF FAIL):
+
+- passed: placement, grid, structure, bench, design, crossings, macros,
+  parasitics, electrical, slack (36 of 36), corners, coverage, clocks and
+  the SDC checks;
+- ``frozen`` failed on ``layer/V5`` and ``layer/M6``: ``net6278`` lost a
+  VIA56. It is one of the nets whose pins changed, and its base wire used
+  M6, which the tap check (``flow/eco/high_nets.py``) does not cover: it
+  only replaces nets that the patch reads, not a net that loses a pin;
+- ``lvs`` failed on two shorts, ``VSS`` to ``net6278`` and ``_17516_`` to
+  ``_17687_``. Their cause was not traced in this session.
+- ``routing`` failed on 22 markers (10 corner spacing on M2 and M3,
+  seven end-of-line on M2, and others), each between a new wire and a held
+  one, as the ECO check had found; ``drc`` failed on two M3 corner
+  spacings (M3.S.6) at the same spots;
+- ``record`` failed, as on every run without ``--record``.
+
+Its figures: 0 cells added, removed, moved or resized, 137 nets rerouted,
+8,052.8 um2 (the base's), 43.341 mW, setup +30.2 ps at SS, hold +3.6 /
++4.5 / +6.5 ps at FF / SS / TT, equivalence with the patched RTL's
+netlist, gate simulation 24 of 24, mutants and coverage passed, and the
+goals (9 of 9). The setup at SS fell from the base's +52.3 ps to +30.2
+ps; which path, and whether a longer tap wire is its cause, was not read
+in this session. The revision's own checks (``make metal-own-checks``)
+were not run on S2m.
+
+What stays open for the revision: a wire on a held net's path must not
+break its spacing (a spacing rule of twice the pitch on the ECO's nets
+may keep them apart), a net that loses a pin and has a wire above M5
+must keep that wire, and the two LVS shorts need a cause.

@@ -49,13 +49,13 @@ spare-cell islands in the base, adds a metal-only counter-clear revision
 (`mst_metal`), and must sign off all three revisions in one `make
 signoff`. No figure in the targets table below is release 1.2's. Its
 trials so far (record [S1](runs/s1_spare_base.rst), working trees of
-`64a4f15` and `e44f7fb`):
+`64a4f15` and `e44f7fb`, on base S2):
 
 | Level | Trial | Verdict | Main figures |
 |---|---|---|---|
 | base with spares | S2 | `SIGNOFF PASS mst`, 29 passed; own checks pass | 944 spares (86.1 um2, 18 flops, every register within 13.85 um of an island), 8,052.8 um2, 43.339 mW, setup +52.3 ps, hold +3.7 ps FF, slot loop +132.4 ps |
 | underflow hysteresis | S2e | `SIGNOFF PASS mst_eco`, 30 passed; own checks pass | 70 added, 28 removed, 0 moved or resized, 43.349 mW, setup +49.4 ps, slot loop +52.7 ps, hold +4.4 ps FF |
-| counter clear | S1m, on base S1 | not signed off | equivalence passed; frozen layers and routing failed (see Open) |
+| counter clear | S2m | `SIGNOFF FAIL mst_metal`: 25 passed; frozen, routing, drc, lvs failed | 59 spares used, 0 cells added, removed, moved or resized, equivalence passed, setup +30.2 ps, hold +3.6 ps FF; 22 spacing markers against held wires, one net lost a VIA56, two shorts (see Open) |
 
 ## Release 1.1 targets and results
 
@@ -93,10 +93,10 @@ release 1.0 beside release 1.1, and record
 ## Open
 
 - Release 1.2 has no release run yet. The counter-clear revision has not
-  passed sign-off: on S1 its patch tapped three nets with M6 wires and its
-  new wires broke corner spacing and end-of-line rules against held wires
-  at 42 spots. The taps and the routing rounds were changed after that
-  trial (record S1); the result on S2 is in that record.
+  passed sign-off. On S2 (trial S2m) its new wires still break corner
+  spacing and end-of-line rules against held wires at 22 spots after four
+  routing rounds with blockages, one net that lost a pin lost its M6 via,
+  and LVS found two shorts whose cause was not traced (record S1).
 - Hold at FF is +3.7 ps on base S2, less than release 1.1's +5.7 ps, on a
   scan input path; its cause was not traced.
 - Hold at FF is +5.7 ps on the base and +5.5 ps on the ECO, the least of
