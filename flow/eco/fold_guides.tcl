@@ -1,11 +1,11 @@
 # Guides of a metal-only ECO below its top layer
 
-# Fold the guides of the nets to route above the top layer two layers down, onto the layer that
-# runs the same way. On release 1.2's first base, incremental global
-# routing gave eleven of the changed nets guides on M6 although the signal
-# layers ended at M5, and the
-# detailed router stops on such a guide (DRT-0155). The layer two down
-# keeps the guide joined to the via stacks at its ends.
+# Fold the guides of the nets to route above the top layer two layers
+# down, onto the layer that runs the same way. On release 1.2's first base,
+# incremental global routing gave eleven of the changed nets guides on M6
+# although the signal layers ended at M5, and the detailed router stops on
+# such a guide (DRT-0155). The layer two down keeps the guide joined to the
+# via stacks at its ends.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $::env(MST_ECO_TOP_LAYER)] getRoutingLevel]
@@ -24,7 +24,6 @@ proc fold_layer {tech layer top_level} {
   }
   utl::error FLW 1008 "no routing layer at level $level"
 }
-set folded 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} {
     continue
@@ -45,8 +44,7 @@ foreach net [$block getNets] {
   $net clearGuides
   foreach guide [lreverse $guides] {
     lassign $guide layer via box congested
-    odb::dbGuide_create $net $layer [expr {$via eq "NULL" ? "NULL" : $via}] $box $congested
+    odb::dbGuide_create $net $layer $via $box $congested
   }
-  incr folded
   utl::info FLW 1009 "Folded $high guides of [$net getName] below $::env(MST_ECO_TOP_LAYER)."
 }

@@ -105,8 +105,6 @@ if {$changed || [dict size $final_places] != [dict size $base_places]} {
 utl::info FLW 1006 "Metal edits: [dict size $base_places] cells unchanged."
 
 # Drop the wires of nets whose pins changed
-# A net whose pins did not change is not global routed again on its own,
-# so one of its pins is taken off and put back to give it new guides.
 set stale [stale_nets $block {} $routed_pins]
 foreach name [dict keys $stale] {
   set net [$block findNet $name]
@@ -115,20 +113,18 @@ foreach name [dict keys $stale] {
     odb::dbWire_destroy $wire
   }
 }
-set new_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-    incr new_nets
-  }
-}
-utl::info FLW 1007 "Metal ECO routes $new_nets nets, [dict size $stale] of them with changed pins."
+
+# List the nets to route: the changed ones and the new ones
+set to_route 0
 set stream [open $::env(RESULTS_DIR)/metal_nets.txt w]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
     puts $stream [$net getName]
+    incr to_route
   }
 }
 close $stream
+utl::info FLW 1007 "Metal ECO routes $to_route nets, [dict size $stale] of them with changed pins."
 
 global_route -end_incremental
 set ::env(MST_ECO_TOP_LAYER) $::env(MST_METAL_TOP_LAYER)
