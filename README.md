@@ -96,7 +96,8 @@ release 1.0 beside release 1.1, and record
   passed sign-off. On S2 (trial S2m) its new wires still break corner
   spacing and end-of-line rules against held wires at 22 spots after four
   routing rounds with blockages, one net that lost a pin lost its M6 via,
-  and LVS found two shorts whose cause was not traced (record S1).
+  and LVS found two shorts whose cause was not traced (record S1). Each
+  of these misses has its row in `signoff/pending`.
 - Hold at FF is +3.7 ps on base S2, less than release 1.1's +5.7 ps, on a
   scan input path; its cause was not traced.
 - Hold at FF is +5.7 ps on the base and +5.5 ps on the ECO, the least of
