@@ -610,23 +610,24 @@ revision's.
 Counter-clear revision
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2, which is in progress and not released, adds a third
-revision, the counter-clear revision (``mst_metal``). Its layout is the
-base's with spare cells rewired in M1 to M5. Cells, placement, clock
-tree, outline and every layer above M5 are the base's, so it costs only
-the masks up to M5. It has the same ports, pins, clocks and modes as the
-base, and the same constraints and port budgets. It does not carry the
-underflow hysteresis.
+Release 1.2 adds a third revision, the counter-clear revision
+(``mst_metal``). Its layout is the base's with spare cells rewired in M1
+to M5. Cells, placement, clock tree, outline and every layer above M5
+are the base's, so it costs only the masks up to M5. It has the same
+ports, pins, clocks and modes as the base, and the same constraints and
+port budgets. It does not carry the underflow hysteresis.
 
 Only one register rule differs. A register-bus write that clears
 ``MALFORMED_COUNT``, a stream's ``DROP_COUNT`` or a stream's
 ``UNDERFLOW_COUNT`` at an edge at which that counter's event also occurs
-leaves the counter at 1, even from 0xFFFF. The base and the hysteresis
-revision leave it at 0 and lose the event. ``REFUSED_COUNT`` keeps its
-rule in every revision, because its clear and its event are both
-register writes and never meet at one edge. Your driver can therefore
-clear a counter at any time without losing an event. Every case is given
-in the Counter-clear revision section of the Monoceros-MST interface.
+leaves the counter at 1, even from 0xFFFF, so a clear never loses the
+event of its own edge. The base and the hysteresis revision leave it at
+0 and lose the event. ``REFUSED_COUNT`` keeps its rule in every
+revision, because its clear and its event are both register writes and
+never meet at one edge. No access reads and clears at once, so the
+events between your read of a counter and your clear of it are cleared
+with it, in every revision. Every case is given in the Counter-clear
+revision section of the Monoceros-MST interface.
 
 Its views are written by ``make views-metal`` (see Views) and held to its
 own block by ``make views-compare VIEW_REVISION=metal``, as those of the

@@ -72,7 +72,8 @@ Bytes     Field
 A packet has ``ceil((4 + length) / 16)`` beats. ``ingress_empty`` on its
 last beat counts the unused bytes of that beat and is 0 on other beats. A
 clock-sync packet carries the source's stream-clock count as its first four
-payload bytes, little endian.
+payload bytes, little endian, so the sender must give it a length of at
+least 4.
 
 Ring words
 ----------
@@ -131,7 +132,9 @@ unowned slot                D0.0 on every lane              ``0_00``
 ==========================  ==============================  ==================
 
 Lane *i* of a video slot carries byte *4j + i* of the stream's video
-sequence, where *j* counts the stream's video slots.
+sequence, where *j* counts the stream's video slots. In a secondary-data
+payload slot, lane *i* carries the *i*-th of its four bytes in packet
+order.
 
 Registers
 ---------
@@ -152,7 +155,8 @@ Address    Name                  Access  Content
 =========  ====================  ======  =========================================================
 
 Table entry *4n + m* sits in bits 4m+3:4m of register *n* as {valid, 0,
-stream[1:0]}.
+stream[1:0]}. Entry 0 is stored, read back and copied at the swap like
+the others, but never used.
 
 Stream *k* has eight registers at ``0x40 + 16k``:
 
@@ -198,7 +202,9 @@ two headers for one stream in consecutive cycles      the second sees the first 
 header for a stream during its flush                  dropped and counted
 request while the node holds an access                answered ``retry``
 request while the core is in reset                    answered ``retry``
-core reset while an access is held                    the access is answered ``retry`` (see the specification)
+core reset while an access is held                    ``retry``, or ``done`` if the core finished the access
+                                                      before its reset. The reset clears a write's effect
+                                                      either way (see the specification).
 ring reset while an access is held                    the access may be done, its response is lost
 ====================================================  ==========================================================
 

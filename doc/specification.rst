@@ -353,9 +353,11 @@ has gone out is not closed. The flush signal is high in cycles *b* to *b* +
 7 after swap edge *b*. The parser discards the open packet's beats from
 cycle *b*, no refill read is issued in those cycles, and the stream's state
 is cleared at edge *b* + 1. ``F`` as sampled in cycle *b* is still the old
-value. Because the stream owns no
-slot from the swap on, its packets are dropped during the flush anyway, and
-the exact cycles are not visible at the ports. When software gives the
+value. A count of ``F`` at edge *b* + 1 is lost to the clear, so ``F`` is 0
+after that edge. A secondary-data beat of more than eight bytes that is in
+P1 in cycle *b* still keeps P1 busy for its second cycle, and this shows in
+``ingress_ready``. Because the stream owns no slot from the swap on, its
+packets are dropped during the flush anyway. When software gives the
 stream slots again, which takes at least four MTPs of ACT, its first data
 is the first byte of the first packet admitted after the swap.
 
@@ -433,16 +435,16 @@ empty or idle word, no response waiting                  the input word unchange
 reserved kind                                            the input word unchanged
 ======================================================  ===============================================
 
-"Node free" means no access held and no response waiting. A taken access is
-held in ring-side registers (operation, address, data) and the request
-line rises at the same edge. When the synchronized acknowledge is high, the
-node captures the core's result, drops the request and holds the response
-until an empty slot passes. It takes the next access only once the
-synchronized acknowledge has fallen and the response has gone. If the
-synchronized core-up flag is low in a cycle in which the synchronized
-acknowledge is high, the access is still withdrawn with ``retry``. A
-request with a reserved operation takes the normal handshake and is
-answered with ``error`` and the request's data.
+"Node free" means no access held, no response waiting and the synchronized
+acknowledge low. A taken access is held in ring-side registers (operation,
+address, data) and the request line rises at the same edge. When the
+synchronized acknowledge is high, the node captures the core's result, drops
+the request and holds the response until an empty slot passes. It takes the
+next access only once the synchronized acknowledge has fallen and the
+response has gone. If the synchronized core-up flag is low in a cycle in
+which the synchronized acknowledge is high, the access is still withdrawn
+with ``retry``. A request with a reserved operation takes the normal
+handshake and is answered with ``error`` and the request's data.
 
 Core side
 ~~~~~~~~~
@@ -474,16 +476,19 @@ reset in every cycle in which its registered reset is low, and the clock
 must run during reset. If a pin is sampled low at edge *e*, the units are in
 reset from cycle *e* + 2, and if it is sampled high at edge *e* and every
 edge after it, they leave reset in cycle *e* + 2. The core-up and ring-up
-flags are registers that are 0 in reset. The ring-up flag is loaded with 1
-at every edge out of reset. The core-up flag is loaded with 1 at the edge
-that ends the 40th consecutive cycle out of reset in which the core side
-sees the synchronized request low, and stays 1 until the next reset. The
-core side starts no access while core-up is 0. Core-up is therefore low for
-more than three ring periods after any core reset, so the ring side always
-sees it low and withdraws an access that it took on a stale core-up sample. Every register has a
-synchronous reset, because ASAP7's scan flops have no asynchronous one. Every
-clock gate's enable includes its unit's reset, so gated registers are reset
-too.
+flags are registers that are loaded with 0 at every edge that ends a cycle
+in reset, so they are 0 from the second cycle in reset. The ring-up flag is
+loaded with 1 at every edge out of reset. The core-up flag is loaded with 1
+at the edge that ends the 40th consecutive cycle out of reset in which the
+core side sees the synchronized request low, and stays 1 until the next
+reset. The core side starts no access while core-up is 0. Core-up is
+therefore low for more than three ring periods after any core reset, so the
+ring side always sees it low and withdraws an access that it took on a stale
+core-up sample. Every register except the flops of the synchronizers, the
+reset synchronizers included, has a synchronous reset, because ASAP7's scan
+flops have no asynchronous one. A synchronized flag therefore follows its
+source through a reset of its own domain. Every clock gate's enable includes
+its unit's reset, so gated registers are reset too.
 
 Each reset pin must stay low for at least four cycles of its own clock. At
 power-up both pins must stay low until both clocks have run four cycles, so
@@ -678,9 +683,11 @@ ECO readiness
 
 The underflow-hysteresis ECO adds one flag flop per stream inside the slot
 loop. The base design keeps room for it: the slot decision paths keep 40 ps
-of setup slack after routing, the slot allocator's region is placed at
-lower density, and the ECO script finds its cells and nets by query on the
-routed database.
+of setup slack after routing, and the ECO script finds its cells and nets
+by query on the routed database. The slot allocator's region is placed at
+the density of the rest of the block. The room for the flag flops is the
+dense spare islands over the allocator (see Spare cells) and the free area
+beside its slot state, which ``make eco-room`` measures.
 
 Spare cells
 ~~~~~~~~~~~

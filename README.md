@@ -45,7 +45,8 @@ every release commit. The commits after `db5ede5` add R16's records,
 the integration tables written from its views and the report target
 `make metal-endpoints`, and `c26532f` tidies `flow/eco/spare_patch.py`
 without a change in its output (it wrote R16's patch again, byte for
-byte); no design or check file changed.
+byte). The commits after `c26532f` change documents only. No design or
+check file changed after `db5ede5`.
 
 ## Release 1.2 targets and results
 
@@ -63,7 +64,7 @@ traces of the hold and slot-loop margins; record
 | placed cells without spares | at most 51,000 | 49,590 | 49,632 | 49,590 |
 | hold buffers (`make hold-census`) | at most 4,000 | 2,705 | not counted | 2,705 (none added) |
 | cell area with spares (sign-off goal) | at most 8,100 um2 | 8,052.8 um2 | 8,057.4 um2 | 8,052.8 um2 |
-| power on the workload, TT (sign-off goal) | at most 43.4 mW | 43.339 mW | 43.349 mW | 43.341 mW |
+| power on the workload, TT (sign-off goal), estimate | at most 43.4 mW | 43.339 mW | 43.349 mW | 43.341 mW |
 | setup, func, SS, 5% OCV, 30 ps uncertainty | at least +30 ps | +52.3 ps | +49.4 ps | +31.3 ps |
 | slot loop at SS on sign-off's parasitics | base at least +106.0 ps, ECO at least +30 ps | +132.4 ps (`make slot-margin`) | +53.7 ps (`make eco-slot-margin`) | -- |
 | hold at FF, SS and TT, 8 ps uncertainty | slack >= 0 | +3.7, +4.6, +6.6 ps | +4.6, +4.7, +6.8 ps | +3.6, +4.5, +6.4 ps |
@@ -71,7 +72,7 @@ traces of the hold and slot-loop margins; record
 | clock-pin slew at TT | at most 60 ps | 46.8 ps | 47.3 ps | 46.8 ps |
 | data slew at SS | at most 320 ps | 293.0 ps | 293.0 ps | 293.0 ps |
 | port registers against the mean, SS | within 30 ps | 12.7 ps | 12.6 ps | 12.7 ps |
-| static drop, VDD and VSS | at most 3% | 2.17%, 2.68% | 2.17%, 2.68% | 2.17%, 2.68% |
+| static drop, VDD and VSS, estimate | at most 3% | 2.17%, 2.68% | 2.17%, 2.68% | 2.17%, 2.68% |
 | SLVT share of cells | at most 32% | 6.0% (`make check-final`) | 6.0% | 6.0% |
 | wire length | | 379,916 um | 380,536 um | 381,284 um |
 | router markers by pass | 0 at the end | 16,457, 1,926, 1,189, 44, 9, 9, 0 | 0 after four rounds | 0 after one round |
@@ -79,6 +80,15 @@ traces of the hold and slot-loop margins; record
 | nets rerouted | counter clear on M1 to M5 only | -- | 255 | 136, all below M6 (frozen check) |
 | sign-off | `SIGNOFF PASS` | `SIGNOFF PASS mst`, 28 passed | `SIGNOFF PASS mst_eco`, 29 passed | `SIGNOFF PASS mst_metal`, 29 passed |
 | own checks | pass | pass (`make own-checks`) | pass (scan shift 16 chains, 5,431 bits; floorplan, Vt and M7; lane trace against the patched RTL) | pass (scan shift 16 chains, 5,419 bits; floorplan, Vt and M7; lane trace; spare check) |
+
+The power and the static drop are estimates, because the SRAM macros have
+no characterized power. The power on the workload holds 32 mW for the
+twelve macros at the specification's figures of 3 mW per 128x64 and 2 mW
+per 64x64 macro, and the static drop is computed with the macros drawing
+that power. The macros also have only a typical Liberty view, so paths
+through them are timed on that view with a 10% derate at every corner,
+and the slacks of those paths are estimates too (see the specification's
+Memories section).
 
 ## Open
 
