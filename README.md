@@ -119,9 +119,6 @@ Memories section).
   estimated slack, and none needed a buffer.
 - Mutants of other draws: seed 2 passes the bar by one mutant, and five
   of its survivors are unobservable by reasoning only (record B3).
-- The allocator's region is not placed at lower density, as the plan
-  asks. The dense spare islands over the slot allocator and the free
-  area beside the slot state (`make eco-room`) stand as that room.
 - The integration notes' breakdown of sign-off against the block timed
   as the timing model sees it (clock driver, data driver, derates) is
   still release 1.0's (R10); the model tables themselves are R16's.
